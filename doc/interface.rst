@@ -1,0 +1,614 @@
+Header parser interface specification
+=====================================
+
+The header parser takes one packet window per core clock cycle from the header
+splitter, parses it through eight identical parse stages, and returns one
+128-bit result vector for every packet, 43 cycles later and in the order received.
+A host programs the stages' transition tables and reads the exception counters
+over a 32-bit register ring on its own clock. This document gives what is seen
+at the ports and registers of the top, ``parser``, and of its tile,
+``parse_stage``. It is the reference for the reference model and the benches.
+
+Byte and bit order
+------------------
+
+Byte ``i`` of a window is ``win_data[8*i+7 : 8*i]``. Byte 0 is the first byte of
+the packet. A multi-byte field is read in network order, so the 32-bit
+lookahead at offset ``k`` is ``{byte k, byte k+1, byte k+2, byte k+3}`` with
+byte ``k`` in bits 31 to 24.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - function
+     - functional mode (``func``)
+     - scan shift (``shift``)
+   * - ``clk``
+     - core clock, every packet path and the core side of each ring node
+     - 0.678 ns (1.475 GHz)
+     - 10 ns
+   * - ``ring_clk``
+     - register ring, asynchronous to ``clk``
+     - 4 ns (250 MHz)
+     - 10 ns
+   * - ``rst_n``
+     - core-domain reset, active low, asynchronous at the pin
+     -
+     -
+   * - ``ring_rst_n``
+     - ring-domain reset, active low, asynchronous at the pin
+     -
+     -
+   * - ``scan_en``
+     - scan shift enable, static
+     - 0
+     - 1
+   * - ``test_mode``
+     - test mode, static
+     - 0
+     - 1
+
+Each reset must be held low for at least 8 ``ring_clk`` cycles (32 ns). The
+slowest observer of either reset is a two-flop synchronizer on ``ring_clk``,
+which needs up to 3 cycles to assert its output, and one more edge with the
+output asserted to clear the registers behind it. A further 3 cycles cover the
+synchronizer in the other domain that clears its own side of every handshake,
+and one cycle is margin. Both resets may be asserted and released in any order
+and at any time, with the clocks running. The clocks must run throughout a
+reset.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - edge
+     - description
+   * - ``win_valid``
+     - 1
+     - in
+     - west
+     - a packet window is presented in this cycle
+   * - ``win_data``
+     - 1024
+     - in
+     - west
+     - the first 128 bytes of the packet, zero-padded by the splitter
+   * - ``win_meta``
+     - 64
+     - in
+     - west
+     - metadata; bits 15 to 0 hold the packet length in bytes, the rest is carried unchanged
+   * - ``res_valid``
+     - 1
+     - out
+     - west
+     - a result is presented in this cycle
+   * - ``res_vector``
+     - 128
+     - out
+     - west
+     - stage ``k``'s 16-bit result in bits ``16*k+15 : 16*k``
+   * - ``res_meta``
+     - 64
+     - out
+     - west
+     - the packet's ``win_meta``, returned with its result
+   * - ``clk``
+     - 1
+     - in
+     - west
+     - core clock
+   * - ``ring_clk``, ``ring_rst_n``, ``rst_n``
+     - 1
+     - in
+     - south
+     - ring clock and the two resets
+   * - ``ring_in_ctl``, ``ring_in_data``
+     - 2, 32
+     - in
+     - south
+     - ring words from the host
+   * - ``ring_out_ctl``, ``ring_out_data``
+     - 2, 32
+     - out
+     - south
+     - ring words back to the host
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - south
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - 77
+     - in, out
+     - south
+     - scan chains: bits ``9*k`` to ``9*k+8`` are tile ``k``'s, bits 72 to 75 the top's core chains and bit 76 the top's ring chain
+
+The splitter bus is valid-only. There is no back-pressure: every cycle with
+``win_valid`` high carries a packet, and every packet returns exactly one
+result. ``res_valid`` is high in exactly the cycles 43 clock cycles after those
+in which ``win_valid`` was accepted. Data and metadata are don't-care while the
+valid bit is low. In functional mode ``scan_out`` carries no function; the
+chains exist only in the netlist after scan insertion, and the RTL drives
+``scan_out`` low.
+
+Splitter interface timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Input and output budgets are 441 ps outside the block, 65% of the period,
+referenced to the ``clk`` pin of the block. The splitter input register and the
+result register therefore sit next to their pins, and the block must meet the
+remaining 237 ps at each end with its own clock insertion delay included.
+
+Parse stage tile ports
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - edge
+     - description
+   * - ``in_valid``
+     - 1
+     - in
+     - west
+     - a packet is present
+   * - ``in_window``
+     - 1024
+     - in
+     - west
+     - the window, rotated so that byte 0 is the first byte of this stage's header
+   * - ``in_meta``
+     - 64
+     - in
+     - west
+     - metadata, carried unchanged
+   * - ``in_state``
+     - 8
+     - in
+     - west
+     - parse state
+   * - ``in_offset``
+     - 5
+     - in
+     - west
+     - lookahead offset in bytes, 0 to 28
+   * - ``in_pos``
+     - 9
+     - in
+     - west
+     - bytes stripped by earlier stages, which is the start of this stage's header in the packet
+   * - ``in_done``
+     - 1
+     - in
+     - west
+     - the parse has ended
+   * - ``out_valid`` ... ``out_done``
+     - as ``in_*``
+     - out
+     - east
+     - the same fields after this stage, each at the same height as its ``in_*`` pin
+   * - ``result_valid``
+     - 1
+     - out
+     - south
+     - the stage result belongs to a packet (``out_valid`` of the same cycle)
+   * - ``result``
+     - 16
+     - out
+     - south
+     - the stage result, below
+   * - ``result_miss``
+     - 1
+     - out
+     - south
+     - this stage's lookup missed
+   * - ``ring_in_ctl``, ``ring_in_data``, ``ring_out_ctl``, ``ring_out_data``
+     - 2, 32
+     - in, out
+     - south
+     - register ring
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - south
+     - clocks, resets and test controls, as at the top
+   * - ``scan_in``, ``scan_out``
+     - 9
+     - in, out
+     - south
+     - chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+
+The tile has one parameter, ``ENTRIES``, the number of transition table
+entries. It is set once for the project (see the plan) and is never overridden
+at the top.
+
+Parse stage operation
+---------------------
+
+A stage captures its inputs in its input register at clock edge ``e`` and
+presents the outputs of the same packet at ``out_*``, ``result_valid``,
+``result`` and ``result_miss`` from edge ``e+4``, so that the next stage's
+input register captures them at edge ``e+5``. The stage latency is 5 cycles.
+
+A stage is *active* for a packet when ``in_valid`` is 1 and ``in_done`` is 0.
+An active stage does the following.
+
+1. It takes the 32-bit lookahead at byte offset ``in_offset``. An offset of 29
+   to 31 reads as 28.
+2. It compares the 40-bit key ``{in_state, lookahead}`` with every valid table
+   entry: entry ``n`` hits when ``(key ^ value[n]) & mask[n]`` is zero. The hit
+   with the lowest index wins.
+3. On a hit it computes the header length ``L`` from the winning entry, below,
+   and strips ``L`` bytes: ``out_window`` byte ``i`` is ``in_window`` byte
+   ``(i + L) mod 128``. The window is rotated, not shifted, so that the bytes
+   beyond the window's end are the bytes from its start.
+4. On a hit, ``out_state`` is the entry's next state, ``out_offset`` its next
+   offset, ``out_pos`` is ``(in_pos + L) mod 512`` and ``out_done`` is 1 when the
+   next state is ``8'hFF``, the end state.
+5. On a miss the window passes unrotated, ``out_state``, ``out_offset`` and
+   ``out_pos`` keep their input values, ``out_done`` is 1 and ``result_miss`` is 1.
+
+A stage that is not active performs no lookup: the window passes unrotated, the
+other fields pass unchanged, and the result and ``result_miss`` are 0.
+``out_valid``, ``out_meta`` and ``result_valid`` always equal ``in_valid`` and
+``in_meta`` 5 cycles earlier.
+
+Header length
+~~~~~~~~~~~~~
+
+``field`` is byte ``field_pos`` of the current header, that is of
+``in_window``. The entry's length mode selects one of three forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - length before the clamp
+     - used for
+   * - 0, fixed
+     - ``base``
+     - Ethernet, VLAN, IPv6, UDP, VXLAN
+   * - 1, field
+     - ``base + (((field >> shift) & field_mask) << scale)``
+     - IPv4 (IHL), IPv6 extension headers, AH, Geneve, TCP
+   * - 2, flag count
+     - ``base + (popcount(field & field_mask) << scale)``
+     - GRE (byte 0, mask ``8'hB0``, scale 2, base 4)
+   * - 3
+     - reserved, computed as mode 0
+     -
+
+A length above 63 is clamped to 63 and flags the result. For example an
+IPv6 extension header with a length byte of 255 gives ``8 + (255 << 3) = 2048``,
+which strips 63 bytes and sets the clamp flag.
+
+Stage result
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15 to 12
+     - header type from the winning entry; 0 means no header
+   * - 11 to 3
+     - ``in_pos``, the start of the header in the packet
+   * - 2
+     - beyond window: ``in_pos + L`` is above 128
+   * - 1
+     - beyond packet: ``in_pos + L`` is above the packet length, ``in_meta[15:0]``
+   * - 0
+     - length clamped: the length before the clamp was above 63
+
+The result is all zeros whenever the stage found no header: when it is not
+active, when its lookup missed, and when the winning entry's header type is 0.
+The flags are computed with ``L`` after the clamp and without wrapping. None of
+them changes the datapath: the parse goes on. The result of a stage is
+therefore never stale, so an empty slot of ``res_vector`` reads as empty.
+
+Transition table
+~~~~~~~~~~~~~~~~
+
+Each entry holds the fields below. They are written as four 32-bit staging
+words through the ring, then committed to the entry in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - W0
+     - 31 to 0
+     - match value of the lookahead
+   * - W1
+     - 31 to 0
+     - match mask of the lookahead (1 compares the bit)
+   * - W2
+     - 31 to 24
+     - match value of the state
+   * - W2
+     - 23 to 16
+     - match mask of the state
+   * - W2
+     - 15 to 8
+     - next state
+   * - W2
+     - 7 to 3
+     - next offset
+   * - W2
+     - 2 to 0
+     - reserved, written 0, read as 0
+   * - W3
+     - 31 to 28
+     - header type
+   * - W3
+     - 27 to 26
+     - length mode
+   * - W3
+     - 25 to 20
+     - base
+   * - W3
+     - 19 to 15
+     - field position, 0 to 31
+   * - W3
+     - 14 to 12
+     - shift
+   * - W3
+     - 11 to 4
+     - field mask
+   * - W3
+     - 3 to 2
+     - scale
+   * - W3
+     - 1 to 0
+     - reserved, written 0, read as 0
+
+A packet sees each entry exactly as it was before a commit or as it is after
+it, never the match of one version with the result fields of the other. A
+commit and a lookup of the same entry may meet in any cycle: a packet whose
+match (the third cycle after its input register) comes after the commit's first
+edge uses the new entry in full, and any earlier packet uses the old entry in
+full. Entry valid bits are cleared by the ring-domain reset. The core-domain
+reset leaves the table as it is.
+
+Top operation
+-------------
+
+The input stage captures ``win_valid``, ``win_data`` and ``win_meta`` in the
+splitter input register and hands the packet to tile 0 with the state and
+offset of the START_STATE and START_OFFSET registers, ``in_pos`` 0 and
+``in_done`` 0. Tile ``k`` captures the packet 1 + 5k cycles after the splitter
+input register. The result aligner delays each tile's result so that the eight
+results of one packet meet, and two further registers bring them west to the
+result register. The splitter input register captures at edge 0 and the result
+register at edge 43, so the latency is 43 cycles. One packet is accepted and
+one result returned in every cycle.
+
+After ``rst_n`` rises, ``win_valid`` is ignored for a fixed hold-off that
+covers the release of every tile's own synchronizer, and the first packet is
+accepted after it (see Resets). ``res_valid`` is 0 while ``rst_n`` is low and
+until the first accepted packet has had its 43 cycles. Packets in flight when
+``rst_n`` falls are dropped without a result.
+
+Exception counters
+~~~~~~~~~~~~~~~~~~
+
+Six 48-bit counters count packets at the result register. Each counts a
+packet once, however many stages flag it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counts packets
+   * - 0
+     - all packets
+   * - 1
+     - with a lookup miss in any stage
+   * - 2
+     - with a clamped length in any stage
+   * - 3
+     - with a header beyond the packet in any stage
+   * - 4
+     - with a header beyond the window in any stage
+   * - 5
+     - whose parse had not ended after stage 7
+
+The counters are cleared by ``rst_n`` and wrap at 2\ :sup:`48`. A read of a
+counter's low word returns bits 31 to 0 as they are at the clock edge at
+which the core domain executes the read, and copies bits 47 to 32 of that same
+value into the counter's snapshot. A read of the high word returns the
+snapshot. A packet counted at the same edge as the read is not in the value
+read; it is in the next one.
+
+Register ring
+-------------
+
+The ring carries one word per ``ring_clk`` cycle: ``ctl`` (2 bits) and
+``data`` (32 bits). It runs from ``ring_in_*`` through the top's node (hop 0),
+tiles 0 to 7 (hops 1 to 8), and back through one register in the top to
+``ring_out_*``. Every node registers the word once, so a word leaves
+``ring_out`` 10 ``ring_clk`` cycles after it entered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ctl``
+     - word
+   * - 0
+     - idle, data is don't-care
+   * - 1
+     - command header
+   * - 2
+     - command data, always in the cycle right after its header
+   * - 3
+     - reserved, passed on as it is
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+   * - 31 to 28
+     - operation: 0 none, 1 WRITE, 2 READ, 3 FETCH, others reserved
+   * - 27 to 24
+     - hop count
+   * - 23 to 20
+     - status, 0 when sent
+   * - 19 to 16
+     - reserved, 0
+   * - 15 to 0
+     - register address
+
+A node whose header has status 0 and a hop count of 0 executes the command
+and writes its status. Any other node decrements a non-zero hop count and passes
+the header and its data word on. A command that comes back with status 0 found
+no node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 1
+     - done: a write or read was accepted, or a fetch returns data
+   * - 2
+     - busy: the node's transfer is outstanding; nothing was done, repeat the command
+   * - 3
+     - reset: the core domain is in reset, or a transfer was abandoned by a reset
+   * - 4
+     - restart: a staging write was refused earlier; write W0 again first
+   * - 5
+     - bad address or operation
+
+Transfers to the core domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+WRITE and READ of a core-domain register are posted. The node holds the
+address and data, requests the core domain, and returns status 1 at once. The
+core domain executes the command and acknowledges it. Until the acknowledge
+arrives the transfer is outstanding, and the node answers every WRITE or READ
+that needs the core domain, and every WRITE to its staging words, with busy,
+and changes nothing. A READ's data is returned by a later FETCH to the same node,
+which answers busy while the read is outstanding. A FETCH returns the data of
+the node's last completed READ.
+
+WRITE and READ of a ring-domain register (the staging words) execute at once.
+A READ of a staging word loads the node's read data, and a FETCH returns it.
+
+A transfer completes within 8 ``ring_clk`` cycles of its header with ``clk`` at
+its functional period. Two commands to one node whose headers are at least 8
+``ring_clk`` cycles apart therefore never see busy.
+
+When the core domain enters reset, the node abandons an outstanding transfer,
+and the next FETCH to that node returns status 3 once, with data 0, which
+clears the error. A WRITE or READ that needs the core domain while the node
+sees the core domain in reset returns status 3 and does nothing.
+
+When a staging write or a COMMIT is refused with busy or restart, the node
+refuses every later staging write and COMMIT with status 4 until W0 is written
+successfully again. A host that sees busy or restart on any word of an entry
+therefore starts the entry again from W0.
+
+Tile registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - domain
+     - access
+   * - ``16'h0000`` to ``16'h0003``
+     - staging words W0 to W3
+     - ring
+     - read, write
+   * - ``16'h0004``
+     - COMMIT: bits 5 to 0 entry index, bit 8 valid
+     - core
+     - write
+   * - ``16'h0100 + 4*n + w``
+     - word ``w`` of entry ``n``, in staging word form; W2 bit 0 holds the entry's valid bit
+     - core
+     - read
+
+A COMMIT copies the staging words into entry ``n`` with the valid bit given.
+The staging words stay unchanged until the node has seen the acknowledge. An
+entry index at or above ``ENTRIES``, a write to a read-only register, a read of
+COMMIT and any other address return status 5.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - domain
+     - access
+   * - ``16'h0000``
+     - START_STATE, bits 7 to 0
+     - core
+     - read, write
+   * - ``16'h0001``
+     - START_OFFSET, bits 4 to 0
+     - core
+     - read, write
+   * - ``16'h0010 + 2*c``
+     - counter ``c``, bits 31 to 0; takes the snapshot
+     - core
+     - read
+   * - ``16'h0011 + 2*c``
+     - counter ``c``, bits 47 to 32 from the snapshot
+     - core
+     - read
+
+START_STATE and START_OFFSET are cleared by ``rst_n``.
+
+Resets
+------
+
+Every synchronizer in the block has two flops. In simulation its output
+follows its input at the second clock edge after the input changes; in silicon
+metastability can add one edge, and a host or splitter must allow for it. The
+edges below are counted from a reset pin that rises between edge 0 and edge 1
+of the clock named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` alone
+     - Packets in flight are dropped. Counters, snapshots, START_STATE and START_OFFSET are cleared. The table and the staging words are kept. Each ring node abandons its outstanding transfer and sets its sticky error, and a core-side request that had not executed is never executed later.
+   * - ``ring_rst_n`` alone
+     - Every ring register, every node's transfer state and sticky error, and every table entry's valid bit are cleared. The core domain clears its side of every handshake while it sees the ring reset, so no held write is executed afterwards. Packets keep flowing and miss in every stage.
+   * - both
+     - The union of the two.
+   * - first packet after ``rst_n``
+     - ``win_valid`` is ignored at ``clk`` edges 1 to 8 and accepted from edge 9 on.
+   * - first ring word after ``ring_rst_n``
+     - Words at ``ring_clk`` edges 1 and 2 are dropped; words from edge 3 on are accepted.
+   * - first core-domain command after ``rst_n``
+     - A WRITE or READ whose header reaches a node at ``ring_clk`` edge 3 or later after ``rst_n`` rises is executed; earlier ones return status 3.
+
+While the ring domain is in reset, ``ring_out_ctl`` is 0. A node never accepts
+a ring word while its ring domain is in reset, and never executes a core-domain
+command while it sees its core domain in reset.
