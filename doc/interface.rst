@@ -144,10 +144,17 @@ chains exist only in the netlist after scan insertion, and the RTL drives
 Splitter interface timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Input and output budgets are 441 ps outside the block, 65% of the period,
-referenced to the ``clk`` pin of the block. The splitter input register and the
-result register therefore sit next to their pins, and the block must meet the
-remaining 237 ps at each end with its own clock insertion delay included.
+Input and output budgets are 441 ps outside the block, 65% of the period. They
+count from the mean arrival of ``clk`` at the block's port registers (the
+splitter input register and the result register), not from the ``clk`` pin.
+The block meets the remaining 237 ps at each end between those registers and
+their pins, so both registers sit next to their pins. The chip's clock tree
+must therefore deliver ``clk`` to the splitter's registers at the same time as
+to the port registers, which is the ``clk`` pin's arrival plus the block's
+insertion delay to them. The integration notes give that insertion delay for
+each corner, and the block's Liberty views carry it. A splitter clocked in step
+with the ``clk`` pin instead would see the outputs late and the inputs early
+by that delay.
 
 Parse stage tile ports
 ----------------------
@@ -380,10 +387,12 @@ words through the ring, then committed to the entry in the core domain.
 
 A packet sees each entry exactly as it was before a commit or as it is after
 it, never the match of one version with the result fields of the other. A
-commit and a lookup of the same entry may meet in any cycle: a packet whose
-match (the third cycle after its input register) comes after the commit's first
-edge uses the new entry in full, and any earlier packet uses the old entry in
-full. Entry valid bits are cleared by the ring-domain reset. The core-domain
+commit writes the entry's match fields and valid bit at one edge, its *first
+edge*, and its result fields at the next. A commit and a lookup of the same
+entry may meet in any cycle. A packet whose input register captured at edge
+``e`` uses the new entry in full if the commit's first edge is at or before
+edge ``e+1``, and the old entry in full otherwise.
+Entry valid bits are cleared by the ring-domain reset. The core-domain
 reset leaves the table as it is.
 
 Top operation
@@ -429,7 +438,8 @@ packet once, however many stages flag it.
    * - 5
      - whose parse had not ended after stage 7
 
-The counters are cleared by ``rst_n`` and wrap at 2\ :sup:`48`. A read of a
+The counters are cleared by ``rst_n``, can be written through the ring, and
+wrap at 2\ :sup:`48`. A read of a
 counter's low word returns bits 31 to 0 as they are at the clock edge at
 which the core domain executes the read, and copies bits 47 to 32 of that same
 value into the counter's snapshot. A read of the high word returns the
@@ -506,7 +516,7 @@ arrives the transfer is outstanding, and the node answers every WRITE or READ
 that needs the core domain, and every WRITE to its staging words, with busy,
 and changes nothing. A READ's data is returned by a later FETCH to the same node,
 which answers busy while the read is outstanding. A FETCH returns the data of
-the node's last completed READ.
+the node's last completed READ. The address field of a FETCH is ignored.
 
 WRITE and READ of a ring-domain register (the staging words) execute at once.
 A READ of a staging word loads the node's read data, and a FETCH returns it.
@@ -572,15 +582,18 @@ Top registers
      - core
      - read, write
    * - ``16'h0010 + 2*c``
-     - counter ``c``, bits 31 to 0; takes the snapshot
+     - counter ``c``, bits 31 to 0; a read takes the snapshot
      - core
-     - read
+     - read, write
    * - ``16'h0011 + 2*c``
-     - counter ``c``, bits 47 to 32 from the snapshot
+     - counter ``c``, bits 47 to 32; a read returns the snapshot
      - core
-     - read
+     - read, write
 
-START_STATE and START_OFFSET are cleared by ``rst_n``.
+START_STATE and START_OFFSET are cleared by ``rst_n``. A write to a
+counter's low word sets its bits 31 to 0 and a write to its high word sets bits
+47 to 32, so that software can clear or preset a counter. A packet counted at
+the edge of such a write is lost; the written value stands.
 
 Resets
 ------
@@ -599,7 +612,7 @@ of the clock named.
    * - ``rst_n`` alone
      - Packets in flight are dropped. Counters, snapshots, START_STATE and START_OFFSET are cleared. The table and the staging words are kept. Each ring node abandons its outstanding transfer and sets its sticky error, and a core-side request that had not executed is never executed later.
    * - ``ring_rst_n`` alone
-     - Every ring register, every node's transfer state and sticky error, and every table entry's valid bit are cleared. The core domain clears its side of every handshake while it sees the ring reset, so no held write is executed afterwards. Packets keep flowing and miss in every stage.
+     - Every ring register, every node's transfer state and sticky error, and every table entry's valid bit are cleared. The core domain clears its side of every handshake while it sees the ring reset, so no held write is executed afterwards. Packets keep flowing, miss in stage 0 and end there.
    * - both
      - The union of the two.
    * - first packet after ``rst_n``
