@@ -410,14 +410,17 @@ one result returned in every cycle.
 
 After ``rst_n`` rises, ``win_valid`` is ignored for a fixed hold-off that
 covers the release of every tile's own synchronizer, and the first packet is
-accepted after it (see Resets). ``res_valid`` is 0 while ``rst_n`` is low and
-until the first accepted packet has had its 43 cycles. Packets in flight when
+accepted after it (see Resets). ``res_valid`` is 0 from the third ``clk`` edge after
+``rst_n`` falls, and stays 0 until the first packet accepted after the reset
+has had its 43 cycles. Results already at the last two registers when the
+reset reaches the synchronizer still leave at the first two edges. Packets in flight when
 ``rst_n`` falls are dropped without a result.
 
 Exception counters
 ~~~~~~~~~~~~~~~~~~
 
-Six 48-bit counters count packets at the result register. Each counts a
+Six 48-bit counters count packets at the edge at which the result register
+captures them. Each counts a
 packet once, however many stages flag it.
 
 .. list-table::
@@ -486,7 +489,13 @@ tiles 0 to 7 (hops 1 to 8), and back through one register in the top to
      - register address
 
 A node whose header has status 0 and a hop count of 0 executes the command
-and writes its status. Any other node decrements a non-zero hop count and passes
+and writes its status. Where several statuses apply, a WRITE returns the first
+of 5, 4, 3, 2 and 1 that applies, and a READ the first of 5, 3, 2 and 1. A
+FETCH returns 3 if the sticky error is set, else 2 if a READ is outstanding,
+else 1. Operation 0 returns 1 and does nothing. A FETCH replaces its data word
+with the read data (0 with status 2 or 3); every other command passes its data
+word on unchanged. A WRITE takes its data from the data word, so a header
+without one writes nothing, although its status has already left. Any other node decrements a non-zero hop count and passes
 the header and its data word on. A command that comes back with status 0 found
 no node.
 
@@ -515,7 +524,9 @@ core domain executes the command and acknowledges it. Until the acknowledge
 arrives the transfer is outstanding, and the node answers every WRITE or READ
 that needs the core domain, and every WRITE to its staging words, with busy,
 and changes nothing. A READ's data is returned by a later FETCH to the same node,
-which answers busy while the read is outstanding. A FETCH returns the data of
+which answers busy while the read is outstanding. A READ of a staging word and
+an outstanding core READ that complete at the same edge leave the staging
+word's data for the FETCH, as the later command. A FETCH returns the data of
 the node's last completed READ. The address field of a FETCH is ignored.
 
 WRITE and READ of a ring-domain register (the staging words) execute at once.
@@ -559,9 +570,11 @@ Tile registers
      - read
 
 A COMMIT copies the staging words into entry ``n`` with the valid bit given.
-The staging words stay unchanged until the node has seen the acknowledge. An
-entry index at or above ``ENTRIES``, a write to a read-only register, a read of
-COMMIT and any other address return status 5.
+The staging words stay unchanged until the node has seen the acknowledge. A write
+to a read-only register, a read of COMMIT and any other address return status
+5. The entry index travels in the data word, after the header has left the
+node, so a COMMIT whose index is at or above ``ENTRIES`` returns status 1 and
+writes nothing.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -610,9 +623,9 @@ of the clock named.
    * - event
      - outcome
    * - ``rst_n`` alone
-     - Packets in flight are dropped. Counters, snapshots, START_STATE and START_OFFSET are cleared. The table and the staging words are kept. Each ring node abandons its outstanding transfer and sets its sticky error, and a core-side request that had not executed is never executed later.
+     - Packets in flight are dropped. Counters, snapshots, START_STATE and START_OFFSET are cleared. The table and the staging words are kept. A WRITE or READ taken at ``ring_clk`` edge 1 or 2 after ``rst_n`` falls is abandoned with the sticky error; from edge 3 on it returns status 3. Each ring node abandons its outstanding transfer and sets its sticky error, and a core-side request that had not executed is never executed later.
    * - ``ring_rst_n`` alone
-     - Every ring register, every node's transfer state and sticky error, and every table entry's valid bit are cleared. The core domain clears its side of every handshake while it sees the ring reset, so no held write is executed afterwards. Packets keep flowing, miss in stage 0 and end there.
+     - Every ring register, every node's transfer state, sticky error, staging words and FETCH data, and every table entry's valid bit are cleared. The core domain clears its side of every handshake while it sees the ring reset, so no held write is executed afterwards. Packets keep flowing, miss in stage 0 and end there.
    * - both
      - The union of the two.
    * - first packet after ``rst_n``
