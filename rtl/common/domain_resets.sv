@@ -45,9 +45,32 @@ module domain_resets (
   );
 
   // Scan test drives every reset straight from its pin
-  assign core_rst      = test_mode ? ~rst_n : core_reset_synced;
-  assign ring_rst      = test_mode ? ~ring_rst_n : ring_reset_synced;
-  assign core_rst_ring = test_mode ? ~rst_n : core_reset_in_ring;
-  assign ring_rst_core = test_mode ? ~ring_rst_n : ring_reset_in_core;
+  reset_select u_core_select (
+    .test_mode   (test_mode),
+    .raw_reset_n (rst_n),
+    .synced_reset(core_reset_synced),
+    .reset       (core_rst)
+  );
+
+  reset_select u_ring_select (
+    .test_mode   (test_mode),
+    .raw_reset_n (ring_rst_n),
+    .synced_reset(ring_reset_synced),
+    .reset       (ring_rst)
+  );
+
+  reset_select u_core_in_ring_select (
+    .test_mode   (test_mode),
+    .raw_reset_n (rst_n),
+    .synced_reset(core_reset_in_ring),
+    .reset       (core_rst_ring)
+  );
+
+  reset_select u_ring_in_core_select (
+    .test_mode   (test_mode),
+    .raw_reset_n (ring_rst_n),
+    .synced_reset(ring_reset_in_core),
+    .reset       (ring_rst_core)
+  );
 
 endmodule
