@@ -15,14 +15,15 @@ set_thread_count $threads
 
 # Libraries
 # LVT is read first, so its units hold and flops and clock gates come from it.
-# RVT is read only for the port driver of the constraints and the clock gate
-# that the RTL names, and no RVT cell is chosen by synthesis.
+# RVT is read only for the port driver of the constraints and for the clock
+# gate and reset select cells that the RTL names, and no RVT cell is chosen by
+# synthesis.
 set kit $env(FLOW_HOME)/platforms/asap7
 set libraries {}
 foreach flavour {LVT SLVT RVT} {
   set groups {AO INVBUF OA SEQ SIMPLE}
   if {$flavour eq "RVT"} {
-    set groups {INVBUF SEQ}
+    set groups {AO INVBUF SEQ}
   }
   foreach group $groups {
     set found [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
