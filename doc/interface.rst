@@ -533,7 +533,12 @@ WRITE and READ of a ring-domain register (the staging words) execute at once.
 A READ of a staging word loads the node's read data, and a FETCH returns it.
 
 A transfer completes within 8 ``ring_clk`` cycles of its header with ``clk`` at
-its functional period. Two commands to one node whose headers are at least 8
+its functional period. A second command to the same node whose header follows
+the first by 2 cycles always sees busy, since the acknowledge needs two
+synchronizer flops; at 3 to 7 cycles it may see either. A COMMIT refused with
+busy is not repeated alone: the restart rule then answers 4, and the host
+writes the entry again from W0. A command refused with status 3 sets no sticky
+error. Two commands to one node whose headers are at least 8
 ``ring_clk`` cycles apart therefore never see busy.
 
 When the core domain enters reset, the node abandons an outstanding transfer,
@@ -625,7 +630,7 @@ of the clock named.
    * - ``rst_n`` alone
      - Packets in flight are dropped. Counters, snapshots, START_STATE and START_OFFSET are cleared. The table and the staging words are kept. A WRITE or READ taken at ``ring_clk`` edge 1 or 2 after ``rst_n`` falls is abandoned with the sticky error; from edge 3 on it returns status 3. Each ring node abandons its outstanding transfer and sets its sticky error, and a core-side request that had not executed is never executed later.
    * - ``ring_rst_n`` alone
-     - Every ring register, every node's transfer state, sticky error, staging words and FETCH data, and every table entry's valid bit are cleared. The core domain clears its side of every handshake while it sees the ring reset, so no held write is executed afterwards. Packets keep flowing, miss in stage 0 and end there.
+     - Every ring register, every node's transfer state, sticky error, staging words and FETCH data, and every table entry's valid bit are cleared. An entry's match value and mask (W0, W1 and W2 bits 31 to 16) are reloaded from the cleared staging words, and its result fields are kept. The core domain clears its side of every handshake while it sees the ring reset, so no held write is executed afterwards. Packets keep flowing, miss in stage 0 and end there.
    * - both
      - The union of the two.
    * - first packet after ``rst_n``
@@ -633,7 +638,9 @@ of the clock named.
    * - first ring word after ``ring_rst_n``
      - Words at ``ring_clk`` edges 1 and 2 are dropped; words from edge 3 on are accepted.
    * - first core-domain command after ``rst_n``
-     - A WRITE or READ whose header reaches a node at ``ring_clk`` edge 3 or later after ``rst_n`` rises is executed; earlier ones return status 3.
+     - A WRITE or READ whose header a node registers at ``ring_clk`` edge 3 or later after ``rst_n`` rises is executed; earlier ones return status 3. The top's node registers a header at the edge that samples it at ``ring_in``, and tile ``k``'s node k + 1 edges later.
+   * - packets in flight at ``ring_rst_n``
+     - Stages whose clock domain already sees the ring reset miss; earlier stages of the same packet may still hit. Every packet taken in by the splitter input register from 32 ``clk`` edges after the first edge that sees ``ring_rst_n`` low has an all-empty result vector until entries are written again.
 
 While the ring domain is in reset, ``ring_out_ctl`` is 0. A node never accepts
 a ring word while its ring domain is in reset, and never executes a core-domain

@@ -8,7 +8,7 @@
 module parse_stage
   import parse_stage_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 36
 ) (
   input  logic          clk,
   input  logic          ring_clk,
