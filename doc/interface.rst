@@ -52,6 +52,11 @@ Clocks, resets and modes
      - 0
      - 1
 
+With ``test_mode`` at 1 each reset acts straight from its pin, without the
+synchronizers, so that scan test controls it; the clocks are then the
+tester's. With ``test_mode`` at 0 each reset passes through its synchronizers
+as below.
+
 Each reset must be held low for at least 8 ``ring_clk`` cycles (32 ns). The
 slowest observer of either reset is a two-flop synchronizer on ``ring_clk``,
 which needs up to 3 cycles to assert its output, and one more edge with the
