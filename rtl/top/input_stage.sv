@@ -30,17 +30,25 @@ module input_stage (
   end
 
   // Input register
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      packet_valid <= 1'b0;
-    end else begin
-      packet_valid <= win_valid && accepting;
-    end
-  end
+  // win_valid is captured raw, as the data are, and the hold-off is applied
+  // after the register, so that no gate stands between the pin and the flop.
+  logic valid_sampled;
+  logic accept_sampled;
 
   always_ff @(posedge clk) begin
+    valid_sampled <= win_valid;
     packet_window <= win_data;
     packet_meta   <= win_meta;
   end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      accept_sampled <= 1'b0;
+    end else begin
+      accept_sampled <= accepting;
+    end
+  end
+
+  assign packet_valid = valid_sampled && accept_sampled;
 
 endmodule
