@@ -32,9 +32,14 @@ set core_pins [expr {0.45 * $core_period}]
 set ring_pins [expr {0.45 * $ring_period}]
 
 # Stage input, west edge
+# The inputs get 75% of the period outside, so that R0 keeps room for the 5%
+# derates on the tile's own clock latency, which charge the mean arrival late
+# and R0 early. Their minimum of 30 ps credits the sending tile, which holds
+# its outputs 70 ps past its mean clock, less 30 ps of skew between
+# neighbouring tiles and 10 ps of hold uncertainty.
 set stage_inputs [get_ports {in_valid in_window in_meta in_state in_offset in_pos in_done}]
-set_input_delay {*}$core_clock -max [expr {0.85 * $core_period}] $stage_inputs
-set_input_delay {*}$core_clock -min 0 $stage_inputs
+set_input_delay {*}$core_clock -max [expr {0.75 * $core_period}] $stage_inputs
+set_input_delay {*}$core_clock -min 30 $stage_inputs
 
 # Stage output, east edge
 # The outputs hold for 70 ps after the clock (the -min of -60 ps and 10 ps of

@@ -24,7 +24,7 @@ sdc = ["constraints/parse_stage_shift.sdc"]
 [[timing.port]]
 name = ["in_valid", "in_window", "in_meta", "in_state", "in_offset", "in_pos", "in_done"]
 modes = ["func"]
-input_pct = [0.0, 85.0]
+input_ns = [0.030, 0.5085]
 
 [[timing.port]]
 name = ["out_valid", "out_window", "out_meta", "out_state", "out_offset", "out_pos", "out_done"]
@@ -46,6 +46,11 @@ name = ["*"]
 modes = ["func"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["in_valid", "in_window", "in_meta", "in_state", "in_offset", "in_pos", "in_done"]
+modes = ["shift"]
+input_ns = [0.030, 4.5]
 
 [[timing.port]]
 name = ["out_valid", "out_window", "out_meta", "out_state", "out_offset", "out_pos", "out_done", "ring_out_ctl", "ring_out_data"]
