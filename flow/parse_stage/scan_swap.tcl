@@ -1,0 +1,2 @@
+# Scan flops, after the floorplan
+source [file join [file dirname [info script]] .. common scan_swap.tcl]

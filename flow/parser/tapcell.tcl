@@ -1,0 +1,8 @@
+# Taps and end caps in the strips
+
+# Row pieces narrower than the least tapped width are dropped, which also
+# clears the channels between the tiles.
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
