@@ -1,0 +1,106 @@
+# Place and route: laypnr through the OpenROAD flow scripts
+# make pnr-LEVEL-STAGE, with STAGE one of synth floorplan place cts grt route
+# final abstract, runs that stage alone from the last one's database. Each
+# stage leaves its database, a DEF and, from placement on, pictures in
+# build/LEVEL/flow, and the logs LOG/STAGE_report.log hold its figures.
+
+PNR_EXE := /usr/local/bin/laypnr
+PNR_THREADS := 4
+PNR_LEVELS := parse_stage parser
+
+pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  WORK_HOME=build/$(1)/flow \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  CTS_ARGS='$(PNR_CTS_ARGS)'
+
+pnr_results = build/$(1)/flow/results/asap7/$(1)/base
+
+# The tree builder spends skew on timing unless it is bounded. The buffers
+# are the level's own CTS_BUF_LIST, read inside the flow.
+PNR_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+
+# Stage database to DEF, and pictures by OpenROAD from the DEF
+pnr_def = $(call pnr_flow,$(1)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+  RUN_LOG_NAME_STEM=$(2)_def \
+  ODB_FILE=$(call pnr_results,$(1))/$(2).odb DEF_FILE=$(call pnr_results,$(1))/$(2).def
+pnr_report = $(call pnr_flow,$(1)) run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl) \
+  RUN_LOG_NAME_STEM=$(2)_report REPORT_STAGE=$(2)
+pnr_images = QT_QPA_PLATFORM=offscreen $(call pnr_flow,$(1)) run \
+  OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath flow/common/save_images.tcl) \
+  RUN_LOG_NAME_STEM=$(2)_images IMAGE_STAGE=$(2)
+
+define pnr_level
+.PHONY: pnr-$(1)-synth pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-cts pnr-$(1)-grt
+.PHONY: pnr-$(1)-route pnr-$(1)-final pnr-$(1)-abstract pnr-$(1)
+
+pnr-$(1)-synth:
+	$$(call pnr_flow,$(1)) do-yosys do-1_synth
+
+pnr-$(1)-floorplan:
+	$$(call pnr_flow,$(1)) do-floorplan
+	$$(call pnr_def,$(1),2_floorplan)
+
+pnr-$(1)-place:
+	$$(call pnr_flow,$(1)) do-place
+	$$(call pnr_def,$(1),3_place)
+	$$(call pnr_report,$(1),3_place)
+	$$(call pnr_images,$(1),3_place)
+
+pnr-$(1)-cts:
+	$$(call pnr_flow,$(1)) do-cts
+	$$(call pnr_def,$(1),4_cts)
+	$$(call pnr_report,$(1),4_cts)
+	$$(call pnr_images,$(1),4_cts)
+
+pnr-$(1)-grt:
+	$$(call pnr_flow,$(1)) do-5_1_grt
+	$$(call pnr_def,$(1),5_1_grt)
+	$$(call pnr_images,$(1),5_1_grt)
+
+pnr-$(1)-route:
+	$$(call pnr_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call pnr_def,$(1),5_route)
+
+pnr-$(1)-final:
+	$$(call pnr_flow,$(1)) do-finish do-gds
+	$$(call pnr_report,$(1),6_final)
+	$$(call pnr_images,$(1),6_final)
+
+pnr-$(1)-abstract:
+	$$(call pnr_flow,$(1)) run CORNERS=slow RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_LEF=1
+	$$(call pnr_flow,$(1)) run CORNERS=typ RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
+	  RUN_LOG_NAME_STEM=abstract_typ
+	$$(call pnr_flow,$(1)) run CORNERS=fast RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
+	  RUN_LOG_NAME_STEM=abstract_fast
+
+pnr-$(1): pnr-$(1)-synth
+	$$(MAKE) -f $(firstword $(MAKEFILE_LIST)) pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-cts \
+	  pnr-$(1)-grt pnr-$(1)-route pnr-$(1)-final pnr-$(1)-abstract
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+
+# Top level
+# The top is placed round the tile's abstract and timing views, so these come
+# first. Its grid stage also leaves the bump map and the supply sources in
+# results/bumps. pnr-parser-pictures draws the tile row and the upper grid from
+# the floorplan DEF; pnr-parser-ir-STAGE gives the drop of the top grid, fed at
+# the bumps, on that stage's database.
+PNR_TILE_VIEWS := $(addprefix $(call pnr_results,parse_stage)/,parse_stage.lef parse_stage_slow.lib parse_stage_fast.lib)
+
+pnr-parser-floorplan: $(PNR_TILE_VIEWS)
+
+$(PNR_TILE_VIEWS) &:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) pnr-parse_stage
+
+.PHONY: pnr-parser-pictures
+pnr-parser-pictures:
+	QT_QPA_PLATFORM=offscreen $(call pnr_flow,parser) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/parser/picture.tcl) RUN_LOG_NAME_STEM=2_floorplan_images
+
+.PHONY: pnr-parser-ir-%
+pnr-parser-ir-%:
+	$(call pnr_flow,parser) run RUN_SCRIPT=$(abspath flow/parser/ir.tcl) \
+	  RUN_LOG_NAME_STEM=$*_ir IR_STAGE=$*
