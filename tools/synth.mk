@@ -13,7 +13,7 @@ eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
 define synth_level
 synth-$(1): build/$(1)/synth/$(1).v
 
-build/$(1)/synth/$(1).v: $(SYNTH_INPUTS)
+build/$(1)/synth/$(1).v: $$(call content_stamp,synth-$(1),$(SYNTH_INPUTS))
 	mkdir -p $$(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $$(@D) > $$(@D)/synth.log 2>&1 \
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
