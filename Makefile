@@ -1,27 +1,105 @@
 # Header parser: RTL to hand-off views for the tile and the top
-# The commands of the synthesis, place-and-route and equivalence tools are in
-# the make includes under tools/.
+# The commands of the synthesis, place-and-route, simulation and equivalence
+# tools are in the make includes under tools/.
 
 SHELL := /bin/bash
 PYTHON ?= python3
 OPENROAD ?= openroad
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 6
 
-.PHONY: all test model-test check-floorplan
-all: synth
+.PHONY: all test handoff model-test check-floorplan signoff ci
+all: handoff
+
+# Content stamps
+# A stamp is rewritten only when the checksum of its inputs changes, so that a
+# stage is redone on new content, not on new dates.
+content_stamp = build/stamps/$(1).sha$(eval $(call stamp_rule,$(1),$(2)))
+define stamp_rule
+build/stamps/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(sort $(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
 
 include tools/synth.mk
 include tools/pnr.mk
+-include tools/sim.mk
+-include tools/timing.mk
+include tools/eqcheck.mk
+
+TILE_RESULTS := build/parse_stage/flow/results/asap7/parse_stage/base
+TOP_RESULTS := build/parser/flow/results/asap7/parser/base
+
+# Layout of each level, redone when its netlist, constraints or scripts change
+TILE_FLOW_INPUTS := build/parse_stage/synth/parse_stage.v $(wildcard flow/parse_stage/* flow/common/*) \
+  constraints/parse_stage_func.sdc constraints/parse_stage_shift.sdc tools/pnr.mk
+TOP_FLOW_INPUTS := build/parser/synth/parser.v $(wildcard flow/parser/*) constraints/parser_func.sdc \
+  constraints/parser_shift.sdc tools/pnr.mk $(TILE_RESULTS)/parse_stage.lef $(TILE_RESULTS)/parse_stage_slow.lib \
+  $(TILE_RESULTS)/parse_stage_fast.lib
+
+.PHONY: layout-tile layout-top layout
+layout: layout-top
+layout-tile: build/parse_stage/layout.done
+layout-top: build/parser/layout.done
+
+build/parse_stage/layout.done: $(call content_stamp,layout-parse_stage,$(TILE_FLOW_INPUTS))
+	$(MAKE) pnr-parse_stage
+	touch $@
+
+$(TILE_RESULTS)/parse_stage.lef $(TILE_RESULTS)/parse_stage_slow.lib $(TILE_RESULTS)/parse_stage_fast.lib: build/parse_stage/layout.done
+
+build/parser/layout.done: build/parse_stage/layout.done $(call content_stamp,layout-parser,$(TOP_FLOW_INPUTS))
+	$(MAKE) pnr-parser
+	touch $@
+
+# Hand-off views
+HANDOFF := build/handoff
+handoff: layout
+	mkdir -p $(HANDOFF)
+	for level in parse_stage parser; do \
+	  results=build/$$level/flow/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	done
+	cp $(TILE_RESULTS)/parse_stage.lef $(TILE_RESULTS)/parse_stage_*.lib $(HANDOFF)/
+	$(MAKE) pnr-parser-abstract
+	cp $(TOP_RESULTS)/parser.lef $(TOP_RESULTS)/parser_*.lib $(HANDOFF)/
 
 # Reference model
 model-test:
 	$(PYTHON) -m pytest -q model
 
 # Floorplan and scan targets of the placed levels
-TILE_RESULTS := build/parse_stage/flow/results/asap7/parse_stage/base
-TOP_RESULTS := build/parser/flow/results/asap7/parser/base
-
 check-floorplan-tile:
-	CHECK_ARGS="parse_stage $(TILE_RESULTS)/3_place.def flow/parse_stage/config.mk --chains" \
-	  $(OPENROAD) -python -exit scripts/check_floorplan.py 2>&1 | grep -v '^\[INFO'
+	set -o pipefail; CHECK_ARGS="parse_stage $(TILE_RESULTS)/3_place.def flow/parse_stage/config.mk --chains" \
+	  $(OPENROAD) -python -exit scripts/check_floorplan.py 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
+check-floorplan-top:
+	set -o pipefail; CHECK_ARGS="parser $(TOP_RESULTS)/3_place.def flow/parser/config.mk --lef $(TILE_RESULTS)/parse_stage.lef" \
+	  $(OPENROAD) -python -exit scripts/check_floorplan.py 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
+check-floorplan: check-floorplan-tile check-floorplan-top
 
-check-floorplan: check-floorplan-tile
+# Sign-off of both levels, tile first
+signoff: handoff
+	$(SIGNOFF) run signoff/parse_stage.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/parser.toml -j $(SIGNOFF_CORES)
+
+# Continuous integration: the README's test command
+CI_OUT := build/ci
+ci:
+	$(MAKE) model-test
+	$(SIGNOFF) run signoff/parse_stage.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_function
+	$(SIGNOFF) run signoff/parser.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function
+	$(MAKE) synth eqcheck
+	$(MAKE) layout
+	$(SIGNOFF) run signoff/parse_stage.toml --early $(TILE_RESULTS)/3_place.def --out $(CI_OUT)/tile_early
+	$(SIGNOFF) run signoff/parser.toml --early $(TOP_RESULTS)/3_place.def --out $(CI_OUT)/top_early
+	$(SIGNOFF) run signoff/parse_stage.toml --only constrained,sdc,grid,routing,slack -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_layout
+	$(SIGNOFF) run signoff/parser.toml --only constrained,sdc,macros,grid,routing,slack -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_layout
+	$(MAKE) eqcheck-routed check-floorplan
+
+test: ci
