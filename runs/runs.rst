@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS for setup and FF
+for hold, from the flow's own timing unless the row says sign-off. Records
+of the decisive runs are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - router DRC
+     - area or cells
+     - record
+   * - synthesis, 8/36/40/48 entries
+     - both
+     - synthesis
+     - estimates only
+     -
+     -
+     -
+     -
+     - tile 21,961/33,103/34,660/37,324 cells; top 10,584
+     - 001-trial-synthesis
+   * - tile 1
+     - tile
+     - placement
+     - -59
+     - -6,253
+     -
+     -
+     -
+     - 40,789 cells, 65.5%
+     - 002-tile-placement-regions
+   * - tile 2
+     - tile
+     - placement
+     - -144
+     - -51,413
+     -
+     -
+     -
+     - 41,288 cells, 65.8%
+     - 002-tile-placement-regions
+   * - tile 4
+     - tile
+     - placement
+     - -108
+     - -25,332
+     -
+     - 36,931 (trial route)
+     -
+     - 66.4%
+     - 002-tile-placement-regions
+   * - tile 5
+     - tile
+     - placement
+     - -27
+     - -996
+     -
+     - 116 (trial route)
+     -
+     - 65.4%
+     - 002-tile-placement-regions
+   * - tile 9
+     - tile
+     - final
+     - -43 (sign-off: -35 on in_* only)
+     - -36,672
+     - -29
+     - none real
+     - 0
+     - 42,479 cells, 72%
+     - 003-tile-routed-ports
+   * - tile 11
+     - tile
+     - final
+     - -28.9
+     - -10,185
+     - -28.6
+     - none real
+     - 0
+     - 7,024 um2, 39,977 cells
+     - 003-tile-routed-ports
+   * - top 1
+     - top
+     - detailed route
+     - -309.7 (-20.2 without rst_n)
+     - -8,430
+     - +2.3
+     - 1 edge at global route
+     - 0
+     - 20,665 cells of its own
+     - 004-top-first-route
