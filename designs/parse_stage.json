@@ -59,6 +59,7 @@
       "+test=program",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=entries",
       "+test=workload",
       "+test=commit",
       "+test=commit_reset",

@@ -53,8 +53,10 @@ Clocks, resets and modes
      - 1
 
 With ``test_mode`` at 1 each reset acts straight from its pin, without the
-synchronizers, so that scan test controls it; the clocks are then the
-tester's. With ``test_mode`` at 0 each reset passes through its synchronizers
+synchronizers, so that scan test controls it: the first edge of a clock that
+samples the pin low resets that clock's registers, and the first edge that
+samples it high runs them. ``test_mode`` changes only while both resets are
+low or both are high, and holds for the whole test. With ``test_mode`` at 0 each reset passes through its synchronizers
 as below.
 
 Each reset must be held low for at least 8 ``ring_clk`` cycles (32 ns). The
@@ -326,7 +328,10 @@ Stage result
    * - 0
      - length clamped: the length before the clamp was above 63
 
-The result is all zeros whenever the stage found no header: when it is not
+``result`` and ``result_miss`` are 0 whenever ``result_valid`` is 0, with
+one exception: in the first cycle after the core reset reaches a stage that
+holds a packet, they may show that dropped packet's values while
+``result_valid`` is already 0. The result is all zeros whenever the stage found no header: when it is not
 active, when its lookup missed, and when the winning entry's header type is 0.
 The flags are computed with ``L`` after the clamp and without wrapping. None of
 them changes the datapath: the parse goes on. The result of a stage is

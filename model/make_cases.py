@@ -3,12 +3,13 @@
 
 import argparse
 import random
+from dataclasses import replace
 from pathlib import Path
 
 import packets
 import program
-from parser_model import (END_STATE, Entry, INVALID_ENTRY, MODE_FIELD, MODE_FIXED,
-                          MODE_FLAG_COUNT, Stage)
+from parser_model import (END_STATE, Entry, INVALID_ENTRY, MAX_LENGTH, MODE_FIELD,
+                          MODE_FIXED, MODE_FLAG_COUNT, Stage)
 
 ROOT = Path(__file__).resolve().parent.parent
 STIMULUS_BITS = 1024 + 64 + 32
@@ -55,6 +56,16 @@ class CaseWriter:
         assert len(table) == self.entries
         words = [word for entry in table for word in entry.readback_words()]
         self.write(f"tile_{name}_table.hex", words, 8)
+
+    def steps(self, name, steps):
+        # One line per step: entry index, vector count and the entry in read
+        # form; the first line holds the step count
+        lines = [len(steps)]
+        for index, entry, records in steps:
+            words = entry.readback_words()
+            lines.append(index << 160 | len(records) << 128 | words[0] << 96 | words[1] << 64
+                         | words[2] << 32 | words[3])
+        self.write(f"tile_{name}_steps.hex", lines, 48)
 
     def vectors(self, name, records):
         # The first record holds the count
@@ -266,6 +277,208 @@ def virus_records(rng, stage, count):
     return records
 
 
+def position_tables(rng, entries):
+    """Field-form lengths in every entry, each entry hit by its own state
+    alone. Entries read distinct length-field bytes where the 32 positions
+    allow, and each table moves every entry on to the next byte, so that over
+    the 32 tables every entry reads every byte."""
+    positions = rng.sample(range(32), 32)
+    first_turn = []
+    for index in range(entries):
+        field_mask = rng.randrange(8, 32) | 1
+        scale = rng.randrange(2)
+        # The largest length stays below the clamp, so that any other byte
+        # mixed into the field shows in the length
+        base = rng.randrange(64 - (field_mask << scale))
+        first_turn.append(Entry(value=0, mask=0, state_value=0x10 + index, state_mask=0xFF,
+                                next_state=rng.randrange(0xFF), next_offset=rng.getrandbits(5),
+                                header_type=1 + rng.randrange(15), length_mode=MODE_FIELD,
+                                base=base, shift=rng.randrange(3), field_mask=field_mask,
+                                scale=scale))
+    return [[replace(entry, field_pos=positions[(index + turn) % 32])
+             for index, entry in enumerate(first_turn)]
+            for turn in range(32)]
+
+
+def position_records(rng, table):
+    """Every entry hit once, with its length-field byte reading 1 and every
+    other byte the complement of that byte. A byte missing from the field then
+    gives 0, and any byte let in beside it gives the whole field mask."""
+    stage = Stage(table)
+    records = []
+    for index in rng.sample(range(len(table)), len(table)):
+        entry = table[index]
+        value = 1 << entry.shift
+        window = bytearray([value ^ 0xFF] * 128)
+        window[entry.field_pos] = value
+        pos = rng.randrange(160)
+        meta = rng.getrandbits(48) << 16 | rng.randrange(40, 300)
+        records.append(record(stage, True, bytes(window), meta, 0x10 + index, rng.randrange(32),
+                              pos, False))
+    return records
+
+
+def position_steps(rng, tables):
+    """Steps that program each table in full and then run its packets."""
+    steps = []
+    for table in tables:
+        for index, entry in enumerate(table):
+            last = index == len(table) - 1
+            steps.append((index, entry, position_records(rng, table) if last else []))
+    return steps
+
+
+# Bits of the read form that the complement of an entry inverts, and those
+# that only the result uses
+WORD_BITS = (0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFF8, 0xFFFFFFFC)
+RESULT_BITS = [(2, bit) for bit in range(3, 16)] + [(3, bit) for bit in range(2, 32)]
+
+
+def random_entry(rng):
+    """Random match and result fields; the length reads its field byte, so that
+    the complement does too."""
+    return Entry(value=rng.getrandbits(32), mask=rng.getrandbits(32),
+                 state_value=rng.getrandbits(8), state_mask=rng.getrandbits(8),
+                 next_state=rng.getrandbits(8), next_offset=rng.getrandbits(5),
+                 header_type=rng.getrandbits(4),
+                 length_mode=rng.choice([MODE_FIELD, MODE_FLAG_COUNT]),
+                 base=rng.getrandbits(6), field_pos=rng.getrandbits(5), shift=rng.getrandbits(3),
+                 field_mask=rng.getrandbits(8), scale=rng.getrandbits(2))
+
+
+def complement_entry(entry):
+    words = [word ^ bits for word, bits in zip(entry.words(), WORD_BITS)]
+    return Entry.from_words(words, valid=True)
+
+
+def with_bit_flipped(entry, word, bit):
+    words = entry.readback_words()
+    words[word] ^= 1 << bit
+    return Entry.from_words(words)
+
+
+def length_profile(entry):
+    """Length and clamp flag for every value of the length-field byte."""
+    window = bytearray(128)
+    profile = []
+    for value in range(256):
+        window[entry.field_pos] = value
+        raw = entry.raw_length(window)
+        profile.append((min(raw, MAX_LENGTH), raw > MAX_LENGTH))
+    return tuple(profile)
+
+
+def unused_bit(entry, word, bit):
+    """A result bit that the length form never reads: the shift of a flag
+    count, and field mask bits that the shift moves out of the byte."""
+    if word != 3:
+        return False
+    if entry.length_mode == MODE_FLAG_COUNT:
+        return 12 <= bit <= 14
+    return 4 <= bit <= 11 and bit - 4 >= 8 - entry.shift
+
+
+def hidden_bits(entry):
+    """Result bits that no length-field byte can show."""
+    profile = length_profile(entry)
+    hidden = []
+    for bit in range(2, 28):
+        if unused_bit(entry, 3, bit):
+            continue
+        if 15 <= bit <= 19:
+            if len(set(profile)) == 1:
+                hidden.append(bit)
+        elif length_profile(with_bit_flipped(entry, 3, bit)) == profile:
+            hidden.append(bit)
+    return hidden
+
+
+def observable(output):
+    return (output.window, output.state, output.offset, output.pos, output.done,
+            output.result, output.result_miss)
+
+
+def entry_key(rng, table, index):
+    """A state and lookahead whose first hit is the entry at index."""
+    stage = Stage(table)
+    for _ in range(1000):
+        state, look = matching_key(rng, table[index])
+        if stage.first_hit(state, look) == index:
+            return state, look
+    raise RuntimeError(f"no key reaches entry {index} past the entries above it")
+
+
+def entry_packet(rng, entry, state, look, field_value=None):
+    """Window, offset, position and metadata for a key, with the length-field
+    byte outside the lookahead."""
+    offsets = [offset for offset in range(32)
+               if not min(offset, 28) <= entry.field_pos < min(offset, 28) + 4]
+    offset = rng.choice(offsets)
+    window = bytearray(rng.getrandbits(8) for _ in range(128))
+    window[min(offset, 28):min(offset, 28) + 4] = look.to_bytes(4, "big")
+    if field_value is not None:
+        window[entry.field_pos] = field_value
+    pos = rng.choice([rng.randrange(64), rng.randrange(512)])
+    meta = rng.getrandbits(48) << 16 | rng.choice([rng.randrange(1 << 16), pos + rng.randrange(70)])
+    return [True, bytes(window), meta, state, offset, pos, False]
+
+
+def every_entry_steps(rng, table):
+    """Each entry in turn, programmed with random fields and then with their
+    complement. Each version is hit by packets that show every result bit the
+    length form reads, and missed by keys that differ from a hitting key in
+    one compared bit each."""
+    table = list(table)
+    steps = []
+    for index in range(len(table)):
+        # Fields under which some result bit could never show are drawn again
+        first = random_entry(rng)
+        while hidden_bits(first) or hidden_bits(complement_entry(first)):
+            first = random_entry(rng)
+
+        for entry in (first, complement_entry(first)):
+            table[index] = entry
+            stage = Stage(table)
+            state, look = entry_key(rng, table, index)
+            inputs = [entry_packet(rng, entry, state, look) for _ in range(2)]
+            inputs += [entry_packet(rng, entry, *entry_key(rng, table, index), field_value=value)
+                       for value in (0x00, 0xFF)]
+
+            # A packet for every result bit that the version reads
+            for word, bit in RESULT_BITS:
+                if unused_bit(entry, word, bit):
+                    continue
+                other = table[:index] + [with_bit_flipped(entry, word, bit)] + table[index + 1:]
+                other_stage = Stage(other)
+
+                def shows(packet):
+                    return (observable(stage.process(*packet))
+                            != observable(other_stage.process(*packet)))
+
+                if any(shows(packet) for packet in inputs):
+                    continue
+                for value in rng.sample(range(256), 256):
+                    packet = entry_packet(rng, entry, state, look, field_value=value)
+                    if shows(packet):
+                        inputs.append(packet)
+                        break
+                else:
+                    raise RuntimeError(f"entry {index}: no packet shows W{word} bit {bit}")
+
+            # One compared bit changed: the entry must not hit
+            key = state << 32 | look
+            mask = entry.state_mask << 32 | entry.mask
+            for bit in range(40):
+                if mask >> bit & 1:
+                    changed = key ^ 1 << bit
+                    packet = entry_packet(rng, entry, changed >> 32, changed & 0xFFFFFFFF)
+                    assert stage.process(*packet).hit_index != index
+                    inputs.append(packet)
+
+            steps.append((index, entry, [record(stage, *packet) for packet in inputs]))
+    return steps
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--entries", type=int, required=True,
@@ -301,6 +514,18 @@ def main():
                        [random_record(rng, Stage(table), table) for _ in range(900)])
 
     writer.vectors("virus", virus_records(rng, Stage(tables[0]), 256))
+
+    # Cases added later draw from their own generator, so that the ones above
+    # stay as they are
+    rng = random.Random(options.seed + 1000)
+    tables = position_tables(rng, entries)
+    steps = position_steps(rng, tables)
+    writer.steps("positions", steps)
+    writer.vectors("positions", [item for _, _, records in steps for item in records])
+
+    steps = every_entry_steps(rng, tables[-1])
+    writer.steps("every_entry", steps)
+    writer.vectors("every_entry", [item for _, _, records in steps for item in records])
 
 
 if __name__ == "__main__":

@@ -7,7 +7,7 @@ module parse_stage_tb;
   localparam int SPEC_LATENCY = 5;
   localparam int RECORD_BITS = 2208;
   localparam int EXPECTED_BITS = 1088;
-  localparam int MAX_RECORDS = 1024;
+  localparam int MAX_RECORDS = 4096;
   localparam int HISTORY = 64;
   localparam int RING_LOG = 1 << 14;
 
@@ -286,6 +286,18 @@ module parse_stage_tb;
   bit           measuring = 1'b0;
   longint       marker_edge = -1;
   longint       marker_out_edge = -1;
+  bit           outputs_settled = 1'b0;
+
+  // Edges from a reset pin's sample to the edge at which the reset acts: two
+  // synchronizer flops, or none in test mode
+  int           core_reset_delay = 2;
+  int           ring_reset_delay = 2;
+
+  function automatic bit core_reset_acts(input longint edge_index);
+    if (edge_index - core_reset_delay < 1)
+      return 1'b0;
+    return core_reset_sampled[(edge_index - core_reset_delay) % HISTORY];
+  endfunction
 
   function automatic stage_input_t idle_item();
     stage_input_t item;
@@ -309,11 +321,10 @@ module parse_stage_tb;
     bit dropped;
     bit ok_now;
     bit ok_next;
-    // The synchronized reset acts at edge e when rst_n was low at edge e-2,
-    // and drops every packet held in the stage at that edge
+    // A reset that acts at any edge while the packet is in the stage drops it
     dropped = 1'b0;
     for (longint edge_index = capture_edge; edge_index < capture_edge + latency; edge_index++)
-      if (core_reset_sampled[(edge_index - 2) % HISTORY])
+      if (core_reset_acts(edge_index))
         dropped = 1'b1;
     if (result_valid !== out_valid)
       fail($sformatf("result_valid %b with out_valid %b", result_valid, out_valid));
@@ -395,6 +406,20 @@ module parse_stage_tb;
       fail($sformatf("out_valid %b result_valid %b during core reset", out_valid, result_valid));
     if (checks_on && scan_out !== 9'd0)
       fail($sformatf("scan_out %03h in functional mode", scan_out));
+
+    // No result without a packet, in every cycle once a reset has cleared the
+    // stage. The one cycle after a reset first acts is left out, because the
+    // packet then dropped may still show its result with result_valid low.
+    if (core_edge > 4 && core_reset_acts(core_edge - 1) && core_reset_acts(core_edge - 2))
+      outputs_settled = 1'b1;
+    if (outputs_settled
+        && !(core_reset_acts(core_edge - 1) && !core_reset_acts(core_edge - 2))) begin
+      if ($isunknown({out_valid, result_valid, result, result_miss}))
+        fail($sformatf("unknown output after reset: out_valid %b result_valid %b result %h miss %b",
+                       out_valid, result_valid, result, result_miss));
+      else if (result_valid === 1'b0 && (result !== 16'd0 || result_miss !== 1'b0))
+        fail($sformatf("result %04h result_miss %b without a packet", result, result_miss));
+    end
 
     // Output check against the packet captured one stage latency ago
     if (measuring && out_valid === 1'b1 && marker_out_edge < 0)
@@ -500,9 +525,9 @@ module parse_stage_tb;
     previous_ctl = ring_in_log_ctl[(now - 2) % RING_LOG];
     previous_data = ring_in_log_data[(now - 2) % RING_LOG];
 
-    // A word captured while the synchronized ring reset acts is dropped,
-    // and the output register is cleared
-    if (ring_reset_sampled[(now - 3) % RING_LOG]) begin
+    // A word captured while the ring reset acts is dropped, and the output
+    // register is cleared
+    if (ring_reset_sampled[(now - 1 - ring_reset_delay) % RING_LOG]) begin
       if (ring_out_ctl !== CTL_IDLE)
         fail($sformatf("ring_out_ctl %0d while the ring domain is in reset", ring_out_ctl));
       return;
@@ -920,6 +945,125 @@ module parse_stage_tb;
     run_vectors($sformatf("random%0d", (seed % 2) + 1), 3);
   endtask
 
+  // Steps of a case: each programs one entry and then runs its share of the
+  // case's packets. A quick step stages only the words that differ from the
+  // last ones staged; a full step stages all four, in either order, and reads
+  // the entry back.
+  localparam int MAX_STEPS = 2048;
+
+  logic [191:0] case_steps [MAX_STEPS];
+  logic [31:0]  staged [4];
+  bit           staged_known = 1'b0;
+
+  task automatic stage_and_commit(input int index, input logic [31:0] words [4], input bit full,
+                                  input bit reverse);
+    logic [3:0] status;
+    logic [31:0] unused;
+    longint header_edge;
+    int id;
+    begin_change();
+    for (int word = 0; word < 4; word++)
+      table_next[4*index + word] = words[word];
+    change_pending = 1'b1;
+    for (int step = 0; step < 4; step++) begin
+      int word;
+      word = reverse ? 3 - step : step;
+      if (full || !staged_known || staged[word] !== staging_form(word, words[word]))
+        expect_command(OP_WRITE, 16'(word), staging_form(word, words[word]), STATUS_DONE,
+                       $sformatf("staging write W%0d", word));
+      staged[word] = staging_form(word, words[word]);
+    end
+    staged_known = 1'b1;
+    queue_command(OP_WRITE, 4'd0, ADDR_COMMIT, {23'd0, words[2][0], 2'b00, 6'(index)}, id);
+    command_response(id, status, unused);
+    if (status != STATUS_DONE)
+      fail($sformatf("commit of entry %0d: status %0d", index, status));
+    header_edge = capture_edge_of[id];
+    while (ring_edge < header_edge + 8)
+      @(posedge ring_clk);
+    settle_change(1'b1);
+  endtask
+
+  task automatic run_steps(input string name, input bit full);
+    logic [31:0] words [4];
+    logic [31:0] read_words [4];
+    int step_count;
+    int count;
+    int next_record;
+    bit ok;
+    for (int step = 0; step < MAX_STEPS; step++)
+      case_steps[step] = '0;
+    $readmemh({"tests/cases/tile_", name, "_steps.hex"}, case_steps);
+    step_count = int'(case_steps[0]);
+    if (step_count <= 0 || step_count >= MAX_STEPS)
+      fail($sformatf("case %s has %0d steps", name, step_count));
+    load_vectors(name, count);
+    staged_known = 1'b0;
+    next_record = 1;
+    for (int step = 1; step <= step_count && step < MAX_STEPS; step++) begin
+      int index;
+      int vectors;
+      index = int'(case_steps[step][191:160]);
+      vectors = int'(case_steps[step][159:128]);
+      for (int word = 0; word < 4; word++)
+        words[word] = case_steps[step][32*(3-word) +: 32];
+      if (index >= entries)
+        fail($sformatf("case %s step %0d programs entry %0d", name, step, index));
+      stage_and_commit(index, words, full, full && step % 2 == 0);
+      if (full) begin
+        read_entry(index, read_words, ok);
+        for (int word = 0; word < 4; word++)
+          if (ok && read_words[word] !== words[word])
+            fail($sformatf("entry %0d word %0d reads %08h, written %08h", index, word,
+                           read_words[word], words[word]));
+      end
+      for (int vector = 0; vector < vectors && next_record <= count; vector++)
+        stimulus_queue.push_back(unpack_stimulus(records[next_record++]));
+      if (vectors > 0)
+        drain_core();
+    end
+    if (next_record != count + 1)
+      fail($sformatf("case %s steps used %0d of %0d vectors", name, next_record - 1, count));
+  endtask
+
+  // Each entry reads every length-field byte in turn, with distinct bytes
+  // across the table. Then each entry in turn gets random fields and their
+  // complement, and is hit and missed by keys one compared bit away.
+  task automatic test_entries();
+    logic [31:0] kept [MAX_ENTRIES*4];
+    logic [31:0] read_words [4];
+    int count;
+    bit ok;
+    run_steps("positions", 1'b0);
+    run_steps("every_entry", 1'b1);
+
+    // A ring reset clears every valid bit and reloads every entry's match
+    // from the cleared staging words, and keeps its result fields
+    for (int index = 0; index < MAX_ENTRIES * 4; index++)
+      kept[index] = table_now[index];
+    pulse_ring_reset();
+    for (int index = 0; index < entries; index++) begin
+      table_now[4*index + 0] = 32'h0;
+      table_now[4*index + 1] = 32'h0;
+      table_now[4*index + 2] = {16'h0, kept[4*index + 2][15:3], 3'b000};
+      read_entry(index, read_words, ok);
+      for (int word = 0; word < 4; word++)
+        if (ok && read_words[word] !== table_now[4*index + word])
+          fail($sformatf("entry %0d word %0d reads %08h after a ring reset, expected %08h",
+                         index, word, read_words[word], table_now[4*index + word]));
+    end
+
+    // Every packet that hit before now misses
+    load_vectors("every_entry", count);
+    for (int index = 1; index <= count; index++) begin
+      stage_input_t item;
+      item = unpack_stimulus(records[index]);
+      item.has_expected = 1'b0;
+      stimulus_queue.push_back(item);
+    end
+    drain_core();
+  endtask
+
   task automatic test_workload();
     int count;
     int total;
@@ -1180,6 +1324,105 @@ module parse_stage_tb;
         settle_change(read_words[0] == KEY_B);
       end
     end
+
+    test_mode_resets();
+  endtask
+
+  // Test mode: each reset acts straight from its pin. The pin changes while
+  // both resets are high, so that no reset output moves with it.
+  task automatic test_mode_resets();
+    logic [31:0] read_words [4];
+    logic [3:0] status;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    longint edge_before;
+    bit ok;
+    int id;
+    drain_core();
+    while (ring_queue.size() != 0)
+      @(posedge ring_clk);
+    safe_gap();
+    test_mode = 1'b1;
+    core_reset_delay = 0;
+    ring_reset_delay = 0;
+    setup_sweep();
+
+    // Core reset in traffic: packets are dropped from the first clk edge that
+    // samples rst_n low, and taken again from the first edge after it rises
+    stream_sweep_packets(160);
+    wait_core(30);
+    set_core_reset(1'b0);
+    #(8.0 * ring_period_ns);
+    release_core_reset();
+    drain_core();
+
+    // Core-domain read registered at the first ring edge after rst_n falls,
+    // then at the first ring edge after it rises
+    for (int phase = 0; phase < 2; phase++) begin
+      @(posedge ring_clk);
+      #(0.3);
+      queue_command(OP_READ, 4'd0, ADDR_ENTRY + 16'(4*sweep_index + 2), 32'h0, id);
+      @(posedge ring_clk);
+      #(0.3);
+      edge_before = ring_edge;
+      set_core_reset(phase == 1);
+      command_response(id, status, value);
+      if (capture_edge_of[id] != edge_before + 1)
+        fail($sformatf("bench put the header at ring edge %0d", capture_edge_of[id] - edge_before));
+      if (status != (phase == 0 ? STATUS_RESET : STATUS_DONE))
+        fail($sformatf("test mode: core-domain read at ring edge 1 after rst_n %s: status %0d",
+                       phase == 0 ? "falls" : "rises", status));
+      if (phase == 0)
+        #(8.0 * ring_period_ns);
+    end
+    safe_gap();
+    command(OP_FETCH, 16'h0, 32'h0, status, value);
+    if (status != STATUS_DONE || value !== table_now[4*sweep_index + 2])
+      fail($sformatf("test mode: fetch after the read returned %08h, status %0d", value, status));
+
+    // Ring reset with reserved words passing, and a staging write
+    // registered at the first ring edge after ring_rst_n rises
+    clear_table_shadow();
+    stream_sweep_packets(120);
+    pattern = $urandom();
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      ring_item_t item;
+      @(posedge ring_clk);
+      #(0.3);
+      if (cycle == 2)
+        assert_ring_reset();
+      if (cycle == 10) begin
+        ring_release_edge = ring_edge;
+        set_ring_reset(1'b1);
+      end
+      if (cycle < 9) begin
+        item.ctl = CTL_RESERVED;
+        item.data = $urandom();
+        item.id = -1;
+        ring_queue.push_back(item);
+      end else if (cycle == 9) begin
+        queue_command(OP_WRITE, 4'd0, 16'h1, pattern, id);
+      end
+    end
+    command_response(id, status, value);
+    if (capture_edge_of[id] != ring_release_edge + 1)
+      fail($sformatf("bench put the header at ring edge %0d", capture_edge_of[id] - ring_release_edge));
+    if (status != STATUS_DONE)
+      fail($sformatf("test mode: staging write at ring edge 1 after the ring reset: status %0d", status));
+    drain_core();
+    settle_change(1'b1);
+    safe_gap();
+    read_word(16'h1, status, value);
+    if (value !== pattern)
+      fail($sformatf("test mode: staging W1 reads %08h, written %08h at ring edge 1", value, pattern));
+    read_word(16'h0, status, value);
+    if (value !== 32'h0)
+      fail($sformatf("test mode: staging W0 reads %08h after the ring reset", value));
+    read_entry(sweep_index, read_words, ok);
+    if (read_words[2][0] !== 1'b0)
+      fail("test mode: entry valid after the ring reset");
+    stream_sweep_packets(20);
+    drain_core();
   endtask
 
   // Busy, restart, sticky error, status codes and pass-through
@@ -1257,6 +1500,34 @@ module parse_stage_tb;
       read_word(16'(word), status, value);
       if (value !== words[word])
         fail($sformatf("staging W%0d reads %08h, written %08h", word, value, words[word]));
+    end
+
+    // One staging word at a time: the other three keep their values
+    for (int round = 0; round < 8; round++) begin
+      int written;
+      written = (3 * round + 1) % 4;
+      words[written] = staging_form(written, $urandom());
+      expect_command(OP_WRITE, 16'(written), words[written], STATUS_DONE,
+                     $sformatf("staging write W%0d alone", written));
+      for (int word = 0; word < 4; word++) begin
+        read_word(16'(word), status, value);
+        if (status != STATUS_DONE || value !== words[word])
+          fail($sformatf("staging W%0d reads %08h (status %0d) after a write of W%0d, expected %08h",
+                         word, value, status, written, words[word]));
+      end
+    end
+
+    // Operation 0 and FETCH ignore their address, even an entry's
+    read_word(16'h1, status, value);
+    expect_command(4'd0, ADDR_ENTRY + 16'(4*sweep_index), $urandom(), STATUS_DONE,
+                   "operation 0 to an entry address");
+    safe_gap();
+    for (int round = 0; round < 2; round++) begin
+      command(OP_FETCH, ADDR_ENTRY + 16'(4*default_index + round), 32'h0, status, value);
+      if (status != STATUS_DONE || value !== words[1])
+        fail($sformatf("fetch with an entry address returned %08h (status %0d), expected staging W1 %08h",
+                       value, status, words[1]));
+      safe_gap();
     end
 
     // Two commands to one node at short spacing and random phase
@@ -1476,6 +1747,7 @@ module parse_stage_tb;
       "gre":          test_gre();
       "program":      test_program();
       "random":       test_random();
+      "entries":      test_entries();
       "workload":     test_workload();
       "commit":       test_commit();
       "commit_reset": test_commit_reset();
