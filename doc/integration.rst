@@ -2,15 +2,18 @@ Header parser integration notes
 ===============================
 
 The header parser block ``parser`` serves one 800GbE port, and the chip places
-it sixteen times. Each copy is a hardened 2:1 rectangle of about 444 um by
-222 um with no macros, eight ``parse_stage`` tiles inside it and no pins on its
-north or east edge. The splitter interface is on the west edge, and the register
-ring, resets, scan and test pins are on the south edge. The block draws its
-supply from bumps over its outline.
+it sixteen times. Each copy is a hardened 2:1 rectangle of 486.864 um by
+243.432 um with no macros, eight ``parse_stage`` tiles inside it and no pins on
+its north or east edge. The splitter interface is on the west edge, and the
+register ring, resets, scan and test pins are on the south edge. The block
+draws its supply from bumps over its outline.
 
-The outline and the currents below are the plan's estimates from before
-synthesis. The views handed over carry the measured figures, and where the two
-differ the views stand. Nothing in this note has been measured yet.
+The outline follows from the routed tile of run 11 by the steps in the plan,
+section Sizes, and changes with the tile. The first routed top, built on an
+earlier tile, was 497.232 um by 248.616 um (see the run record First routed
+top). The currents below are still the plan's estimates from before synthesis.
+The views handed over carry the measured figures, and where they differ from
+this note the views stand.
 
 Views
 -----
@@ -66,9 +69,10 @@ Clocks and resets
      - 
 
 Both clocks must run whenever either reset is asserted, because the block
-synchronizes its resets and clears its registers on clock edges. The minimum
-length and the outcome of each reset are given in the interface specification,
-section Resets. We bring the block up in this order:
+synchronizes its resets and clears its registers on clock edges. In operation
+each reset pin reaches only the block's synchronizers. The minimum length and
+the outcome of each reset are given in the interface specification, section
+Resets. We bring the block up in this order:
 
 1. Start ``clk`` and ``ring_clk``, with ``scan_en`` and ``test_mode`` at 0.
 2. Assert ``rst_n`` and ``ring_rst_n`` together for at least the minimum length.
@@ -107,7 +111,7 @@ table gives it for each corner.
    * - corner
      - insertion delay of ``clk`` to the port registers
    * - slow (SS, 0.63 V, 100 C)
-     - not measured yet
+     - about 507 ps in the first routed top (see the run record First routed top)
    * - typical
      - not measured yet
    * - fast
@@ -195,8 +199,8 @@ as ``8'h02``) into entry 5 of tile 2, which is hop 3.
 
 A host that programs all eight tiles should write one entry into each tile in
 turn. The commands to one node are then far enough apart that busy does not
-occur, and the tables of eight tiles with 48 entries each load in about
-15 us. An entry can be read back in staging word form at ``16'h0100 + 4n + w``
+occur, and the tables of eight tiles with 36 entries each load in about
+12 us. An entry can be read back in staging word form at ``16'h0100 + 4n + w``
 with a READ and a later FETCH.
 
 Reading a counter
@@ -234,9 +238,11 @@ pins, driven from a test data register behind the chip's IEEE 1149.1 port.
 Tile ``k``'s chains are bits ``9k`` to ``9k+7`` on ``clk`` and bit ``9k+8`` on
 ``ring_clk``. Bits 72 to 75 are the top's chains on ``clk`` and bit 76 is its
 chain on ``ring_clk``. In ``shift`` both clocks run at 10 ns, and a chain must
-be shifted with the clock of its domain. The scan, ring, reset and test pins are
-budgeted at 45% of their clock's period outside the block, with a minimum delay
-of 0.
+be shifted with the clock of its domain. With ``test_mode`` at 1 the resets act
+straight from their pins, so that the tester controls them, and the interface
+specification, section Clocks, resets and modes, says when ``test_mode`` may
+change. The scan, ring, reset and test pins are budgeted at 45% of their
+clock's period outside the block, with a minimum delay of 0.
 
 Power
 -----

@@ -110,21 +110,21 @@ holds everything else. There are no macros.
      - module and sign-off name
      - copies
      - contents
-     - estimated cells
+     - synthesized cells
    * - tile
      - ``parse_stage``
      - 8, all in orientation R0
      - one parse stage with its transition table and ring node
-     - 35,000 at 40 entries
+     - 33,103 at 36 entries
    * - top
      - ``parser``
      - 1
      - input stage, result aligner, return path, result register, exception counters, ring controller
-     - 20,000 of its own
+     - 10,584 of its own
 
-The tile has one parameter, ``ENTRIES``, which is set once for the project
-(see Table size below). All copies are the same netlist and layout, and a tile
-has no stage index. The ring reaches each tile by hop count instead.
+The tile has one parameter, ``ENTRIES``, which is 36 for the project (see Table
+size below). All copies are the same netlist and layout, and a tile has no
+stage index. The ring reaches each tile by hop count instead.
 
 Parse stage pipeline
 --------------------
@@ -144,7 +144,7 @@ a cycle of their own.
    * - 1
      - R0
      - 32-bit lookahead from bytes 0 to 31 at ``in_offset`` (29 positions)
-     - R1, with the lookahead replicated along the table
+     - R1, with the lookahead replicated for the table
    * - 2
      - R1
      - ternary match of the 40-bit key ``{state, lookahead}`` against every entry, then the first hit by priority
@@ -163,13 +163,14 @@ a cycle of their own.
      - the next stage's R0
 
 The window and metadata ride along from R1 to R4 unchanged, so a tile holds five
-copies of the 1,088-bit bus. About 10,900 of a tile's flops at 40 entries are in
-these copies and in the table.
+copies of the 1,088-bit bus. Most of the tile's flops, about 10,900 at 36
+entries, are in these copies and in the table.
 
-Cycle 1 is a 29-way byte-aligned mux of 32 bits. Its result is registered
-several times along the table column, because the 40-bit key must reach all
-entries' comparators in cycle 2. In cycle 2 each entry compares the key with its
-value under its mask, and a priority chain picks the lowest-numbered hit.
+Cycle 1 is a 29-way byte-aligned mux of 32 bits. Its result is registered in
+several copies, each near a group of entries, because the 40-bit key must reach
+all entries' comparators in cycle 2. In cycle 2 each entry compares the key
+with its value under its mask, and a priority chain picks the lowest-numbered
+hit.
 
 Cycle 3 would be too long if it selected the length byte through a decoder of
 the entry's field position after the hit. Each entry therefore holds its field
@@ -238,7 +239,12 @@ flops. The metadata returned as ``res_meta`` is tile 7's ``out_meta``, so the
 top needs no 43-stage store of its own. The aligner and the return registers
 are spread along the south strip, so that each result moves west as it is
 delayed. Tile 7's result has no aligner delay, and the two return registers
-split its 400 um to the west edge into three hops.
+split its path of about 450 um to the west edge into three hops.
+
+The splitter input register captures ``win_valid`` raw, like the data, and the
+hold-off after a core reset is applied behind the register. A gate in front of
+the flop would take part of the 237 ps that the splitter budget leaves inside
+the block (see Timing budgets).
 
 Floorplan
 ---------
@@ -247,8 +253,7 @@ The block is a 2:1 rectangle. The eight tiles stand in one row from west to
 east in data-flow order, in orientation R0. The window enters on the west edge,
 runs straight through tiles 0 to 7 and never turns a corner. A west strip holds
 the input stage, and a south strip under the tiles holds the aligner, the return
-path, the result register, the counters and the ring controller. The channels
-between tiles hold no cells.
+path, the result register, the counters and the ring controller.
 
 .. code-block:: text
 
@@ -263,51 +268,68 @@ between tiles hold no cells.
    west: win_* beside IN, res_* and clk beside RES
    south: ring, resets, scan and test pins
 
+The channels between tiles hold no cells. The nets that run straight from one
+tile to the next (8,022 of them) are kept out of repair, because a buffer on
+one could only stand outside the channel, far off the wire. In the first routed
+top such buffers cost 30 to 45 ps on the window paths (see the run record First
+routed top). The top's rows stop 2.16 um short of each tile's sides and
+3.24 um below it, which leaves a free band where the result, ring and clock
+pins turn into the south strip.
+
 Sizes
 ~~~~~
 
 The tile outline comes from its cell area at the specification's starting
-utilization of 62%. Before synthesis we estimate about 5,500 um2 of cells per
-tile. Scan flops alone account for about 4,000 um2 of that (10,900 flops at
-0.36 um2), and the rotator's 6,144 muxes for much of the rest. At 62% this needs
-8,870 um2. Eight tiles in a row make a 2:1 die when each tile is about four
-times taller than wide, so the tile is 47 um by 188 um (8,836 um2). This is the
-pre-synthesis estimate. Trial synthesis replaces it with the measured area, and
-the outline is then derived again by the same steps.
+utilization of 62%. Every flop is a scan flop from the floorplan on, so the
+flops are counted at the area of their scan twins, and 62% applies to the
+netlist that is placed. In run 11, the first routed tile at 36 entries (see
+the run record Routed tile: the stage input budget), the floorplan counts
+6,223 um2 of cells this way, so the core needs 10,037 um2. Eight tiles in a row
+make a 2:1 die when each tile is about four times taller than wide. A core of
+that shape in whole sites and rows is 928 sites by 742 rows, or 50.112 um by
+200.34 um, and a margin of 1.08 um on each side gives a tile of 52.272 um by
+202.5 um.
+
+The die follows from the tile by the steps below. The pitch of the tile row is
+rounded up to a grid step that keeps each tile on the top's sites and its pins
+on the top's tracks, which is why the channel is a little over 6 um.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - size
-     - reason
+     - rule
    * - tile
-     - 47 um x 188 um
-     - 5,500 um2 of cells at 62%, four times taller than wide
-   * - channel between neighbours, and between the west strip and tile 0
-     - 6 um, eight channels
-     - pin access on both edges, within the specification's 12 um
-   * - east margin
-     - 6 um
-     - room for tile 7's ``out_meta``, ``out_valid`` and ``out_done`` to turn south
+     - 52.272 um x 202.5 um
+     - 62% with the scan flops counted, four times taller than wide
+   * - channel between neighbours, and east margin
+     - 6.048 um
+     - 6 um rounded up to the grid, within the specification's 12 um
    * - west strip
-     - 14 um
-     - 1,089 input flops (about 400 um2) beside their pins
+     - 20.304 um
+     - at least 20 um for the splitter input register's 1,089 flops beside their pins
+   * - die width
+     - 486.864 um
+     - 20.304 + 7 x 58.32 + 52.272 + 6.048, the west strip, seven tile pitches, the last tile and the east margin
+   * - die height
+     - 243.432 um
+     - half the width
    * - south strip
-     - 34 um
-     - about 20,000 cells of the top, and the return path
-   * - die
-     - 444 um x 222 um
-     - 14 + 8 x 6 + 8 x 47 + 6 = 444, and 188 + 34 = 222
+     - 38.88 um
+     - at least 25 um, grown in whole grid steps of 2.16 um while the tiles still fit under the die's top edge
+   * - north margin
+     - 2.052 um
+     - what is left above the tiles
 
-The width is 68 um of strips, channels and margin plus 8 tile widths, and the
-height is the tile height plus the south strip. With tiles four times taller
-than wide, the die is exactly 2:1 when the south strip is half of those 68 um.
+The first routed top was built on tile views of 53.46 um by 207.36 um from an
+earlier tile run, and the same steps gave a die of 497.232 um by 248.616 um,
+with channels of 6.156 um, a west strip of 20.3 um and a south strip of
+41.0 um (see the run record First routed top).
 
 The channels carry only straight wires between facing pins, whose length is
-6 um and whose delay is negligible. Their width only has to let the router reach
-pins on both edges and drop vias between the top's layers, and 6 um does that
-with room to spare.
+about 6 um and whose delay is a few picoseconds. Their width only has to let
+the router reach pins on both edges and drop vias between the top's layers.
 
 Inside a tile
 ~~~~~~~~~~~~~
@@ -315,21 +337,24 @@ Inside a tile
 The 1,112 ``in_*`` bits are ordered along the tile's west edge from south to
 north: valid, done, state, offset, position, metadata, then window bytes 0 to
 127. Each ``out_*`` pin stands at the same height as its ``in_*`` pin on the
-east edge, and the top's ``win_*`` pins follow the same order on its west edge.
-This gives a pin every 0.17 um on the horizontal layers M4 and M6. Bytes 0 to
-31, the packet length and the control fields sit at the south end, near the
-result pins and the south strip.
+east edge, both on M4, and the top's ``win_*`` pins follow the same order on
+its west edge. Because the window runs along the height, the rotator's
+wires run north and south and its levels progress from west to east. The
+wrapped bytes of a rotation cross the datapath's full height, which is part of
+the congestion risk above.
 
-Because the window runs along the height, the rotator's wires run north and
-south and its levels progress from west to east. The wrapped bytes of a rotation
-cross the full height of the tile, which is part of the congestion risk above.
-
-The table, match and field-select logic take about 40% of the tile's cells. They
-cannot sit beside bytes 0 to 31 alone, and spread over the tile the cycle 2
-broadcast fails timing. They form a column about 19 um wide along the full
-height of the tile, beside R0, with R1's lookahead copies along it. From west to
-east a tile holds R0, the table column, the window's pipeline copies and the
-rotator.
+The tile is placed freely. The table, match and field-select logic take about
+40% of the tile's cells and cannot sit beside bytes 0 to 31 alone. We first
+fenced them as a column beside R0 along the tile's height, with the rotator in
+a band of its own, but these regions stretched the rotator's levels over the
+whole height and overloaded M3 and M5 (worst slack at placement -144 ps against
+-59 ps free). Left free, the placer stacks the window pipeline and the rotator
+as a compact block in the north of the tile and puts the table below it, which
+roughly halves the rotator's vertical wiring. R1's lookahead copies still reach
+every entry in cycle 2. The cost is longer wires between that block and the
+pins in the south part of the west and east edges, which the port budgets below
+carry (see the run record Tile placement: table column and rotator band against
+free placement).
 
 Pins
 ~~~~
@@ -396,7 +421,7 @@ counter.
   edge 11.
 - A counter's gate opens on an increment.
 
-A tile therefore holds 2 x ``ENTRIES`` gates, and the top six.
+A tile therefore holds 2 x ``ENTRIES`` gates (72), and the top six.
 
 The top's ``clk`` tree starts at the west pin. Its sinks are the top's own
 registers and the eight tiles' ``clk`` pins, and each tile pin carries that
@@ -404,9 +429,10 @@ tile's internal insertion delay from its timing view. The tree builder balances
 the tiles against the top, so that the registers at both ends of the channel
 paths and of the paths between top and tiles are clocked together. It must keep
 the mean arrivals at the port registers of neighbouring tiles within 30 ps of
-each other, which is the skew that the hold budget below allows. The ``ring_clk`` tree starts at
-the south pin and reaches the top's ring node and the tiles' ``ring_clk`` pins
-in the same way. Each tile builds its own trees from its south-edge clock pins.
+each other, which is the skew that the hold budget below allows. The
+``ring_clk`` tree starts at the south pin and reaches the top's ring node and
+the tiles' ``ring_clk`` pins in the same way. Each tile builds its own trees
+from its south-edge clock pins.
 
 Resets
 ------
@@ -447,16 +473,42 @@ The other domain's synchronizer, which clears its side of the handshakes, takes
 up to 3 more cycles, and one cycle is margin. This gives 8 ``ring_clk`` cycles.
 
 After ``rst_n`` rises, the input stage ignores ``win_valid`` for a fixed
-hold-off that covers the release of all the tiles' synchronizers, and a ring
-node answers a command to a core domain that is in reset with an error status.
+hold-off of eight edges that covers the release of all the tiles'
+synchronizers, and a ring node answers a command to a core domain that is in
+reset with an error status.
+
+In operation ``test_mode`` is 0 and each raw reset reaches only its
+synchronizers. Scan test needs the resets under its own control, so with
+``test_mode`` at 1 each reset acts straight from its pin (see the interface
+specification, section Clocks, resets and modes, which also says when
+``test_mode`` may change). The select between the synchronized reset and the
+raw pin is built from kit cells, two inverters and an AND-OR. Synthesis folded
+a select written in RTL into a complex gate with the raw reset on two of its
+inputs, and timing then traced ``rst_n`` into the datapath even with
+``test_mode`` held at 0.
+
+The reset pins are timed as bounded paths to their synchronizers, with the
+outside budget included: ``rst_n`` within three ``clk`` periods of its pin and
+``ring_rst_n`` within one ``ring_clk`` period. After the clock tree the bound
+on ``rst_n`` counts from the mean register arrival, about 507 ps at the slow
+corner in the first routed top, and a bound of one period left the eight tile
+reset pins 310 ps short (see the run record First routed top). The reset
+reaches only synchronizers, so the longer bound is safe. The synchronizers of
+one reset may then release up to three edges apart, which the hold-off of eight
+edges and the minimum reset length of 8 ``ring_clk`` cycles cover.
 
 Scan
 ----
 
 Every flop is a scan flop. Flops are swapped for scan flops after the floorplan
-and stitched by location after a first global placement. A chain never crosses
-a clock domain, and chains of one level and domain differ in length by at most
-one flop.
+and stitched by location after a first global placement. After the clock tree
+each chain is reordered by clock leaf, with its flops and ports kept. Chains
+stitched by location alone crossed between clock leaves about 5,700 times and
+took 6,853 hold buffers in a tile, and reordering cut that to about 1,060
+crossings and 1,900 buffers (see the run record Tile placement: table column
+and rotator band against free placement). A chain never crosses a clock
+domain, and chains of one level and domain differ in length by at most one
+flop.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +517,7 @@ one flop.
      - domain
      - chains
      - top pins
-     - length at 40 entries (estimate)
+     - length at 36 entries
    * - tile ``k``
      - ``clk``
      - 8
@@ -475,7 +527,7 @@ one flop.
      - ``ring_clk``
      - 1
      - ``scan_in[9k+8]``
-     - about 300
+     - about 220
    * - top
      - ``clk``
      - 4
@@ -527,14 +579,15 @@ A tile's own drop is a few tenths of a percent on a uniform grid, and nearly all
 the resistance lies between the bumps and the tiles, which is why the top gets
 the larger share.
 
-A rough power-virus estimate is 24 mW a tile (2.7 W/mm2) and 200 mW for the
-block, or 286 mA at 0.7 V. A 50 um grid gives the block 36 to 45 bumps,
-depending on where the chip's grid falls. At worst that is 9 columns and 4 rows,
-of which 18 carry VDD, so a VDD bump carries 16 mA on average and about 20 mA
-over the tiles, which draw 192 of the 200 mW. The resistance from a bump to the
-tile pins that it feeds must therefore stay below about 14 mV / 20 mA, or 0.7
-ohm. The top grid is sized for that from the start, with wide, dense M8 and M9
-straps, M7 over each tile M6 strap and several via stacks under each pad.
+A rough power-virus estimate is 24 mW a tile (2.3 W/mm2 over its
+10,585 um2) and 200 mW for the block, or 286 mA at 0.7 V. A 50 um grid gives
+the block 36 to 50 bumps, depending on where the chip's grid falls. At worst
+that is 9 columns and 4 rows, of which 18 carry VDD, so a VDD bump carries
+16 mA on average and about 20 mA over the tiles, which draw 192 of the 200 mW.
+The resistance from a bump to the tile pins that it feeds must therefore stay
+below about 14 mV / 20 mA, or 0.7 ohm. The top grid is sized for that from the
+start, with wide, dense M8 and M9 straps, M7 over each tile M6 strap and several
+via stacks under each pad.
 
 The rotators draw the most current and are also the most congested regions, so
 straps and vias added over them take the rotator's tracks. The hot-spot work
@@ -546,8 +599,9 @@ Timing budgets
 
 Port budgets count from the mean arrival of the clock at the level's port
 registers, which are the splitter input register and the result register at the
-top and R0 and R4 in a tile. Each level is therefore charged for the skew among
-those registers but not for its insertion delay.
+top and R0 and R4 in a tile (see the interface specification, section Splitter
+interface timing). Each level is therefore charged for the skew among those
+registers but not for its insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -555,33 +609,45 @@ those registers but not for its insertion delay.
    * - level
      - ports
      - outside the level
+     - minimum delay
      - inside the level
    * - top
      - ``win_*`` in, ``res_*`` out
-     - 441 ps (65%), minimum 0 ps
+     - 441 ps (65%)
+     - 0 ps
      - 237 ps
    * - top
      - ring, scan and test pins
-     - 45% of their clock's period, minimum 0
+     - 45% of their clock's period
+     - 0 ps
      - 55%
    * - tile
      - ``in_*``
-     - 85% (576 ps), minimum 0 ps
-     - 15% (102 ps)
+     - 75% (508.5 ps)
+     - 30 ps
+     - 25% (169.5 ps)
    * - tile
      - ``out_*``
-     - 30% (203 ps)
-     - 70% (475 ps), held for at least 30 ps
+     - 30% (203.4 ps)
+     - -60 ps
+     - 70% (474.6 ps)
    * - tile
      - ``result_valid``, ``result``, ``result_miss``
      - 50% (339 ps)
+     - 0 ps
      - 50% (339 ps)
    * - tile
-     - ring, scan and test pins
-     - 45% of their clock's period, minimum 0
+     - ``ring_out_*``
+     - 45% of the ``ring_clk`` period
+     - -60 ps
+     - 55%
+   * - tile
+     - other ring, scan and test pins
+     - 45% of their clock's period
+     - 0 ps
      - 55%
 
-Resets are asynchronous at the pins of both levels and are bounded as crossings.
+The resets are bounded as described under Resets.
 
 The splitter sits beyond the packet buffer with no register between, so 441 ps
 of each cycle belong to the splitter and the wire. The 237 ps left inside the
@@ -590,20 +656,39 @@ clock-to-out and the output buffer, with the 20 ps uncertainty. The splitter
 input register and the result register therefore stand within a few microns of
 their pins.
 
+The 5% derates still see the port registers' insertion delay. They charge it
+late on the reference arrival and early on the capturing register, with no
+common path between the two, so about 10% of that latency is lost at each end
+of the splitter interface. In the first routed top the port registers' latency
+was about 507 ps at the slow corner, which cost about 50 ps of the 237 ps, and
+the splitter inputs missed by 20 ps. At the fast corner the same effect forced
+hold delay onto inputs whose minimum delay is 0, and that delay cost setup at
+the slow corner (see the run record First routed top). The top's tree must
+therefore keep the port registers' latency short.
+
 Between tiles the cycle 5 path runs from R4 through six mux levels and the
 output buffer, across the channel, and through the input buffer into the next
-R0. Setup is its risk, so the tile budgets split the cycle as 475 ps for R4 to
-the ``out_*`` pin, 101 ps for the channel, and 102 ps from the ``in_*`` pin to
-R0. The channel wire itself takes a few picoseconds, so the 101 ps mostly cover
-the skew between the two tiles' clock trees and the OCV of two clock paths that
-share no common point.
+R0. Setup is its risk. With T the 678 ps period, the sending tile has
+0.70T - 20 = 454.6 ps from R4 to its ``out_*`` pin after the setup
+uncertainty, and the receiving tile has 0.25T - 20 = 149.5 ps from its
+``in_*`` pin to R0. Each tile's outside budget is 5% of the period (33.9 ps)
+larger than the other tile's inside share, and that 5% is left for the channel
+wire and the skew between the two tiles' clocks. Neither level times it on its
+own, so the flat timing run checks the whole path.
+
+The inputs first had 85% of the period outside. That left 82 ps inside, of
+which the derates on the tile's clock latency of 220 to 240 ps took about
+24 ps, while hold with a minimum delay of 0 needed about 32 ps of delay at the
+fast corner, or about 60 ps at the slow one. No placement met both (see the run
+record Routed tile: the stage input budget).
 
 The fields that bypass the rotator cross the channel register to register, so
-hold is their risk. The ``out_*`` pins must hold their old value for at least
-30 ps after the mean clock arrival at the tile's port registers, ``in_*`` may
-change from that arrival on, and the top's tree keeps neighbouring tiles within
-30 ps of each other. The two budgets then meet at all corners, and the flat timing
-run checks this across the channels.
+hold is their risk. The ``out_*`` pins hold their old value for 70 ps after
+the mean clock arrival at the sending tile's port registers (the minimum output
+delay of -60 ps and the 10 ps hold uncertainty). The receiving tile credits
+30 ps of that as its minimum input delay, which is the 70 ps less 30 ps of skew
+between neighbouring tiles and its own 10 ps of hold uncertainty. The ring
+outputs are held in the same way, because the ring also runs from tile to tile.
 
 Synthesis may use all threshold voltages, and the flow holds SLVT cells to the
 specification's 32%.
@@ -612,20 +697,23 @@ Table size
 ----------
 
 ``ENTRIES`` bounds the protocols recognized, and the specification accepts 8 to
-48. It is set once, after trial synthesis, to bring the eight tiles and the top
-nearest to 300,000 placed cells.
+48. It is set once, after trial synthesis, by this rule:
 
-1. Synthesize the tile at 8 and at 40 entries and the top on its own.
-2. Place the tile at both sizes, and scale the synthesized counts by the cells
-   that placement adds.
+1. Synthesize the tile at several sizes and the top on its own.
+2. Place the tile, and scale the synthesized counts by the cells that placement
+   adds.
 3. Take the tile's count as a straight line in ``ENTRIES``, and choose the value
-   from 8 to 48 that brings eight tiles plus the top nearest to 300,000.
+   from 8 to 48 that brings eight tiles plus the top nearest to 300,000 placed
+   cells, but not below the entries that the fullest stage of the reference
+   model's protocol program needs.
 
-The top never overrides the value. The first estimates (35,000 cells a
-tile at 40 entries, 20,000 at the top and about 190,000 in all at 8 entries) put
-an entry at about 430 cells and the rest of a tile at about 17,800, which gives
-40. The measured counts and the value chosen are recorded with the run that set
-them.
+Trial synthesis gave about 394 cells an entry on a base of about 18,800 cells a
+tile, and placement adds about 11%. At 36 entries a tile synthesizes to 33,103
+cells and the top to 10,584 of its own, which gives about
+8 x 36,800 + 11,700 = 306,000 placed cells. At 40 entries the block would be
+about 319,000. 34 or 35 entries would land nearer 300,000, but stage 3 of the
+protocol program needs 36, so ``ENTRIES`` is 36 (see the run record Trial
+synthesis and the table size). The top never overrides the value.
 
 Verification
 ------------
@@ -640,7 +728,7 @@ Two self-checking testbenches follow, written from the specification by
 someone other than the RTL's author. The tile bench drives one ``parse_stage``
 and its ring node. The top bench drives ``parser`` with its eight tiles, the
 splitter bus and a ring host. Both print their measured figures as ``FIGURE``
-lines and end with ``BENCH PASS``.
+lines and end with ``BENCH PASS``. The figures below were measured on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -648,15 +736,19 @@ lines and end with ``BENCH PASS``.
    * - bench
      - figure
      - target
+     - measured
    * - tile
      - ``stage_latency_cycles``, from the edge at which R0 captures to the edge at which the next tile's R0 would
      - at most 5
+     - 5 in every run
    * - top
      - ``latency_cycles``, from the splitter input register to the result register
      - at most 45
+     - 43
    * - top
-     - ``packets_per_cycle``, over the power-virus run
+     - ``packets_per_cycle``, over the workload run
      - at least 1
+     - 1.0
 
 Cases
 ~~~~~
@@ -665,47 +757,51 @@ Cases
    :header-rows: 1
 
    * - case
-     - bench
+     - bench runs
    * - each length form against the model: IPv4 IHL 5 and 15, IPv6 extension, AH, Geneve with option length 0 (8 bytes), TCP
-     - tile
+     - tile ``lengths``
    * - GRE with all eight C, K and S patterns for three payload types, using three entries
-     - tile
+     - tile ``gre``
    * - clamp (IPv6 extension length byte 255), header beyond the window, header beyond the packet
-     - tile
+     - tile ``lengths``
    * - miss, end state ``8'hFF``, header type 0, two hits where the lower index wins, offsets 29 to 31
-     - tile
+     - tile ``lengths``
    * - inactive stage (``in_valid`` 0 or ``in_done`` 1) passes the window unrotated with a zero result
-     - tile
+     - tile ``lengths``
+   * - the protocol program's table of each stage, and random tables
+     - tile ``program``, ``random`` (seeds 1 and 2)
+   * - every entry reading each length-field byte, random result fields and their complements, keys one compared bit away, then a ring reset
+     - tile ``entries``
    * - commit swept across every cycle offset around a hitting packet, and with ``rst_n`` acting in each commit cycle
-     - tile
+     - tile ``commit``, ``commit_reset``
    * - staging write refused, then COMMIT and further words refused with status 4 until W0 is written again
-     - tile
+     - tile ``ring``, top ``ring``
    * - COMMIT with an entry index at or above ``ENTRIES``, and other bad addresses
-     - tile
+     - tile ``ring``, top ``ring``
    * - each reset alone in mid-traffic, and both together, at the minimum length and from a random start state
-     - both
+     - tile ``resets``, top ``resets`` (seeds 6 and 7)
    * - each reset released in each cycle of a transfer between the clocks, with no replayed write afterwards
-     - both
+     - tile ``resets``, top ``commit_reset``
    * - an access in the first cycle after each reset ends (first packet, first ring word, first core-domain command)
-     - both
+     - tile ``resets``, top ``resets``
    * - ``result_miss`` and the miss counter on a lookup miss
-     - both
+     - tile ``lengths``, top ``counters``
    * - a seven-header tunnel followed by Ethernet, IPv4, TCP, with slots 3 to 7 empty
-     - top
-   * - counters read as 0 after an idle core reset, and a read in the cycle of an increment
-     - top
+     - top ``traffic`` (seeds 1 and 2)
+   * - counters read as 0 after an idle core reset, a read in the cycle of an increment, a preset below 2\ :sup:`32` read across the carry, and the wrap at 2\ :sup:`48`
+     - top ``counters``
    * - two reads and two writes to one node at 1 to 4 ring cycles' spacing, at random phase, with busy and repeat
-     - top
+     - top ``ring``
    * - ``rst_n`` falling in each ring cycle around a COMMIT, with the entry new or the error reported
-     - top
+     - top ``commit_reset``
    * - a hop count beyond the last node, and control code 3 passed on
-     - top
+     - top ``ring``
    * - power-virus workload
-     - both
+     - tile ``workload``, top ``workload``
 
-The carry of a counter from bit 31 into bit 32 takes 2\ :sup:`32` packets,
-which no bench run reaches. It is covered by a separate directed simulation
-that preloads a counter below the carry and reads both words across it.
+The carry of a counter from bit 31 into bit 32 would take 2\ :sup:`32`
+packets. The counters are writable, so the ``counters`` run presets one just
+below the carry and reads both words across it.
 
 Power-virus workload
 ~~~~~~~~~~~~~~~~~~~~
@@ -721,6 +817,8 @@ and IR analysis of both levels.
 
 Other runs
 ~~~~~~~~~~
+
+The runs below have no record yet.
 
 - Mutants and coverage are run on both benches as sign-off requires. A
   surviving mutant gets a better test.

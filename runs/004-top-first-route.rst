@@ -1,7 +1,8 @@
 First routed top
 ================
 
-The top was routed on the tile's 36-entry views (die 497.232 x 248.616 um,
+The top was routed on the views of an earlier tile run (run 8, 53.46 x 207.36 um),
+before the routed tile of run 11 (die 497.232 x 248.616 um,
 2:1; tiles 53.46 x 207.36 um in one row in R0; channels 6.156 um; west strip
 20.3 um; south strip 41.0 um, grown to reach the ratio).
 
