@@ -9,6 +9,17 @@ if {![gui::enabled]} {
     foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
   }
   read_def $::env(RESULTS_DIR)/$::env(IMAGE_STAGE).def
+
+  # The DEF holds no global routes, so the global-route stage is routed again
+  # here with the platform's layer adjustments, for its congestion map.
+  set ::routed 0
+  if {$::env(IMAGE_STAGE) eq "5_1_grt"} {
+    if {[catch {source $::env(FASTROUTE_TCL); global_route -allow_congestion} message]} {
+      utl::warn FLW 941 "No congestion map: $message"
+    } else {
+      set ::routed 1
+    }
+  }
   gui::show "source [info script]" false
 } else {
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
@@ -40,6 +51,14 @@ if {![gui::enabled]} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -resolution $resolution $prefix.density.png
   gui::set_display_controls "Heat Maps/Placement Density" visible false
+  if {$::routed} {
+    gui::set_heatmap Routing rebuild
+    gui::set_heatmap Routing ShowLegend 1
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    save_image -resolution $resolution $prefix.routing.png
+    gui::dump_heatmap Routing $prefix.routing.csv
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+  }
 
   # Clock nets and their cells
   gui::set_display_controls "Shape Types/Routing/*" visible true

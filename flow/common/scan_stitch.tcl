@@ -69,6 +69,7 @@ dict for {key members} $stages {
 }
 
 set buffer_master [$db findMaster $scan_buffer]
+set scan_buffers {}
 
 # Port buffers for the static test inputs
 # The flow's port buffering leaves out inputs under case analysis, and every
@@ -81,6 +82,7 @@ foreach port $scan_static_ports {
   set first_master [[[lindex $loads 0] getInst] getMaster]
   if {[llength $loads] == 1 && [string match BUF* [$first_master getName]]} continue
   set buffer [odb::dbInst_create $block $buffer_master ${port}_buffer]
+  lappend scan_buffers $buffer
   $buffer setLocation {*}[scan_center $term]
   $buffer setPlacementStatus PLACED
   set buffered [odb::dbNet_create $block ${port}_buffered]
@@ -153,6 +155,7 @@ dict for {port chains} $scan_domains {
       $in_term connect $in_net
     }
     set in_buffer [odb::dbInst_create $block $buffer_master scan_in${chain}_buffer]
+    lappend scan_buffers $in_buffer
     $in_buffer setLocation {*}[scan_center $in_term]
     $in_buffer setPlacementStatus PLACED
     [$in_buffer findITerm A] connect $in_net
@@ -203,6 +206,7 @@ dict for {port chains} $scan_domains {
       odb::dbInst_destroy $inst
     }
     set out_buffer [odb::dbInst_create $block $buffer_master scan_out${chain}_buffer]
+    lappend scan_buffers $out_buffer
     $out_buffer setLocation {*}[scan_center $out_term]
     $out_buffer setPlacementStatus PLACED
     [$out_buffer findITerm A] connect $previous
@@ -214,3 +218,20 @@ dict for {port chains} $scan_domains {
 }
 close $chain_file
 puts "Scan stitch: $synchronizers synchronizers kept in stage order, scan_en on [$enable_net getName]"
+
+# Supply pins of the port and chain buffers
+# global_connect finds no connection rules in this step, so the pins are
+# joined to the block's own supply nets directly.
+set supply_nets {}
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND} && ![dict exists $supply_nets $type]} { dict set supply_nets $type $net }
+}
+foreach inst $scan_buffers {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {![dict exists $supply_nets $type]} continue
+    $iterm connect [dict get $supply_nets $type]
+    $iterm setSpecial
+  }
+}

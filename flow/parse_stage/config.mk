@@ -13,8 +13,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/parse_stage_func.sdc
 export TILE_SDC = $(SDC_FILE)
 
 # Libraries and corners
-# LVT is named first, so flops, clock buffers, taps and fill are LVT. The
-# RTL's clock gate wrapper names the kit's RVT gate, so RVT is read too.
+# LVT is named first, so flops, taps and fill are LVT. The RTL's clock gate
+# wrapper names the kit's RVT gate, so RVT is read too.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -44,13 +44,18 @@ export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 
 # Clock tree
+# The clock buffers and gates are SLVT, which makes the tree about 25 ps
+# shorter than in LVT at SS. Port budgets and the top's tree pay the 5%
+# derates on all of its latency.
 export PRE_CTS_TCL = $(TILE_FLOW)/cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 # Hold inside a tile reads a few picoseconds worse in flat timing across the
 # two levels than in the tile alone.
 export HOLD_SLACK_MARGIN = 10
-# Rotator outputs lost up to 40 ps from the placed estimate to the routed
-# extraction, so repair before routing aims that much past zero.
-export SETUP_SLACK_MARGIN = 40
+# Repair before routing aims 20 ps past zero for setup. The stage inputs take
+# no more, because their hold buffers at FF cost setup at SS, and with an aim
+# of 40 ps hold repair stopped 6 ps short of its margin there.
+export SETUP_SLACK_MARGIN = 20

@@ -1,9 +1,9 @@
 # Clock tree
 
-# Clock gates to the flops' threshold voltage. The RTL's wrapper names the
-# kit's RVT gate, and every cell on the clock path is LVT.
+# Clock gates to the threshold voltage of the clock buffers. The RTL's
+# wrapper names the kit's RVT gate.
 set block [ord::get_db_block]
-set clock_vt [lindex [split $::env(TAP_CELL_NAME) _] end]
+set clock_vt [lindex [split [lindex $::env(CTS_BUF_LIST) 0] _] end]
 foreach inst [$block getInsts] {
   if {![regexp {^(ICG\w+_ASAP7_75t_)(\w+)$} [[$inst getMaster] getName] -> stem vt] || $vt eq $clock_vt} continue
   $inst swapMaster [[ord::get_db] findMaster $stem$clock_vt]

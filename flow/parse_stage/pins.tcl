@@ -10,8 +10,10 @@ proc port_field {name} {
   return [list $name 0]
 }
 
-# Track positions in microns, evenly spread over an edge with a gap at each corner.
-proc edge_tracks {tech block layer_name axis low high count} {
+# Track positions in microns along an edge, between low and high. With a step
+# the positions are packed from the high end on every step-th track, otherwise
+# they are spread evenly.
+proc edge_tracks {tech block layer_name axis low high count {step 0}} {
   set grid [$block findTrackGrid [$tech findLayer $layer_name]]
   set dbu [$block getDbUnitsPerMicron]
   set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
@@ -19,21 +21,32 @@ proc edge_tracks {tech block layer_name axis low high count} {
   foreach track $tracks {
     if {$track >= $low && $track <= $high} { lappend usable $track }
   }
-  if {[llength $usable] < $count} {
+  set needed [expr {$step > 0 ? ($count - 1) * $step + 1 : $count}]
+  if {[llength $usable] < $needed} {
     utl::error FLW 901 "$count pins need more than the [llength $usable] $layer_name tracks of the edge"
   }
-  set step [expr {double([llength $usable] - 1) / max($count - 1, 1)}]
   set positions {}
+  if {$step > 0} {
+    set top [expr {[llength $usable] - 1}]
+    for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
+      lappend positions [expr {[lindex $usable [expr {$top - $i * $step}]] / double($dbu)}]
+    }
+    return $positions
+  }
+  set spread [expr {double([llength $usable] - 1) / max($count - 1, 1)}]
   for {set i 0} {$i < $count} {incr i} {
-    lappend positions [expr {[lindex $usable [expr {int(round($i * $step))}]] / double($dbu)}]
+    lappend positions [expr {[lindex $usable [expr {int(round($i * $spread))}]] / double($dbu)}]
   }
   return $positions
 }
 
 # West and east edges
-# The small stage fields come first from the south, then the window bit by
-# bit, so that byte 0 is nearest the result and ring pins and each byte's
-# rotator wires run north and south.
+# The placer stacks the window's registers and rotator in the north of the
+# tile and the table below them, so the stage pins are packed from the north
+# corner on every second M4 track, over that datapath. Far pins cost the
+# rotator's outputs long wires. From the south the small fields come first,
+# next to the table, then the window bit by bit, so that each byte's rotator
+# wires run north and south.
 set field_order {valid done state offset pos meta window}
 set west {}
 foreach bterm [$block getBTerms] {
@@ -51,7 +64,7 @@ set west [lsort -real -index 0 [lsort -integer -index 1 $west]]
 
 set corner_gap [expr {int(1.0 * $dbu)}]
 set ys [edge_tracks $tech $block M4 y [expr {[$die yMin] + $corner_gap}] \
-  [expr {[$die yMax] - $corner_gap}] [llength $west]]
+  [expr {[$die yMax] - $corner_gap}] [llength $west] 2]
 set west_x [expr {[$die xMin] / double($dbu)}]
 set east_x [expr {[$die xMax] / double($dbu)}]
 foreach entry $west y $ys {
