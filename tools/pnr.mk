@@ -17,8 +17,8 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 pnr_results = build/$(1)/flow/results/asap7/$(1)/base
 
 # The tree builder spends skew on timing unless it is bounded. The buffers
-# are the level's own CTS_BUF_LIST, read inside the flow.
-PNR_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+# are the level's own CTS_BUF_LIST and CTS_ROOT_BUF, read inside the flow.
+PNR_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -root_buf $$(or $$(CTS_ROOT_BUF),BUFx16f_ASAP7_75t_L) -max_skew 30
 
 # Stage database to DEF, and pictures by OpenROAD from the DEF
 pnr_def = $(call pnr_flow,$(1)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
