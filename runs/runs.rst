@@ -98,3 +98,33 @@ of the decisive runs are beside this table.
      - 0
      - 20,665 cells of its own
      - 004-top-first-route
+   * - tile 12
+     - tile
+     - final
+     - -6.8
+     - -20.8
+     - +0.2
+     - 147 edges over adjusted capacity, free tracks
+     - 0
+     - 7,023 um2, 39,310 cells
+     - 005-tile-closed
+   * - tile 13
+     - tile
+     - final
+     - +35.6
+     - 0
+     - +4.4 (sign-off shift hold -11.2)
+     - 53 edges, free tracks
+     - 0
+     - 7,053 um2, 39,677 cells
+     - 005-tile-closed
+   * - tile 17
+     - tile
+     - final, sign-off layout checks
+     - +22.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 58 edges, free tracks
+     - 0
+     - 6,967 um2, 39,081 cells
+     - 005-tile-closed
