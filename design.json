@@ -67,7 +67,9 @@
       "+test=ring +seed=4",
       "+test=commit_reset +seed=5",
       "+test=resets +seed=6",
-      "+test=resets +seed=7"
+      "+test=resets +seed=7",
+      "+test=tables +seed=8",
+      "+test=test_mode +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

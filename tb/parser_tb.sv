@@ -114,6 +114,17 @@ module parser_tb;
   logic [31:0] table_words [STAGES][MAX_ENTRIES][4];
   bit table_valid [STAGES][MAX_ENTRIES];
 
+  // Commit sweep of the random tables
+  int step_count;
+  int step_packets;
+  int first_step_record;
+  int step_tile [MAX_STEPS];
+  int step_entry [MAX_STEPS];
+  logic [31:0] step_words [MAX_STEPS][4];
+  bit step_valid [MAX_STEPS];
+  int step_tag [MAX_STEPS];
+  bit step_new_seen [MAX_STEPS];
+
   // What the bench knows of each entry in the design
   logic [31:0] shadow_words [STAGES][MAX_ENTRIES][4];
   bit shadow_valid [STAGES][MAX_ENTRIES];
@@ -128,6 +139,7 @@ module parser_tb;
   int table_mode;
   int start_mode;
   int cut_stage;
+  bit second_table;
   packet_expect_t expected_q[$];
   int ring_fall_cycles[$];
   longint count_low [CLASSES];
@@ -218,6 +230,11 @@ module parser_tb;
     if (res_meta !== expected.meta)
       fail($sformatf("res_meta %h, expected %h", res_meta, expected.meta));
 
+    if (expected.step >= 0) begin
+      check_step_result(expected);
+      return;
+    end
+
     // Packets in flight when a ring reset clears the tables see them cleared from some stage on
     prefix = 0;
     foreach (ring_fall_cycles[index])
@@ -278,6 +295,59 @@ module parser_tb;
     end
   endfunction
 
+  // A packet of a commit step sees the entry as it was before the COMMIT
+  // (vector a) or after it (vector b), never a mix. It sees the old entry if
+  // it came in before the COMMIT header reached the ring, the new one if it
+  // came in after the transfer must have completed, and never the old entry
+  // after the new one.
+  function automatic void check_step_result(packet_expect_t expected);
+    logic [127:0] old_vector;
+    logic [127:0] new_vector;
+    logic [7:0] old_flags;
+    logic [7:0] new_flags;
+    logic [7:0] low_flags;
+    logic [7:0] high_flags;
+    real header_ns;
+    real done_ns;
+    bit is_old;
+    bit is_new;
+    int step;
+    step = expected.step;
+    old_vector = record_vector(records[expected.record], 0);
+    new_vector = record_vector(records[expected.record], 1);
+    old_flags = record_flags(records[expected.record], 0);
+    new_flags = record_flags(records[expected.record], 1);
+    header_ns = commands[step_tag[step]].taken_ns;
+    done_ns = header_ns + (step_tile[step] + 2 + SAFE_SPACING) * RING_PERIOD;
+    is_old = res_vector === old_vector;
+    is_new = res_vector === new_vector;
+    if (!is_old && !is_new)
+      fail($sformatf("step %0d, tile %0d entry %0d: res_vector %h, neither the old %h nor the new %h (meta %h)",
+                     step, step_tile[step], step_entry[step], res_vector, old_vector, new_vector, expected.meta));
+    else if (!is_old && (header_ns < 0.0 || expected.capture_ns < header_ns))
+      fail($sformatf("step %0d, tile %0d entry %0d: res_vector %h before the COMMIT, expected the old %h",
+                     step, step_tile[step], step_entry[step], res_vector, old_vector));
+    else if (!is_new && header_ns >= 0.0 && expected.capture_ns > done_ns)
+      fail($sformatf("step %0d, tile %0d entry %0d: res_vector %h after the COMMIT, expected the new %h",
+                     step, step_tile[step], step_entry[step], res_vector, new_vector));
+    else if (!is_new && step_new_seen[step])
+      fail($sformatf("step %0d, tile %0d entry %0d: old entry seen after the new one", step, step_tile[step],
+                     step_entry[step]));
+    if (is_new && !is_old)
+      step_new_seen[step] = 1;
+
+    low_flags = is_old && is_new ? old_flags & new_flags : is_new ? new_flags : old_flags;
+    high_flags = is_old && is_new ? old_flags | new_flags : is_new ? new_flags : old_flags;
+    if (!is_old && !is_new)
+      high_flags = old_flags | new_flags;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (low_flags[index])
+        count_low[index]++;
+      if (high_flags[index])
+        count_high[index]++;
+    end
+  endfunction
+
   function automatic void clear_core_expectations();
     expected_q.delete();
     for (int index = 0; index < CLASSES; index++) begin
@@ -330,11 +400,15 @@ module parser_tb;
     // Packet accepted at this edge
     if (core_checking && win_valid === 1'b1 && core_high_edges >= HOLD_OFF) begin
       expected.capture = cycle;
+      expected.capture_ns = $realtime;
       expected.record = drive_record;
       expected.meta = win_meta;
       expected.empty = table_mode == TABLES_CLEARED;
-      expected.zero_start = start_mode != START_PROGRAMMED;
+      expected.zero_start = start_mode != START_PROGRAMMED || second_table;
       expected.cut_stage = cut_stage;
+      expected.step = -1;
+      if (first_step_record >= 0 && drive_record >= first_step_record)
+        expected.step = (drive_record - first_step_record) / step_packets;
       expected_q.push_back(expected);
       accepted_total++;
       if (window_open) begin
@@ -376,6 +450,9 @@ module parser_tb;
     int low;
     high = rst_high_at.exists(reach) ? rst_high_at[reach] : 0;
     low = rst_low_at.exists(reach) ? rst_low_at[reach] : 0;
+    // test mode takes each reset straight from its pin
+    if (test_mode)
+      return high > 0 ? 1 << STATUS_DONE : 1 << STATUS_RESET;
     if (high >= RING_HOLD_OFF)
       return 1 << STATUS_DONE;
     if (high > 0)
@@ -472,7 +549,8 @@ module parser_tb;
             fail($sformatf("FETCH hop %0d with status %0d returned data %h, expected 0", command.hop,
                            commands[expected.tag].status, ring_out_data));
         end else if (command.check_data && ring_out_data !== command.expect_data) begin
-          fail($sformatf("FETCH hop %0d returned %h, expected %h", command.hop, ring_out_data, command.expect_data));
+          fail($sformatf("FETCH hop %0d (address field %h) returned %h, expected %h", command.hop, command.address,
+                         ring_out_data, command.expect_data));
         end
       end
       default: begin
@@ -514,8 +592,10 @@ module parser_tb;
     end
 
     // Word captured by the top node at this edge
+    if (ring_in_tag >= 0 && ring_in_ctl == CTL_HEADER)
+      commands[ring_in_tag].taken_ns = $realtime;
     if (ring_in_tag >= 0 && ring_in_ctl != CTL_IDLE) begin
-      if (ring_checking && ring_high_edges >= RING_HOLD_OFF) begin
+      if (ring_checking && ring_high_edges >= (test_mode ? 1 : RING_HOLD_OFF)) begin
         expected.tag = ring_in_tag;
         expected.capture = ring_cycle;
         expected.ctl = ring_in_ctl;
@@ -574,6 +654,7 @@ module parser_tb;
     command.response = 0;
     command.header_seen = 0;
     command.with_data = 1;
+    command.taken_ns = -1.0;
     commands.push_back(command);
     push_word(CTL_RESERVED, data, commands.size() - 1);
     return commands.size() - 1;
@@ -606,6 +687,7 @@ module parser_tb;
     command.response = 'x;
     command.header_seen = 0;
     command.with_data = with_data;
+    command.taken_ns = -1.0;
     tag = commands.size();
     commands.push_back(command);
     slot = next_slot();
@@ -677,11 +759,12 @@ module parser_tb;
     transact(OP_FETCH, hop, int'(random32() & 32'hFFFF), random32(), STATUS_DONE, status, value);
   endtask
 
-  task automatic read_expect(int hop, int address, logic [31:0] expected, string what);
+  task automatic read_expect(int hop, int address, logic [31:0] expected, string what,
+                             logic [31:0] compared = 32'hFFFF_FFFF);
     logic [31:0] value;
     read_register(hop, address, value);
-    if (value !== expected)
-      fail($sformatf("%s reads %h, expected %h", what, value, expected));
+    if ((value & compared) !== (expected & compared))
+      fail($sformatf("%s reads %h, expected %h", what, value & compared, expected & compared));
   endtask
 
   function automatic logic [31:0] readback_word(logic [31:0] words [4], bit valid, int word);
@@ -815,12 +898,14 @@ module parser_tb;
   // Cases and tables
   //--------------------------------------------------------------------------
 
-  task automatic load_cases(string packet_file);
+  task automatic load_cases(string table_file, string packet_file);
     table_line_t line;
     for (int index = 0; index < TABLE_LINES; index++)
       table_lines[index] = {LINE_END, 152'd0};
-    $readmemh("tests/cases/top_tables.hex", table_lines);
+    $readmemh(table_file, table_lines);
     table_entries = 0;
+    step_count = 0;
+    step_packets = 1;
     for (int index = 0; index < TABLE_LINES; index++) begin
       line = table_lines[index];
       if (line[159:152] == LINE_END)
@@ -840,11 +925,20 @@ module parser_tb;
             table_words[line[151:144]][line[143:136]][word] = line[127 - 32 * word -: 32];
           table_valid[line[151:144]][line[143:136]] = line[128];
         end
+        LINE_COMMIT: begin
+          step_tile[step_count] = int'(line[151:144]);
+          step_entry[step_count] = int'(line[143:136]);
+          step_valid[step_count] = line[128];
+          for (int word = 0; word < 4; word++)
+            step_words[step_count][word] = line[127 - 32 * word -: 32];
+          step_count++;
+        end
+        LINE_STEP_PACKETS: step_packets = int'(line[127:96]);
         default: fail($sformatf("unknown table line %h", line));
       endcase
     end
     if (table_entries == 0)
-      fail("tests/cases/top_tables.hex holds no entry count");
+      fail($sformatf("%s holds no entry count", table_file));
 
     for (int index = 0; index < MAX_RECORDS; index++)
       records[index] = {CONTROL_END, 1360'd0};
@@ -854,6 +948,13 @@ module parser_tb;
       record_count++;
     if (record_count == 0)
       fail($sformatf("%s holds no packet", packet_file));
+    first_step_record = -1;
+    for (int index = record_count - 1; index >= 0; index--)
+      if (record_control(records[index]) == CONTROL_STEP)
+        first_step_record = index;
+    if (first_step_record >= 0 && record_count - first_step_record != step_count * step_packets)
+      fail($sformatf("%s holds %0d commit-step packets for %0d steps of %0d", packet_file,
+                     record_count - first_step_record, step_count, step_packets));
   endtask
 
   // Entry count of the tiles: an entry read at or above it is a bad address
@@ -1050,7 +1151,10 @@ module parser_tb;
     @(negedge ring_clk);
     for (int index = 0; index < 6; index++)
       push_word(2'(random32()), random32(), -1);
-    push_packets(random_range(0, record_count - 1), 40, 20);
+    // In test mode the input stage's hold-off starts from the pin, so no
+    // packet is driven near the release
+    if (!test_mode)
+      push_packets(random_range(0, record_count - 1), 40, 20);
     fall_time = 0.0;
     if (random32() & 1) begin
       raise_resets(1, 0);
@@ -1594,6 +1698,81 @@ module parser_tb;
     step("rst_n around a READ");
     for (int offset = -3; offset <= 10; offset++)
       reset_around_read(offset);
+
+    core_reset_every_tile();
+  endtask
+
+  // rst_n after one completed COMMIT in every tile, with other staging words
+  // written since, must not make any node execute its last command again.
+  // Then rst_n falls just before a COMMIT reaches each tile in turn, which
+  // abandons the transfer and leaves the entry as it was.
+  task automatic core_reset_every_tile();
+    int entry_of [STAGES];
+    logic [31:0] words [STAGES][4];
+    logic [31:0] staged [STAGES][4];
+    logic [31:0] read_words [4];
+    logic [31:0] value;
+    int status;
+    int tag;
+    int reach;
+
+    step("rst_n after a COMMIT in every tile");
+    pulse_resets(1, 0);
+    wait_ready();
+    for (int tile = 0; tile < STAGES; tile++) begin
+      entry_of[tile] = random_range(0, dut_entries - 1);
+      for (int word = 0; word < 4; word++)
+        words[tile][word] = random_entry_word(word);
+      load_entry(tile, entry_of[tile], words[tile]);
+    end
+    for (int tile = 0; tile < STAGES; tile++)
+      for (int word = 0; word < 4; word++) begin
+        staged[tile][word] = random_entry_word(word);
+        write_register(tile + 1, ADDR_STAGING + word, staged[tile][word]);
+      end
+    pulse_resets(1, 0);
+    wait_ready();
+    for (int tile = 0; tile < STAGES; tile++) begin
+      fetch(tile + 1, status, value);
+      if (status != STATUS_DONE)
+        fail($sformatf("tile %0d FETCH status %0d after rst_n with no transfer outstanding", tile, status));
+      read_entry(tile, entry_of[tile], read_words);
+      for (int word = 0; word < 4; word++)
+        if (read_words[word] !== readback_word(words[tile], 1, word))
+          fail($sformatf("tile %0d entry %0d word %0d reads %h after rst_n, expected %h (staging word %h)", tile,
+                         entry_of[tile], word, read_words[word], readback_word(words[tile], 1, word),
+                         staged[tile][word]));
+      for (int word = 0; word < 4; word++)
+        read_expect(tile + 1, ADDR_STAGING + word, staged[tile][word],
+                    $sformatf("tile %0d staging word %0d after rst_n", tile, word));
+    end
+
+    for (int tile = 0; tile < STAGES; tile++) begin
+      if (tile == 0)
+        step("rst_n as a COMMIT reaches each tile");
+      @(negedge ring_clk);
+      while (next_slot() < node_ready_slot[tile + 1])
+        push_idle(1);
+      push_idle(6);
+      reach = next_slot() + 1 + tile + 1;
+      tag = push_command(OP_WRITE, tile + 1, ADDR_COMMIT, 32'h100 | 32'(entry_of[tile]), EXPECT_CORE, 0);
+      // taken at ring edge 1 after the fall in even tiles, edge 2 in odd ones
+      at_ring_cycle(reach - 1 - tile % 2, 0.3 + random_range(0, 3000) * 0.001);
+      drop_resets(1, 0);
+      raise_resets(1, 0);
+      wait_ready();
+      wait_command(tag);
+      if (!rst_low_at.exists(reach) || rst_low_at[reach] != 1 + tile % 2)
+        fail($sformatf("COMMIT to tile %0d was not taken at ring edge %0d after rst_n fell", tile, 1 + tile % 2));
+      fetch(tile + 1, status, value);
+      if (status != STATUS_RESET)
+        fail($sformatf("tile %0d FETCH status %0d after rst_n abandoned a COMMIT, expected 3", tile, status));
+      read_entry(tile, entry_of[tile], read_words);
+      for (int word = 0; word < 4; word++)
+        if (read_words[word] !== readback_word(words[tile], 1, word))
+          fail($sformatf("tile %0d entry %0d word %0d reads %h after rst_n abandoned a COMMIT, expected %h", tile,
+                         entry_of[tile], word, read_words[word], readback_word(words[tile], 1, word)));
+    end
   endtask
 
   task automatic reset_around_read(int offset);
@@ -1810,6 +1989,242 @@ module parser_tb;
     ring_idle(SAFE_SPACING);
   endtask
 
+
+  //--------------------------------------------------------------------------
+  // Random tables
+  //--------------------------------------------------------------------------
+
+  function automatic void push_range(int first, int count, int gap_percent);
+    for (int index = first; index < first + count; index++) begin
+      while (gap_percent > 0 && random_range(0, 99) < gap_percent)
+        packet_queue.push_back(-1);
+      packet_queue.push_back(index);
+    end
+  endfunction
+
+  // The words chosen of every entry in every tile, the READs of all tiles
+  // interleaved. A FETCH carries the entry's address, which the node ignores,
+  // so that a mismatch names it.
+  task automatic readback_all(logic [3:0] words);
+    int tag;
+    int address;
+    @(negedge ring_clk);
+    for (int entry = 0; entry < table_entries; entry++)
+      for (int word = 0; word < 4; word++) begin
+        if (!words[word])
+          continue;
+        address = ADDR_ENTRY + 4 * entry + word;
+        for (int tile = 0; tile < STAGES; tile++)
+          void'(push_command(OP_READ, tile + 1, address, random32(), STATUS_DONE, 1));
+        for (int tile = 0; tile < STAGES; tile++)
+          tag = push_command(OP_FETCH, tile + 1, address, random32(), STATUS_DONE, 1, 1,
+                             readback_word(shadow_words[tile][entry], shadow_valid[tile][entry], word));
+      end
+    wait_command(tag);
+    wait_ring_idle();
+  endtask
+
+  // Traffic phases, each after its own START_STATE and START_OFFSET, checked
+  // against table A or table B
+  task automatic run_phases(bit second);
+    logic [31:0] start;
+    int index;
+    int first;
+    int phase;
+    wait_traffic_drained();
+    second_table = second;
+    index = 0;
+    phase = 0;
+    while (index < record_count && record_control(records[index]) != CONTROL_STEP) begin
+      if (record_control(records[index]) == CONTROL_START) begin
+        wait_traffic_drained();
+        start = records[index][31:0];
+        write_start(second ? start[31:24] : start[15:8], second ? start[20:16] : start[4:0]);
+        set_modes(START_PROGRAMMED, TABLES_PROGRAMMED);
+        index++;
+        phase++;
+        continue;
+      end
+      first = index;
+      while (index < record_count && record_control(records[index]) == CONTROL_PACKET)
+        index++;
+      push_range(first, index - first, phase % 4 == 1 ? 30 : 0);
+    end
+    wait_traffic_drained();
+  endtask
+
+  // Every entry of every tile committed from table A to table B, one at a
+  // time, under back-to-back packets aimed at that entry from before its
+  // first staging write until the transfer must have completed
+  task automatic commit_sweep();
+    int tile;
+    int group;
+    int slots;
+    int count;
+    wait_traffic_drained();
+    second_table = 0;
+    write_start(program_start_state, program_start_offset);
+    set_modes(START_PROGRAMMED, TABLES_PROGRAMMED);
+    for (int number = 0; number < step_count; number++) begin
+      tile = step_tile[number];
+      group = first_step_record + number * step_packets;
+      step_new_seen[number] = 0;
+      @(negedge ring_clk);
+      while (next_slot() < node_ready_slot[tile + 1])
+        push_idle(1);
+      slots = next_slot() - ring_cycle + 10 + tile + 2 + SAFE_SPACING + 2;
+      count = int'($ceil(slots * RING_PERIOD / (2.0 * clk_half)));
+      for (int index = 0; index < count; index++)
+        packet_queue.push_back(group + index % step_packets);
+      for (int word = 0; word < 4; word++)
+        void'(push_command(OP_WRITE, tile + 1, ADDR_STAGING + word, step_words[number][word], STATUS_DONE, 0));
+      step_tag[number] = push_command(OP_WRITE, tile + 1, ADDR_COMMIT,
+                                      {23'd0, step_valid[number], 2'd0, 6'(step_entry[number])}, STATUS_DONE, 0);
+      for (int word = 0; word < 4; word++)
+        shadow_words[tile][step_entry[number]][word] = step_words[number][word];
+      shadow_valid[tile][step_entry[number]] = step_valid[number];
+      while (packet_queue.size() > 0)
+        @(negedge clk);
+    end
+    wait_traffic_drained();
+    wait_ring_idle();
+  endtask
+
+  // Random tables A and B, made so that their packets reach every entry of
+  // every tile. A is programmed and read back and its traffic checked, every
+  // entry is committed to B under traffic, then B is read back and its
+  // traffic checked. A ring reset ends the run.
+  task automatic test_tables();
+    startup();
+    step("table A through the ring, read back");
+    program_tables(1);
+    readback_all(4'b1111);
+    step("traffic aimed at table A");
+    run_phases(0);
+    check_all_counters();
+
+    step("every entry committed to table B under traffic");
+    commit_sweep();
+    check_all_counters();
+    step("table B read back");
+    readback_all(4'b1111);
+    step("traffic aimed at table B");
+    run_phases(1);
+    check_all_counters();
+
+    // The ring reset clears the valid bits and reloads the match fields from
+    // the cleared staging words; the result fields stay
+    step("ring reset, every entry read back");
+    pulse_resets(0, 1);
+    wait_ready();
+    for (int tile = 0; tile < STAGES; tile++)
+      for (int entry = 0; entry < table_entries; entry++) begin
+        shadow_words[tile][entry][0] = 32'd0;
+        shadow_words[tile][entry][1] = 32'd0;
+        shadow_words[tile][entry][2] = shadow_words[tile][entry][2] & 32'h0000_FFF8;
+        shadow_valid[tile][entry] = 0;
+      end
+    readback_all(4'b0110);
+    push_range(1, 100, 0);
+    wait_traffic_drained();
+    check_all_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test mode
+  //--------------------------------------------------------------------------
+
+  // A READ of a core register at every node, the tiles' of a random entry
+  // that the bench has written
+  function automatic void node_reads(output int tags [NODES], output int entries [NODES]);
+    for (int node = 0; node < NODES; node++) begin
+      entries[node] = 0;
+      if (node > 0)
+        do
+          entries[node] = random_range(0, table_entries - 1);
+        while (!shadow_known[node - 1][entries[node]]);
+      tags[node] = push_command(OP_READ, node, node == 0 ? ADDR_START_STATE : ADDR_ENTRY + 4 * entries[node] + 2,
+                                random32(), EXPECT_CORE, 0);
+    end
+  endfunction
+
+  // With test_mode at 1 each reset acts straight from its pin: a node refuses
+  // core commands from the first ring edge that sees rst_n low and serves
+  // them from the first that sees it high again, and the ring takes words
+  // from the first edge after ring_rst_n rises
+  task automatic test_test_mode();
+    int low_tags [NODES];
+    int tags [NODES];
+    int entries [NODES];
+    int release_cycle;
+    int tag;
+    startup();
+    program_tables(0);
+    write_start(program_start_state, program_start_offset);
+    set_modes(START_PROGRAMMED, TABLES_PROGRAMMED);
+    push_packets(0, 400, 20);
+    readback_entries(2);
+    wait_traffic_drained();
+    check_all_counters();
+
+    step("rst_n in test mode, a READ at every node while it is low and just after it rises");
+    push_packets(random_range(0, record_count - 1), 100, 0);
+    repeat (40) @(negedge clk);
+    at_ring_cycle(ring_cycle + 2, random_range(300, 3500) * 0.001);
+    drop_resets(1, 0);
+    @(negedge ring_clk);
+    node_reads(low_tags, entries);
+    release_cycle = next_slot() + NODES + 2;
+    // rst_n rises between edges release_cycle - 1 and release_cycle, so that
+    // the top node takes the first READ below at edge 1 after the rise
+    while (ring_cycle < release_cycle - 2)
+      @(negedge ring_clk);
+    node_reads(tags, entries);
+    @(negedge ring_clk);
+    if (packet_queue.size() > 0)
+      fail("packets still queued as rst_n rises in test mode");
+    raise_resets(1, 0);
+    for (int node = 0; node < NODES; node++) begin
+      wait_command(low_tags[node]);
+      wait_command(tags[node]);
+    end
+    wait_ready();
+    @(negedge ring_clk);
+    for (int node = 0; node < NODES; node++)
+      tag = push_command(OP_FETCH, node, 0, 0, STATUS_DONE, 1, 1,
+                         node == 0 ? 32'd0 : readback_word(shadow_words[node - 1][entries[node]],
+                                                          shadow_valid[node - 1][entries[node]], 2));
+    wait_command(tag);
+    wait_ring_idle();
+    write_start(program_start_state, program_start_offset);
+    set_modes(START_PROGRAMMED, TABLES_PROGRAMMED);
+    push_packets(random_range(0, record_count - 1), 200, 10);
+    wait_traffic_drained();
+    check_all_counters();
+
+    step("ring_rst_n in test mode, a READ at ring edge 1 after it rises");
+    at_ring_cycle(ring_cycle + 2, random_range(300, 3500) * 0.001);
+    drop_resets(0, 1);
+    before_release();
+    tag = push_command(OP_READ, 0, ADDR_START_OFFSET, 0, EXPECT_CORE, 0);
+    raise_resets(0, 1);
+    wait_command(tag);
+    if (commands[tag].state != COMMAND_ANSWERED)
+      fail("the READ at ring edge 1 after ring_rst_n rose in test mode was not served");
+    wait_ready();
+    read_expect(0, ADDR_START_OFFSET, {27'd0, program_start_offset}, "START_OFFSET after ring_rst_n");
+    for (int tile = 0; tile < STAGES; tile++)
+      read_expect(tile + 1, ADDR_ENTRY + 4 * random_range(0, table_entries - 1) + 2, 32'd0,
+                  $sformatf("tile %0d entry word 2 after ring_rst_n", tile), 32'h0000_0001);
+    push_packets(random_range(0, record_count - 1), 100, 10);
+    wait_traffic_drained();
+    program_tables(0);
+    set_modes(START_PROGRAMMED, TABLES_PROGRAMMED);
+    push_packets(random_range(0, record_count - 1), 300, 10);
+    wait_traffic_drained();
+    check_all_counters();
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -1849,6 +2264,8 @@ module parser_tb;
     table_mode = TABLES_CLEARED;
     start_mode = START_CLEARED;
     cut_stage = -1;
+    second_table = 0;
+    first_step_record = -1;
     accepted_total = 0;
     results_total = 0;
     latency_min = 1 << 30;
@@ -1874,7 +2291,7 @@ module parser_tb;
     rst_n = test_name == "resets";
     ring_rst_n = test_name == "resets";
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    test_mode = test_name == "test_mode";
     scan_in = '0;
     win_valid = 1'b0;
     win_data = '0;
@@ -1882,7 +2299,11 @@ module parser_tb;
     ring_in_ctl = CTL_IDLE;
     ring_in_data = '0;
 
-    load_cases(test_name == "workload" ? "tests/cases/top_workload.hex" : "tests/cases/top_traffic.hex");
+    if (test_name == "tables")
+      load_cases("tests/cases/top_random_tables.hex", "tests/cases/top_random_traffic.hex");
+    else
+      load_cases("tests/cases/top_tables.hex",
+                 test_name == "workload" ? "tests/cases/top_workload.hex" : "tests/cases/top_traffic.hex");
     $display("test %s seed %0d: clk %0.3f ns, ring_clk %0.1f ns from %0.3f ns, %0d packets in the cases",
              test_name, seed, 2.0 * clk_half, RING_PERIOD, ring_phase, record_count);
 
@@ -1911,6 +2332,8 @@ module parser_tb;
       "ring": test_ring();
       "commit_reset": test_commit_reset();
       "resets": test_resets();
+      "tables": test_tables();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

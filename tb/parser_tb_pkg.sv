@@ -64,8 +64,11 @@ package parser_tb_pkg;
 
   // Packet record {control, flags_b, vector_b, flags_a, vector_a, meta, window}
   localparam int RECORD_BITS = 1368;
-  localparam int MAX_RECORDS = 2048;
+  localparam int MAX_RECORDS = 4096;
+  localparam logic [7:0] CONTROL_PACKET = 8'h00;
   localparam logic [7:0] CONTROL_BACK_TO_BACK = 8'h01;
+  localparam logic [7:0] CONTROL_START = 8'h02;
+  localparam logic [7:0] CONTROL_STEP = 8'h03;
   localparam logic [7:0] CONTROL_END = 8'hFF;
 
   typedef logic [RECORD_BITS-1:0] packet_record_t;
@@ -96,7 +99,10 @@ package parser_tb_pkg;
   localparam logic [7:0] LINE_START = 8'h01;
   localparam logic [7:0] LINE_STRESS_START = 8'h02;
   localparam logic [7:0] LINE_ENTRY_COUNT = 8'h03;
+  localparam logic [7:0] LINE_COMMIT = 8'h04;
+  localparam logic [7:0] LINE_STEP_PACKETS = 8'h05;
   localparam logic [7:0] LINE_END = 8'hFF;
+  localparam int MAX_STEPS = STAGES * MAX_ENTRIES;
 
   typedef logic [159:0] table_line_t;
 
@@ -114,6 +120,7 @@ package parser_tb_pkg;
     logic [31:0] response;
     bit header_seen;
     bit with_data;
+    real taken_ns;
   } command_t;
 
   typedef struct {
@@ -129,13 +136,17 @@ package parser_tb_pkg;
     logic [31:0] data;
   } ring_expect_t;
 
+  // zero_start picks vector_b of the record; step is the commit step whose
+  // entry the packet may see before or after the COMMIT (-1 for none)
   typedef struct {
     int capture;
+    real capture_ns;
     int record;
     logic [63:0] meta;
     bit zero_start;
     bit empty;
     int cut_stage;
+    int step;
   } packet_expect_t;
 
   function automatic logic [31:0] ring_header(int op, int hop, int address);
