@@ -42,12 +42,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in both clock domains"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode drives every reset straight from its pin for scan test"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_node.request_toggle", "u_ring.u_node.ack_toggle"]
 reason = "toggle request into the core domain and toggle acknowledge back, each through two flops"

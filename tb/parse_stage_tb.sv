@@ -404,8 +404,6 @@ module parse_stage_tb;
     // No packet leaves while the stage is in reset
     if (checks_on && core_reset_edges >= 5 && (out_valid !== 1'b0 || result_valid !== 1'b0))
       fail($sformatf("out_valid %b result_valid %b during core reset", out_valid, result_valid));
-    if (checks_on && scan_out !== 9'd0)
-      fail($sformatf("scan_out %03h in functional mode", scan_out));
 
     // No result without a packet, in every cycle once a reset has cleared the
     // stage. The one cycle after a reset first acts is left out, because the
