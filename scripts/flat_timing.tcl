@@ -1,0 +1,126 @@
+# Flat timing of the top with every tile linked, worst slack by path group
+source [file join [file dirname [info script]] read_levels.tcl]
+
+if {$level ne "parser"} {
+  puts "FAIL  flat timing is for the top, not $level"
+  exit 1
+}
+set mode [level_input MODE]
+puts "Flat timing of parser, mode $mode, corner $corner (slack in ps)"
+
+# Path groups: a name, the port side whose budget counts from the mean
+# arrival of a clock (none, or input or output with the clock), and the
+# options of find_timing_paths
+set groups {}
+lappend groups "splitter input" {input clk} [list -from [get_ports {win_valid win_data* win_meta*}]]
+lappend groups "input stage to tile 0" none [list -through [get_pins [lindex $tiles 0]/in_*]]
+for {set index 1} {$index < 8} {incr index} {
+  lappend groups "tile [expr {$index - 1}] to tile $index" none [list -through [get_pins [lindex $tiles $index]/in_*]]
+}
+lappend groups "tile 7 to top registers" none [list -through [get_pins [lindex $tiles 7]/out_*]]
+set result_pins {}
+foreach tile $tiles {
+  lappend result_pins {*}[get_pins $tile/result*]
+}
+lappend groups "tile results to aligner" none [list -through $result_pins]
+lappend groups "result output" {output clk} [list -to [get_ports {res_valid res_vector* res_meta*}]]
+set ring_pins {}
+foreach tile $tiles {
+  lappend ring_pins {*}[get_pins $tile/ring_in_*]
+}
+lappend ring_pins {*}[get_pins [lindex $tiles 7]/ring_out_*]
+lappend groups "ring through the tiles" none [list -through $ring_pins]
+if {$mode eq "shift"} {
+  set core_scan_in {}
+  set core_scan_out {}
+  set ring_scan_in {}
+  set ring_scan_out {}
+  for {set chain 0} {$chain < 77} {incr chain} {
+    if {$chain % 9 == 8 || $chain == 76} {
+      lappend ring_scan_in "scan_in\[$chain\]"
+      lappend ring_scan_out "scan_out\[$chain\]"
+    } else {
+      lappend core_scan_in "scan_in\[$chain\]"
+      lappend core_scan_out "scan_out\[$chain\]"
+    }
+  }
+  lappend groups "scan input, core chains" {input clk} [list -from [get_ports $core_scan_in]]
+  lappend groups "scan output, core chains" {output clk} [list -to [get_ports $core_scan_out]]
+  lappend groups "scan input, ring chains" {input ring_clk} [list -from [get_ports $ring_scan_in]]
+  lappend groups "scan output, ring chains" {output ring_clk} [list -to [get_ports $ring_scan_out]]
+}
+lappend groups "register to register" none [list -from [all_registers] -to [all_registers]]
+
+# Worst path of a group on one side, as {slack startpoint endpoint}
+proc worst_path {options side} {
+  set worst {}
+  foreach end [find_timing_paths {*}$options -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $end slack]
+    if {$worst eq {} || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return $worst
+}
+
+# Reference of the port budgets
+# The constraints count the port budgets from the mean clock arrival over the
+# registers that they find. Flat, these are every tile's registers as well,
+# while the top's own sign-off sees only the top's, which hold the port
+# registers that the budgets are meant for. Port groups are therefore judged
+# with their slack moved to the top's own mean, and the flat reading is shown
+# beside it.
+set reference_shift {}
+foreach clock [all_clocks] {
+  set groups_by_owner [dict remove [clock_insertion $clock] unknown]
+  set top_mean [mean [dict get $groups_by_owner top]]
+  set flat_mean [mean [concat {*}[dict values $groups_by_owner]]]
+  dict set reference_shift [get_name $clock] [expr {$top_mean - $flat_mean}]
+  puts [format "note  %s mean arrival %.1f over every register, %.1f over the top's own" \
+          [get_name $clock] $flat_mean $top_mean]
+}
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
+  puts "FAIL  no parasitic annotation count"
+  exit 1
+}
+puts "note  $unannotated net drivers without parasitics"
+
+set passed 0
+set failed 0
+foreach {name side options} $groups {
+  set setup [worst_path $options max]
+  set hold [worst_path $options min]
+  if {$setup eq {} || $hold eq {}} {
+    puts [format "FAIL  %-28s no constrained path" $name]
+    incr failed
+    continue
+  }
+  set setup_slack [lindex $setup 0]
+  set hold_slack [lindex $hold 0]
+  if {$side ne "none"} {
+    set shift [dict get $reference_shift [lindex $side 1]]
+    if {[lindex $side 0] eq "input"} {
+      set shift [expr {-$shift}]
+    }
+    set setup_slack [expr {$setup_slack + $shift}]
+    set hold_slack [expr {$hold_slack - $shift}]
+  }
+  if {$setup_slack >= 0 && $hold_slack >= 0} {
+    set verdict pass
+    incr passed
+  } else {
+    set verdict FAIL
+    incr failed
+  }
+  puts [format "%-4s  %-28s setup %8.1f  hold %8.1f" $verdict $name $setup_slack $hold_slack]
+  if {$side ne "none"} {
+    puts [format "        flat reading: setup %.1f  hold %.1f" [lindex $setup 0] [lindex $hold 0]]
+  }
+  puts "        setup [lindex $setup 1] -> [lindex $setup 2]"
+  puts "        hold  [lindex $hold 1] -> [lindex $hold 2]"
+}
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
