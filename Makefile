@@ -26,8 +26,8 @@ FORCE:
 
 include tools/synth.mk
 include tools/pnr.mk
--include tools/sim.mk
--include tools/timing.mk
+include tools/sim.mk
+include tools/timing.mk
 include tools/eqcheck.mk
 
 TILE_RESULTS := build/parse_stage/flow/results/asap7/parse_stage/base
@@ -84,9 +84,14 @@ check-floorplan-top:
 check-floorplan: check-floorplan-tile check-floorplan-top
 
 # Sign-off of both levels, tile first
+# The project's own checks run after the command, whatever its verdict, so
+# that every miss is seen; the target fails if any of them failed.
 signoff: handoff
-	$(SIGNOFF) run signoff/parse_stage.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/parser.toml -j $(SIGNOFF_CORES)
+	status=0; \
+	$(SIGNOFF) run signoff/parse_stage.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(SIGNOFF) run signoff/parser.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) -k check-floorplan check-scan-shift check-xprop check-flat-timing check-level-figures || status=1; \
+	exit $$status
 
 # Continuous integration: the README's test command
 CI_OUT := build/ci
