@@ -108,3 +108,13 @@ ci:
 	$(MAKE) eqcheck-routed check-floorplan
 
 test: ci
+
+# A planted fault: out_valid's pin moved 0.5 um off in_valid's height must fail.
+check-floorplan-fault:
+	mkdir -p build/checks/floorplan_fault
+	$(PYTHON) scripts/plant_fault.py $(TILE_RESULTS)/3_place.def build/checks/floorplan_fault/3_place.def \
+	  '\+ FIXED \( 52230 94812 \)' '+ FIXED ( 52230 95312 )' --section '^    - out_valid ' --holding 'out_valid'
+	if CHECK_ARGS="parse_stage build/checks/floorplan_fault/3_place.def flow/parse_stage/config.mk" \
+	  $(OPENROAD) -python -exit scripts/check_floorplan.py > build/checks/floorplan_fault/check.log 2>&1; then \
+	  echo "the moved pin passed the floorplan check"; exit 1; fi
+	grep 'FAIL' build/checks/floorplan_fault/check.log

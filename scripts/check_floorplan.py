@@ -225,8 +225,17 @@ def check_top(block, config, arguments):
     orientations = {inst.getOrient() for inst in tiles}
     record("tile orientation", orientations == {"R0"}, f"orientations {sorted(orientations)}")
     rows = {inst.getBBox().yMin() for inst in tiles}
-    indexes = [int(re.search(r"(\d+)", inst.getName()[::-1])[1][::-1]) if re.search(r"\d", inst.getName()) else -1 for inst in tiles]
-    record("tiles in data-flow order", len(rows) == 1 and indexes == sorted(indexes),
+    # Data-flow order: each tile's in_valid is driven by its predecessor's out_valid
+    predecessor = {}
+    for inst in tiles:
+        term = inst.findITerm("in_valid")
+        net = term.getNet() if term is not None else None
+        drivers = [other.getInst() for other in (net.getITerms() if net is not None else [])
+                   if other.getMTerm().getName() == "out_valid" and other.getInst().getMaster().getName() == "parse_stage"]
+        predecessor[inst.getName()] = drivers[0].getName() if drivers else None
+    follows = all(predecessor[right.getName()] == left.getName() for left, right in zip(tiles, tiles[1:]))
+    follows = follows and predecessor[tiles[0].getName()] is None if tiles else False
+    record("tiles in data-flow order", len(rows) == 1 and follows,
            f"{len(rows)} row(s), west to east {[inst.getName() for inst in tiles]}")
     gaps = [microns(block, right.getBBox().xMin() - left.getBBox().xMax()) for left, right in zip(tiles, tiles[1:])]
     record("channel widths", bool(gaps) and all(0 <= gap <= 12 for gap in gaps), f"channels {', '.join(f'{gap:.2f}' for gap in gaps)} um")
