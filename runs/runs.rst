@@ -128,3 +128,23 @@ of the decisive runs are beside this table.
      - 0
      - 6,967 um2, 39,081 cells
      - 005-tile-closed
+   * - tile 19
+     - tile
+     - final, sign-off power and ir
+     - +21.3 (flow)
+     - 0
+     - +7.7 (flow)
+     - 251 tracks, free
+     - 0
+     - 41,835 cells (flow count); IR 0.298% / 0.445%
+     - 006-tile-ir-hot-spots
+   * - tile 20
+     - tile
+     - final, sign-off layout checks
+     - +21.4 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 304 tracks, free
+     - 0
+     - 39,599 cells; IR 0.468% / 0.318%
+     - 006-tile-ir-hot-spots
