@@ -19,27 +19,33 @@ The picture is the top's floorplan from the first routed top run (record
 
 ## Status
 
-Not signed off. The RTL, both benches, the constraints and both layouts through
-detailed routing exist at full size; timing is not closed at either level, and
-no complete sign-off run has been made yet. `signoff/pending` and
-`tb/pending` list every known miss with its figure.
+Not signed off. The RTL, both benches, the constraints and both levels through
+detailed routing, GDS and the tile's views exist at full size. The tile passes
+every sign-off check but the static IR drop on VDD; the top is routed, but no
+complete sign-off run of the top has been made yet. `signoff/pending` lists
+every known miss with its figure. RTL freeze has not been declared.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 678 ps | tile run 11: reg-to-reg -0.8 ps, ports -29 ps; top run 1: -20 ps on the splitter inputs | `runs/003`, `runs/004`; `5f8d082` |
-| setup / hold uncertainty | 20 / 10 ps | in the constraints | `constraints/` |
-| splitter input and output delay | 441 ps outside | constrained from the mean clock arrival at the port registers; -20 ps at the inputs in top run 1 | `runs/004` |
-| latency, tile input register to next | at most 5 cycles | 5 (tile bench, measured) | tile bench, `7dabafc` |
-| latency, splitter input to result register | at most 45 cycles | 43 (top bench, measured) | top bench, `7dabafc` |
-| throughput | 1 packet a cycle, 1.474 Gpps | 1.0 packet a cycle in the power-virus run, so 1.475 Gpps | top bench, `7dabafc` |
-| outline | 2:1 | 497.232 x 248.616 um (2.000) | `runs/004` |
-| channels between tiles | at most 12 um, plain | 6.156 um, free of cells | `runs/004` |
-| tile starting utilization | 62% | 62%, scan flops counted | `runs/003` |
-| SLVT share | at most 32% of cells | tile 20%, top 24% of its own cells (flow counts) | `runs/003`, `runs/004` |
-| table entries | 8 to 48, nearest 300,000 placed cells | 36 entries, about 306,000 placed cells estimated | `runs/001` |
-| static IR drop at 1.25 x power-virus power | 3% a rail, split 0.4% tile and 2.0% top | not measured by sign-off yet; the flow's own estimate at the top 0.88% / 0.92% with tile power assumed | `runs/004` |
-| bench mutants, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off `--only mutants` |
-| bench coverage, tile | 90% lines and branches | 100% / 100% | sign-off `--only coverage` |
+| core clock at SS, tile | 678 ps, 5% OCV, 20 ps setup uncertainty | setup +21.4 ps at SS, hold +8.0 ps at FF (sign-off, both modes) | `runs/006-tile-ir-hot-spots.rst`, tile 20 |
+| core clock at SS, top | as above | first routed top -20.2 ps on the splitter inputs; flat timing of both levels passes in both modes at SS and FF (worst register to register +5.9 ps) | `runs/004-top-first-route.rst`; flat-timing check |
+| splitter input and output delay | 441 ps outside | constrained from the mean clock arrival at the port registers; flat: +17.8 ps in, +16.9 ps out | flat-timing check |
+| latency, tile input register to next | at most 5 cycles | 5 (tile bench) | sign-off bench, tile |
+| latency, splitter input to result register | at most 45 cycles | 43 (top bench) | sign-off bench, top |
+| throughput | 1.474 Gpps | 1.0 packet a cycle in the power-virus run, 1.475 Gpps | sign-off bench, top |
+| outline | 2:1 | 486.864 x 243.432 um (2.000) | floorplan check on the placed top |
+| channels between tiles | at most 12 um, plain | 6.05 um, no cell in them | floorplan check |
+| tile starting utilization | 62% | 61.9% at the floorplan, scan flops counted | `runs/005-tile-closed.rst` |
+| SLVT share | at most 32% of cells | tile 20.1%, whole block 19.2% | figures check |
+| table entries | 8 to 48, nearest 300,000 placed cells | 36 entries, about 306,000 placed cells | `runs/001-trial-synthesis.rst` |
+| static IR drop | 3% a rail at 1.25 x virus power: 0.4% tile, 2.0% top at virus power | tile 0.468% VDD (miss), 0.318% VSS at 28.1 mW; top not yet measured by sign-off | `runs/006-tile-ir-hot-spots.rst` |
+| bench mutants | 26 of 30, 14 of 20 control | tile 30 / 20, top 29 / 20 | sign-off mutants |
+| bench coverage | 90% lines and branches | 100% / 100% at both levels | sign-off coverage |
+| scan | balanced chains per level and domain | tile 4 x 1,358 + 4 x 1,357 core, 220 ring; all 77 top chains shift | scan shift check |
+
+Tile figures come from sign-off runs on the tile at commit `759356e`
+(record 006); the top's from its first routed run (record 004) and the
+project's flat-timing check, run on tile 17 with the top routed on its views, and the floorplan check on the latest placed top.
 
 ## Layout of the repository
 
