@@ -20,6 +20,7 @@ TILE_LEF ?= $(TILE_VIEWS)/parse_stage.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/parse_stage_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/parse_stage_fast.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW)
 
 # Libraries and corners
@@ -29,7 +30,10 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+# RVT buffers are kept out of every repair: they slow down most from the fast
+# corner to the slow one, so the hold delay that they give at the fast corner
+# costs the splitter inputs the most setup time at the slow one.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* BUF*_ASAP7_75t_R
 
 # Floorplan
 # The die follows from the tile outline; these are the least strips, the
@@ -49,6 +53,10 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 3.24
 export TAPCELL_TCL = $(PARSER_FLOW)/tapcell.tcl
+# Band of the aligned register below the last two tiles: its top below the
+# tiles and its height, in microns
+export ALIGNED_BAND_TOP = 14
+export ALIGNED_BAND_HEIGHT = 12
 
 # Power grid and bumps
 export PDN_TCL = $(PARSER_FLOW)/pdn.tcl
@@ -68,14 +76,24 @@ export POST_GLOBAL_PLACE_TCL = $(PARSER_FLOW)/scan_stitch.tcl
 # Clock tree
 export PRE_CTS_TCL = $(PARSER_FLOW)/cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export TILE_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export TILE_CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
+export TILE_CLOCK_LEAF_INVERTER = CKINVDCx8_ASAP7_75t_L
+export TILE_CLOCK_GROUP = 2
+export REGISTER_CLOCK_DELAY = 1
+export REGISTER_CLOCK_DELAY_BUFFER = BUFx16f_ASAP7_75t_L
+export PORT_REGISTER_LEAD_BUFFER = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARSER_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = -5
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PARSER_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PARSER_FLOW)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PARSER_FLOW)/post_route.tcl
+export ROUTED_HOLD_MARGIN = 2
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(PARSER_FLOW)/upper_rc.tcl

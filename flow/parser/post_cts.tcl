@@ -1,4 +1,7 @@
 # Repair after the clock tree
+source [file join [file dirname [info script]] tile_clock.tcl]
+source [file join [file dirname [info script]] register_clock.tcl]
+
 # The constraints are read again with the tree built, so that the splitter
 # budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -6,12 +9,11 @@ source $::env(PARSER_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Every splitter input needs hold delay, because its budget starts at the
-# mean clock arrival and the derates count twice the clock latency against
-# it: more than the default share of hold buffers. The delay that hold needs
-# at the fast corner must still fit the 237 ps at the slow one, so the RVT
-# buffers, which slow down most between the corners, are kept out.
-set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R}]
-repair_timing_helper -max_buffer_percent 50
+# Setup only: hold is repaired after global routing, whose estimates come
+# within a few picoseconds of extraction at the splitter inputs, where the
+# placement estimates here are some ten picoseconds off. Each input needs
+# hold delay, so padding from the wrong estimate would cost the same inputs
+# their setup time.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

@@ -25,3 +25,5 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 915 "$joined tile-to-tile nets kept as wires."
 
 source [file join [file dirname [info script]] keepouts.tcl]
+
+source [file join [file dirname [info script]] regions.tcl]
