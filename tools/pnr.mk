@@ -83,17 +83,22 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 # Top level
-# The top is placed round the tile's abstract and timing views, so these come
-# first. Its grid stage also leaves the bump map and the supply sources in
-# results/bumps. pnr-parser-pictures draws the tile row and the upper grid from
-# the floorplan DEF; pnr-parser-ir-STAGE gives the drop of the top grid, fed at
-# the bumps, on that stage's database.
-PNR_TILE_VIEWS := $(addprefix $(call pnr_results,parse_stage)/,parse_stage.lef parse_stage_slow.lib parse_stage_fast.lib)
+# The top is placed round the tile's abstract and timing views, so these must
+# exist first. A missing view stops the top rather than rebuilding the tile,
+# whose views may be in the middle of being written. Its grid stage also
+# leaves the bump map and the supply sources in results/bumps.
+# pnr-parser-pictures draws the tile row and the upper grid from the floorplan
+# DEF; pnr-parser-ir-STAGE gives the drop of the top grid, fed at the bumps, on
+# that stage's database.
+PNR_TILE_VIEWS := $(addprefix $(call pnr_results,parse_stage)/,parse_stage.lef parse_stage_slow.lib parse_stage_fast.lib 6_final.gds)
 
-pnr-parser-floorplan: $(PNR_TILE_VIEWS)
+.PHONY: pnr-parser-tile-views
+pnr-parser-floorplan: pnr-parser-tile-views
 
-$(PNR_TILE_VIEWS) &:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) pnr-parse_stage
+pnr-parser-tile-views:
+	@for view in $(PNR_TILE_VIEWS); do \
+	  test -s $$view || { echo "Missing tile view $$view: run make pnr-parse_stage first."; exit 1; }; \
+	done
 
 .PHONY: pnr-parser-pictures
 pnr-parser-pictures:
