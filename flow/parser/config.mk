@@ -30,6 +30,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/parse_stage_typ.lib
 # RVT buffers are kept out of every repair: they slow down most from the fast
 # corner to the slow one, so the hold delay that they give at the fast corner
 # costs the splitter inputs the most setup time at the slow one.
