@@ -28,7 +28,7 @@ every known miss with its figure. RTL freeze has not been declared.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, tile | 678 ps, 5% OCV, 20 ps setup uncertainty | setup +21.4 ps at SS, hold +8.0 ps at FF (sign-off, both modes) | `runs/006-tile-ir-hot-spots.rst`, tile 20 |
-| core clock at SS, top | as above | first routed top -20.2 ps on the splitter inputs; flat timing of both levels passes in both modes at SS and FF (worst register to register +5.9 ps) | `runs/004-top-first-route.rst`; flat-timing check |
+| core clock at SS, top | as above | routed from a clean checkout: setup -33.0 ps at SS (16 scan-input endpoints), hold -27.5 ps at SS and -16.2 ps at FF into the aligner (sign-off); flat timing of the earlier routed pair passes in both modes | sign-off `--only slack` on commit `0fa8053`; flat-timing check |
 | splitter input and output delay | 441 ps outside | constrained from the mean clock arrival at the port registers; flat: +17.8 ps in, +16.9 ps out | flat-timing check |
 | latency, tile input register to next | at most 5 cycles | 5 (tile bench) | sign-off bench, tile |
 | latency, splitter input to result register | at most 45 cycles | 43 (top bench) | sign-off bench, top |
