@@ -85,15 +85,18 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 # Top level
 # The top is placed round the tile's abstract and timing views, so these must
 # exist first. A missing view stops the top rather than rebuilding the tile,
-# whose views may be in the middle of being written. Its grid stage also
-# leaves the bump map and the supply sources in results/bumps.
+# whose views may be in the middle of being written. The tile's LEF enters the
+# top's database at pnr-parser-synth, so a new tile outline or pin order needs
+# the top run again from there; the timing views are read at every stage.
+# The grid stage also leaves the bump map and the supply sources in
+# results/bumps.
 # pnr-parser-pictures draws the tile row and the upper grid from the floorplan
 # DEF; pnr-parser-ir-STAGE gives the drop of the top grid, fed at the bumps, on
 # that stage's database.
 PNR_TILE_VIEWS := $(addprefix $(call pnr_results,parse_stage)/,parse_stage.lef parse_stage_slow.lib parse_stage_fast.lib 6_final.gds)
 
 .PHONY: pnr-parser-tile-views
-pnr-parser-floorplan: pnr-parser-tile-views
+pnr-parser-synth pnr-parser-floorplan: pnr-parser-tile-views
 
 pnr-parser-tile-views:
 	@for view in $(PNR_TILE_VIEWS); do \
