@@ -64,9 +64,9 @@ export PDN_TCL = $(PARSER_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(PARSER_FLOW)/bumps.tcl
 export BUMP_PITCH = 50
 export BUMP_PAD_SIZE = 16
-# Power-virus power of one tile for the flow's own drop analysis, until the
-# tile's measured figure replaces it.
-export TILE_POWER_MW = 24
+# Power-virus power of one tile for the flow's own drop analysis: the tile's
+# own workload run, at the typical corner
+export TILE_POWER_MW = 28.2
 
 # Placement
 # The strips are mostly empty; a low density spreads the aligner's delay
@@ -77,15 +77,21 @@ export POST_GLOBAL_PLACE_TCL = $(PARSER_FLOW)/scan_stitch.tcl
 # Clock tree
 export PRE_CTS_TCL = $(PARSER_FLOW)/cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Tile spine with one trunk cell for each pair of tiles. Two buffers hold the
+# register tree back behind the last tiles, and one more on each core leaf
+# lets the port registers lead the mean arrival.
 export TILE_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export TILE_CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 export TILE_CLOCK_LEAF_INVERTER = CKINVDCx8_ASAP7_75t_L
 export TILE_CLOCK_GROUP = 2
-export REGISTER_CLOCK_DELAY = 1
+export REGISTER_CLOCK_DELAY = 2
 export REGISTER_CLOCK_DELAY_BUFFER = BUFx16f_ASAP7_75t_L
 export PORT_REGISTER_LEAD_BUFFER = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARSER_FLOW)/post_cts.tcl
+# Below 0, ends that meet hold narrowly get no padding after global routing.
+# Each splitter input needs a cell or two of hold delay, and the granularity
+# of those cells alone leaves them several picoseconds over.
 export HOLD_SLACK_MARGIN = -5
 
 # Routing
@@ -94,7 +100,11 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PARSER_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PARSER_FLOW)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PARSER_FLOW)/post_route.tcl
-export ROUTED_HOLD_MARGIN = 2
+# Margins of the repair on extracted parasitics, the scan ports' wider for
+# the choice of reference register
+export ROUTED_SETUP_MARGIN = 3
+export ROUTED_HOLD_MARGIN = 4
+export SCAN_PORT_MARGIN = 10
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(PARSER_FLOW)/upper_rc.tcl

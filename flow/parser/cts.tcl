@@ -11,9 +11,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Estimates from the extraction rules
-# The platform's wire values put the register tree some 40 ps later than
-# extraction does, but not the tile spine, so the repairs before routing
-# would work on the wrong skew between the tiles and the top's registers.
+# The platform's wire values misjudge the register tree by tens of
+# picoseconds but not the tile spine, so the repairs before routing would
+# work on the wrong skew between the tiles and the top's registers.
 set_extraction_rules_file -flow $::env(RCX_RULES)
 
 # Tile clock pins off the register tree

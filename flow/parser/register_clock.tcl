@@ -48,7 +48,7 @@ foreach leaf $leaves {
   insert_buffer -buffer_cell $::env(PORT_REGISTER_LEAD_BUFFER) \
     -load_pins [get_pins [$leaf getName]/[[$input getMTerm] getName]] \
     -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-    -buffer_name core_clock_lag -net_name core_clock_lag
+    -buffer_name core_clock_lag -net_name core_clock_lag_net
 }
 utl::info FLW 922 "[llength $leaves] core register leaves delayed behind the port registers."
 

@@ -1,9 +1,9 @@
 # Tile clock spine
-# A trunk of buffers along the south strip, one under each tile's clock pin,
+# A trunk of cells along the south strip, one under each group of tiles,
 # chained west to east from the clock port, and a leaf buffer from each trunk
-# buffer to its tile's pin. Tile 0 gets the earliest clock and each later
-# tile a little more, as the window flows: a later tile only eases the
-# rotator paths between tiles, and the step per tile stays well inside the
+# cell to each tile's pin. Tile 0 gets the earliest clock and each later
+# group a little more, as the window flows: a later tile only eases the
+# rotator paths between tiles, and the step per group stays well inside the
 # hold margin of the fields that cross the channel from a register.
 source [file join [file dirname [info script]] layout.tcl]
 
@@ -34,6 +34,8 @@ proc add_buffer {block master name x y input output} {
   return $buffer
 }
 
+# Nets are named apart from the cells that drive them, or a parasitics reader
+# takes a net's inner nodes for pins of the cell of the same name.
 proc clock_net {block name} {
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
@@ -41,10 +43,11 @@ proc clock_net {block name} {
 }
 
 # The trunk wires are wide and spaced, and run on M6 along the strip,
-# because the spine's length, not its load, sets the tiles' latency. One
-# trunk cell serves a group of neighbouring tiles from the middle of their
-# clock pins, so that the trunk has few stages, and the trunk cells are
-# inverters, a stage each, where the leaves restore the clock's polarity.
+# because the spine's length, not its load, sets the tiles' latency. The
+# router keeps the wider rule only where the rails' via stacks leave room.
+# One trunk cell serves a group of neighbouring tiles from the middle of
+# their clock pins, so that the trunk has few stages. Where the trunk cells
+# are inverters, the leaves below every other one are inverters too.
 create_ndr -name tile_clock_trunk -width *2 -spacing *2
 
 set group_size $::env(TILE_CLOCK_GROUP)
@@ -62,13 +65,13 @@ for {set first 0} {$first < [llength $::tile_clock_pins]} {incr first $group_siz
   lassign [rows_below $block [lindex $group 0 0] $x] leaf_y trunk_y
 
   set index [expr {$first / $group_size}]
-  set next_net [clock_net $block tile_clock_trunk_$index]
+  set next_net [clock_net $block tile_clock_trunk_net_$index]
   add_buffer $block $trunk_master tile_clock_trunk_$index $x $trunk_y $trunk_net $next_net
-  assign_ndr -ndr tile_clock_trunk -net tile_clock_trunk_$index
+  assign_ndr -ndr tile_clock_trunk -net tile_clock_trunk_net_$index
   set inverted [expr {$inverted ^ $trunk_inverts}]
   set leaf_master [expr {$inverted ? $leaf_inverter : $leaf_buffer}]
   foreach iterm $pins x $xs {
-    set leaf_net [clock_net $block tile_clock_leaf_$first]
+    set leaf_net [clock_net $block tile_clock_leaf_net_$first]
     add_buffer $block $leaf_master tile_clock_leaf_$first $x $leaf_y $next_net $leaf_net
     $iterm connect $leaf_net
     incr first
@@ -98,8 +101,7 @@ foreach iterm [$port_net getITerms] {
 for {set stage 0} {$stage < $::env(REGISTER_CLOCK_DELAY)} {incr stage} {
   set buffer [insert_buffer -buffer_cell $::env(REGISTER_CLOCK_DELAY_BUFFER) -load_pins [get_pins $root_pin] \
     -location [list [microns [$root_box xMin]] [microns [$root_box yMax]]] \
-    -buffer_name register_clock_delay -net_name register_clock_delay]
-  puts "inserted $buffer"
+    -buffer_name register_clock_delay -net_name register_clock_delay_net]
   set root_pin [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]
 }
 
