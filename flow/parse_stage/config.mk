@@ -36,7 +36,7 @@ export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS = $(TILE_FLOW)/pins.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TILE_FLOW)/pdn_datapath.tcl
+export POST_PDN_TCL = $(TILE_FLOW)/pdn_half_pitch.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
