@@ -96,13 +96,14 @@ the splitter needs no store matched to the latency. The ports and fields are
 given in the interface specification, section Top ports.
 
 Both directions have 441 ps outside the block, 65% of the period, and 237 ps
-inside. The budgets count from the mean arrival of ``clk`` at the block's port
-registers (the splitter input register and the result register), and not from
-the ``clk`` pin. That arrival is the ``clk`` pin's arrival plus the block's
-insertion delay to those registers, and the chip's clock tree must deliver
-``clk`` to the splitter's registers at the same time. The minimum delay is 0 ps
-at both ends, so ``win_*`` may change from that arrival on, and ``res_*`` hold
-their value until it. The Liberty views carry the insertion delay, and the
+inside. The budgets count from the mean arrival of ``clk`` over the top
+level's registers, at which the port registers (the splitter input register
+and the result register) are clocked too, and not from the ``clk`` pin. That
+arrival is the ``clk`` pin's arrival plus the block's insertion delay, and the
+chip's clock tree must deliver ``clk`` to the splitter's registers at the same
+time. The minimum delay is 0 ps at both ends, so ``win_*`` may change from
+that arrival on, and ``res_*`` hold their value until it. The Liberty views
+carry the insertion delay, and the
 table gives it for each corner.
 
 .. list-table::

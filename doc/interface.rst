@@ -152,16 +152,17 @@ Splitter interface timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Input and output budgets are 441 ps outside the block, 65% of the period. They
-count from the mean arrival of ``clk`` at the block's port registers (the
-splitter input register and the result register), not from the ``clk`` pin.
-The block meets the remaining 237 ps at each end between those registers and
-their pins, so both registers sit next to their pins. The chip's clock tree
-must therefore deliver ``clk`` to the splitter's registers at the same time as
-to the port registers, which is the ``clk`` pin's arrival plus the block's
-insertion delay to them. The integration notes give that insertion delay for
-each corner, and the block's Liberty views carry it. A splitter clocked in step
-with the ``clk`` pin instead would see the outputs late and the inputs early
-by that delay.
+count from the mean arrival of ``clk`` over the registers of the top level
+(the splitter input register, the aligner and result registers and the
+top's other core registers), not from the ``clk`` pin. The port registers are
+clocked within a few picoseconds of that mean. The block meets the remaining
+237 ps at each end between those registers and their pins, so both registers
+sit next to their pins. The chip's clock tree must therefore deliver ``clk``
+to the splitter's registers at that mean arrival, which is the ``clk`` pin's
+arrival plus the block's insertion delay. The integration notes give that
+insertion delay for each corner, and the block's Liberty views carry it. A
+splitter clocked in step with the ``clk`` pin instead would see the outputs
+late and the inputs early by that delay.
 
 Parse stage tile ports
 ----------------------
