@@ -12,11 +12,11 @@ SIGNOFF_CORES ?= 6
 all: handoff
 
 # Content stamps
-# A stamp is rewritten only when the checksum of its inputs changes, so that a
-# stage is redone on new content, not on new dates.
+# A stamp's inputs are made first, and the stamp is rewritten only when their
+# checksum changes, so that a stage is redone on new content, not on new dates.
 content_stamp = build/stamps/$(1).sha$(eval $(call stamp_rule,$(1),$(2)))
 define stamp_rule
-build/stamps/$(1).sha: FORCE
+build/stamps/$(1).sha: FORCE $(2)
 	@mkdir -p $$(@D)
 	@sha256sum $(sort $(2)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
