@@ -36,6 +36,13 @@ reason = "scan flops and chains are inserted in the layout; the RTL ties the top
 
 # Resets and crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["g_stage[*].u_stage.rst_n", "g_stage[*].u_stage.ring_rst_n", "u_last_stage.rst_n", "u_last_stage.ring_rst_n"]
+modes = ["func"]
+reason = "each tile synchronizes both resets in both of its clock domains, which the tile's own crossings check judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
