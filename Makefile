@@ -83,6 +83,17 @@ check-floorplan-top:
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
 check-floorplan: check-floorplan-tile check-floorplan-top
 
+# Design review figures of the routed tile: worst setup slack of each
+# pipeline cycle at SS, the table's and rotator's extent, and global-route
+# congestion over the rotator
+TILE_REPORTS := build/parse_stage/flow/reports/asap7/parse_stage/base
+.PHONY: review-tile
+review-tile:
+	TIMING_SDC=constraints/parse_stage_func.sdc TILE_NETLIST=$(TILE_RESULTS)/6_final.v \
+	  TILE_SPEF=$(TILE_RESULTS)/6_final.spef sta -no_init -no_splash -threads 3 -exit scripts/cycle_slack.tcl \
+	  | grep -E '^(Setup|cycle|R1|FAIL)'
+	$(PYTHON) scripts/tile_regions.py $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/5_1_grt.routing.csv
+
 # Sign-off of both levels, tile first
 # The project's own checks run after the command, whatever its verdict, so
 # that every miss is seen; the target fails if any of them failed.
