@@ -94,6 +94,18 @@ review-tile:
 	  | grep -E '^(Setup|cycle|R1|FAIL)'
 	$(PYTHON) scripts/tile_regions.py $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/5_1_grt.routing.csv
 
+# Layout pictures of both routed levels for the documents, without the
+# supply straps, drawn by OpenROAD's GUI from the final DEF and reduced to 64
+# colours.
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_final.def PICTURE_LEFS="$(3)" PICTURE_WIDTH=$(4) \
+  PICTURE_PNG=$(2) $(OPENROAD) -exit scripts/layout_picture.tcl > $(2:.png=.log) 2>&1 || { tail $(2:.png=.log); exit 1; }; \
+  convert $(2) -colors 64 $(2)
+.PHONY: pictures
+pictures:
+	mkdir -p build/pictures
+	$(call picture,$(TILE_RESULTS),build/pictures/parse_stage_layout.png,,400)
+	$(call picture,$(TOP_RESULTS),build/pictures/parser_layout.png,$(TILE_RESULTS)/parse_stage.lef,1600)
+
 # Sign-off of both levels, tile first
 # The project's own checks run after the command, whatever its verdict, so
 # that every miss is seen; the target fails if any of them failed.
