@@ -13,7 +13,7 @@ and the tile's outputs.
 
 The last column names the bench runs, the model tests and the layout runs that
 cover each row. A bench run is named by its test (seeds in brackets), and a
-layout run by its run record. A run marked as planned has not been made yet.
+layout run by its run record.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ layout run by its run record. A run marked as planned has not been made yet.
      - Cycle 3 held the hit select, the length-field select and the length arithmetic, about 1,100 to 1,300 ps at the slow corner against about 590 ps available, while cycle 5 carried only a channel wire.
      - serious
      - The pipeline was cut again. Cycle 3 selects the fields and the length byte, using a one-hot byte position held in each entry, cycle 4 does the arithmetic, and cycle 5 runs the rotator through ``out_*`` into the next R0. The tile's port budgets split cycle 5.
-     - Tile bench, stage latency 5 in every run. Routed tile of run 11, register to register within 1 ps at the slow corner (run record Routed tile: the stage input budget). Worst path per cycle of the placed tile (planned).
+     - Tile bench, stage latency 5 in every run. Routed tile of run 11, register to register within 1 ps at the slow corner (run record Routed tile: the stage input budget). Worst path per cycle of the routed tile of run 21 at SS, every cycle met, the least +28.2 ps from ``in_*`` to R0 and +56.8 ps in cycle 3 (run record Both levels through sign-off).
    * - 2
      - GRE's length is 4 x (1 + C + K + S), a count of flag bits that the shift-and-mask form cannot express. As fixed entries GRE needs six per payload type, which pushes a stage past 48 entries.
      - serious
@@ -48,22 +48,22 @@ layout run by its run record. A run marked as planned has not been made yet.
      - Synchronous resets behind closed clock gates never act. An idle core reset left the counters as they were, and a ring reset left entries valid.
      - serious
      - Each gate is enabled while the reset that clears its registers is asserted. The core reset never opens an entry's gates.
-     - Top bench ``counters``, counters read 0 after an idle core reset. Tile bench ``entries`` and ``resets``, entries miss after a ring reset. Gate-level runs from random and all-ones starts, and lost-reset mutants (planned).
+     - Top bench ``counters``, counters read 0 after an idle core reset. Tile bench ``entries`` and ``resets``, entries miss after a ring reset. Sign-off's gate-level runs from random and all-ones starts at both levels. Lost-reset mutants have not been run.
    * - 6
      - The IR limit was split as 1.0% in the tile and 1.4% at the top. At about 20 mA per VDD bump the top alone needs about 2% even with a strong mesh, while a tile's own drop is a few tenths of a percent.
      - serious
      - Split as 0.4% in the tile and 2.0% at the top, 2.4% in all at workload power, which is 3% at 1.25 times. The top grid is sized for the bump current from the start, and the limits were changed to match.
-     - First IR runs of both levels on the first grid, against 0.4% and 2.0% (planned).
+     - Sign-off IR of tile run 21, 0.321% on each rail against 0.4%, and of top run 7 against 2.0% (run record Both levels through sign-off).
    * - 7
      - The table and match logic, about 40% of the tile, cannot sit beside bytes 0 to 31. Spread over the tile, the cycle 2 broadcast of the lookahead fails with LVT cells.
      - moderate
      - R1's copies of the lookahead are kept. The table column was not taken. Fenced as a placement region, it stretched the rotator over the tile's height and overloaded M3 and M5, so it was dropped for free placement (run record Tile placement: table column and rotator band against free placement).
-     - R1 to R2 slack of the routed tile, within the register-to-register -0.8 ps of run 11 (run record Routed tile: the stage input budget). Global-route congestion map of the tile (planned).
+     - R1 to R2 slack of the routed tile of run 21, +68.3 ps at SS, with the table's registers in the south 41% of the core and the rotator's cells at y = 117 to 181 um (run record Both levels through sign-off).
    * - 8
      - The 128-bit vector has no room for stage valid bits, so a short packet after a long tunnel showed stale headers in its empty slots.
      - moderate
      - Header type 0 means no header, and a stage's result is all zeros when it found none.
-     - Top bench ``traffic`` (1, 2), deep tunnels each followed by a short packet. Tile bench ``lengths``, header type 0. Four-state run with no unknown bit in ``res_vector`` after reset (planned).
+     - Top bench ``traffic`` (1, 2), deep tunnels each followed by a short packet. Tile bench ``lengths``, header type 0. The four-state check of the routed top, with no unknown bit in ``res_valid``, ``res_vector`` or ``ring_out_ctl`` after reset.
    * - 9
      - 32-bit counters wrap every 2.9 s at 1.475 Gpps.
      - moderate
@@ -83,7 +83,7 @@ layout run by its run record. A run marked as planned has not been made yet.
      - Stitching by placement can end a chain on a synchronizer's first stage, which fails the sign-off crossings check.
      - moderate
      - Synchronizer stages are stitched in order, and no chain ends on any stage but the last.
-     - Crossings check on both routed levels, and the floorplan and scan check, which lists each chain's last flop (planned).
+     - Crossings check of tile run 21 and top run 7, and the floorplan and scan check, which finds no chain ending on a synchronizer's first stage (run record Both levels through sign-off).
    * - 13
      - The length written as ``base + ((field >> shift) & mask) << scale`` reads two ways under SystemVerilog precedence. Geneve with option length 0 gave 32 bytes instead of 8.
      - minor
@@ -93,7 +93,7 @@ layout run by its run record. A run marked as planned has not been made yet.
      - A true rotator needs twice the vertical wiring of a zero-fill shifter, and nothing reads the wrapped bytes.
      - moderate
      - Not taken. The specification asks for a rotator, and with zero fill the power virus would leave later stages with an all-zero window, so the sign-off workload would no longer be the worst case. The wiring stays the known risk that 62% utilization allows for.
-     - Routed tile of run 11 with 0 router DRC violations (run record Routed tile: the stage input budget). Global-route congestion map of the placed tile over the rotator (planned).
+     - Routed tile of run 11 with 0 router DRC violations (run record Routed tile: the stage input budget). Global-route congestion map of tile run 21, 83.0% on average over the rotator against 71.2% elsewhere, 0 router DRC violations (run record Both levels through sign-off).
    * - 15
      - A staging write refused with busy, followed by an accepted COMMIT, installed an entry that mixed new and old staging words.
      - serious
@@ -103,7 +103,7 @@ layout run by its run record. A run marked as planned has not been made yet.
      - The splitter port budgets left out the clock insertion delay, so the 237 ps inside the block would also have had to hold the clock tree.
      - serious
      - The budgets count from the mean arrival of ``clk`` at the port registers (the interface specification, section Splitter interface timing). The 5% derates still charge about 10% of that latency at each end, so the top keeps it short, and ``win_valid`` is captured raw (run record First routed top).
-     - Sign-off timing of the routed top and the flat timing run (planned). The first routed top missed the splitter inputs by 20 ps (run record First routed top).
+     - Sign-off timing of top run 7, the splitter inputs met at SS and FF, and the flat-timing check, which reads -3.8 ps of hold at FF on them and is listed as open (run record Both levels through sign-off). The first routed top missed the splitter inputs by 20 ps (run record First routed top).
    * - 17
      - A lookup miss could not be counted, because the stage result is zero for a miss just as for a stage with no header.
      - moderate

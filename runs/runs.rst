@@ -148,3 +148,43 @@ of the decisive runs are beside this table.
      - 0
      - 39,599 cells; IR 0.468% / 0.318%
      - 006-tile-ir-hot-spots
+   * - tile 21
+     - tile
+     - final, whole sign-off (PASS)
+     - +28.3 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 372 tracks, free
+     - 0
+     - 38,760 cells; IR 0.321% / 0.321%
+     - 007-both-levels-sign-off
+   * - top 3
+     - top
+     - final, whole sign-off
+     - passes (sign-off)
+     - 0
+     - passes (sign-off)
+     -
+     - V6 spacing, 55,774
+     - tile 20 views
+     - 007-both-levels-sign-off
+   * - top 4 to 6
+     - top
+     - final, sign-off slack
+     - +13.8, +12.6, +11.8 (sign-off)
+     -
+     - -4.6, -1.2, +3.5 (sign-off)
+     -
+     -
+     - tile 21 views
+     - 007-both-levels-sign-off
+   * - top 7
+     - top
+     - final, whole sign-off
+     - +11.3 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     -
+     -
+     - tile 21 views
+     - 007-both-levels-sign-off

@@ -4,15 +4,36 @@ parse_stage,bench_workload_cycles,18009
 parse_stage,bench_workload_end_ns,17484
 parse_stage,bench_workload_packets,18000
 parse_stage,bench_workload_start_ns,5274
-parse_stage,cell_area_um2,6902
+parse_stage,cell_area_um2,6875.72
 parse_stage,core_area_um2,10039.4
 parse_stage,die_area_um2,10585.1
 parse_stage,excepted_endpoints,18480
 parse_stage,exceptions,15
-parse_stage,hold_slack_ns,0.006424
+parse_stage,hold_slack_ns,0.008788
 parse_stage,max_delays_ns,16.712
 parse_stage,period_ns,0.678
-parse_stage,setup_slack_ns,0.021992
+parse_stage,power_mw,27.7181
+parse_stage,setup_slack_ns,0.028296
 parse_stage,synth_cells,32991
 parse_stage,timed_endpoints,46814
-parse_stage,wire_length_um,314117
+parse_stage,wire_length_um,315810
+parser,bench_cycles,16427
+parser,bench_latency_cycles,43
+parser,bench_packets_per_cycle,1
+parser,bench_workload_end_ns,18711.1
+parser,bench_workload_start_ns,7573.6
+parser,cell_area_um2,2608.83
+parser,core_area_um2,115696
+parser,die_area_um2,118518
+parser,die_aspect,2
+parser,excepted_endpoints,1676
+parser,exceptions,15
+parser,hold_slack_ns,0.004314
+parser,max_delays_ns,16.712
+parser,period_ns,0.678
+parser,power_mw,241.074
+parser,setup_slack_ns,0.013279
+parser,synth_cells,10570
+parser,throughput_gpps,1.47493
+parser,timed_endpoints,37308
+parser,wire_length_um,293275
