@@ -715,6 +715,33 @@ about 319,000. 34 or 35 entries would land nearer 300,000, but stage 3 of the
 protocol program needs 36, so ``ENTRIES`` is 36 (see the run record Trial
 synthesis and the table size). The top never overrides the value.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5d22deb``, the last change to ``rtl/``. Both
+levels have been routed from it, and its function checks pass at both levels.
+A later RTL change needs a reason from a report, a review or a failing test,
+and its commit message gives that reason.
+
+The outlines that the freeze fixes follow from the tile's 62% starting
+utilization, as derived in the section Sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size
+     - area
+   * - tile core
+     - 50.112 um x 200.34 um (928 sites by 742 rows)
+     - 10,039.4 um2, at 61.9% with the scan flops counted
+   * - tile
+     - 52.272 um x 202.5 um
+     - 10,585.1 um2
+   * - die
+     - 486.864 um x 243.432 um, 2:1
+     - 118,518.3 um2
+
 Verification
 ------------
 
