@@ -103,20 +103,23 @@ arrival is the ``clk`` pin's arrival plus the block's insertion delay, and the
 chip's clock tree must deliver ``clk`` to the splitter's registers at the same
 time. The minimum delay is 0 ps at both ends, so ``win_*`` may change from
 that arrival on, and ``res_*`` hold their value until it. The Liberty views
-carry the insertion delay, and the
-table gives it for each corner.
+carry the insertion delay, and the table gives it for each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - insertion delay of ``clk`` to the port registers
+     - mean insertion delay of ``clk`` over the top's registers
    * - slow (SS, 0.63 V, 100 C)
-     - about 507 ps in the first routed top (see the run record First routed top)
-   * - typical
-     - not measured yet
-   * - fast
-     - not measured yet
+     - 403 ps
+   * - typical (TT)
+     - 300 ps
+   * - fast (FF)
+     - 243 ps
+
+The figures come from the sign-off run of top run 7 (run record Both levels
+through sign-off), each register's arrival taken midway between its early and
+late derated values.
 
 No register may be added between the splitter and the block. The splitter's
 wires cross the packet buffer, and their delay belongs to the 441 ps outside.

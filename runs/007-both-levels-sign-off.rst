@@ -108,6 +108,35 @@ the core scan inputs too, and run 7 adds the V6 cut pitch.
      - +11.3
      - +2.1
 
+Top: the whole sign-off
+-----------------------
+
+Top run 7 passes the whole sign-off, with the levels check finding tile run
+21's passing run on the same GDS::
+
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 0.85671 % (at most 2), 6 mV at clkbuf_leaf_22_clk (7.344, 175.77)
+            drop/VSS: 0.71543 % (at most 2), 5.01 mV at g_stage[4].u_stage (279.72, 140.373)
+    PASS  mutants      2 of 2 items passed
+            all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS parser: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top draws 240.9 mW at the power-virus workload, 225.6 mW of it in the
+eight tiles at 28.2 mW each (the tile's workload power in the flow, above the
+27.7 mW of its own sign-off run). Its maps (``doc/figures/parser_ir_VDD.png``
+and ``_VSS.png``) peak in the west strip, at a leaf buffer of the splitter
+input register, and at the tiles' supply pins; each tile stands as one point,
+since its own drop is judged in its own run.
+
+Two more runs tried wider hold padding of the splitter inputs (14 and 20 ps
+instead of 10) to clear the flat-timing check's reading on them. The first
+moved it from -3.8 to -0.5 ps, and the second to -2.9 ps while sign-off hold
+fell to -3.3 ps, so neither was kept.
+
 Design review figures
 ---------------------
 
@@ -135,8 +164,11 @@ Open after these runs
   against the 30 ps that the tile's hold budget credits. Flat hold between
   tiles passes with 26.7 ps at FF.
 - The project's flat-timing check reads -3.8 ps of hold at FF on the splitter
-  inputs against the top's own mean arrival, where sign-off reads +2.1 ps.
-  The check moves the flat reading by the difference of the two means rather
-  than to sign-off's reference register, and the readings are not yet
-  reconciled.
-- The top's hold margin at sign-off is 2.1 ps.
+  inputs (``win_data[544]``) against the top's own mean arrival, where
+  sign-off reads +5.9 ps on the same endpoint. The check moves the flat
+  reading by the difference of the two means rather than to sign-off's
+  reference register, and the readings are not yet reconciled.
+- The top's hold margin at sign-off is 2.1 ps, on a scan shift path in the
+  aligner.
+- The top's power counts each tile at 28.2 mW, the flow's figure, rather than
+  the 27.7 mW of the tile's sign-off run.

@@ -12,40 +12,62 @@ and reads 48-bit exception counters over a 32-bit register ring on its own
 250 MHz clock. The block is hardened in two levels: the tile `parse_stage`,
 placed eight times in a row, and the top `parser`.
 
-![Top level floorplan: eight tiles in a row west to east, the west input strip and the south strip](doc/figures/parser_floorplan.png)
+![Routed top: eight tiles in a row west to east, the west input strip and the south strip, supply straps hidden](doc/figures/parser_layout.png)
 
-The picture is the top's floorplan from the first routed top run (record
-`runs/004-top-first-route.rst`), at commit `5f8d082` of the layout scripts.
+The picture is the routed top of top run 7 on the views of tile run 21,
+drawn by `make pictures` at commit `a949434` (record
+`runs/007-both-levels-sign-off.rst`); `doc/figures/parse_stage_layout.png`
+shows the routed tile of the same run. The floorplan picture of the first
+routed top is `doc/figures/parser_floorplan.png` (record
+`runs/004-top-first-route.rst`).
 
 ## Status
 
-Not signed off. The RTL, both benches, the constraints and both levels through
-detailed routing, GDS and the tile's views exist at full size. The tile passes
-every sign-off check but the static IR drop on VDD; the top is routed, but no
-complete sign-off run of the top has been made yet. `signoff/pending` lists
-every known miss with its figure. RTL freeze has not been declared.
+RTL freeze is declared at commit `5d22deb` (the plan, section RTL freeze).
+Later RTL changes need a reason from a report, a review or a failing test.
 
-| target | limit | measured | run, commit |
+The tile is signed off: `signoff run signoff/parse_stage.toml` gives
+SIGNOFF PASS on tile run 21, from the layout scripts of commit `a949434`.
+The top is signed off too: `signoff run signoff/parser.toml` gives SIGNOFF
+PASS on top run 7, built on the views of tile run 21 from the same commit,
+in both modes (`func` and `shift`), with DRC, LVS, IR and the check that the
+tile's own run passed on the same GDS. The sign-off command times the top on
+the tile's Liberty views; the project's flat-timing check times both levels
+together.
+
+Two of the project's own targets are open and stand in `signoff/pending`:
+
+- Neighbouring tiles are clocked up to 40.4 ps apart at SS at the top,
+  against the 30 ps that the tile's hold budget credits. Flat hold between
+  tiles passes with 26.7 ps at FF.
+- The flat-timing check reads -3.8 ps of hold at FF on the splitter inputs,
+  where sign-off reads +5.9 ps on the same endpoint. The check measures from
+  the top's mean arrival, and sign-off from the register nearest it, and the
+  two readings are not yet reconciled.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 678 ps, 5% OCV, 20 ps setup uncertainty | setup +21.4 ps at SS, hold +8.0 ps at FF (sign-off, both modes) | `runs/006-tile-ir-hot-spots.rst`, tile 20 |
-| core clock at SS, top | as above | routed from a clean checkout: setup -33.0 ps at SS (16 scan-input endpoints), hold -27.5 ps at SS and -16.2 ps at FF into the aligner (sign-off); flat timing of the earlier routed pair passes in both modes | sign-off `--only slack` on commit `0fa8053`; flat-timing check |
-| splitter input and output delay | 441 ps outside | constrained from the mean clock arrival at the port registers; flat: +17.8 ps in, +16.9 ps out | flat-timing check |
-| latency, tile input register to next | at most 5 cycles | 5 (tile bench) | sign-off bench, tile |
-| latency, splitter input to result register | at most 45 cycles | 43 (top bench) | sign-off bench, top |
+| core clock at SS, tile | 678 ps, 5% OCV, 20 ps setup uncertainty | setup +28.3 ps at SS, hold +8.8 ps at FF, both modes | sign-off, tile 21 |
+| core clock at SS, top | as above | setup +11.3 ps at SS, hold +2.1 ps at FF, both modes, on the tile's views | sign-off, top 7 |
+| flat timing, both levels | as above | register to register +8.8 ps setup at SS, tile to tile at least +26.7 ps hold at FF; splitter input hold -3.8 ps at FF (open; +5.9 ps at sign-off) | flat-timing check, top 7 |
+| splitter input and output delay | 441 ps outside, from the mean clock arrival | met at sign-off; flat +13.9 ps in and +33.5 ps out at SS | sign-off and flat-timing check, top 7 |
+| latency, tile input register to next | at most 5 cycles | 5 | sign-off bench, tile |
+| latency, splitter input to result register | at most 45 cycles | 43 | sign-off bench, top |
 | throughput | 1.474 Gpps | 1.0 packet a cycle in the power-virus run, 1.475 Gpps | sign-off bench, top |
-| outline | 2:1 | 486.864 x 243.432 um (2.000) | floorplan check on the placed top |
-| channels between tiles | at most 12 um, plain | 6.05 um, no cell in them | floorplan check |
-| tile starting utilization | 62% | 61.9% at the floorplan, scan flops counted | `runs/005-tile-closed.rst` |
-| SLVT share | at most 32% of cells | tile 20.1%, whole block 19.2% | figures check |
+| outline | 2:1 | die 486.864 x 243.432 um (118,518 um2), tile 52.272 x 202.5 um | floorplan check, top 7 |
+| channels between tiles | at most 12 um, plain | 6.05 um, no cell in them | floorplan check, top 7 |
+| tile starting utilization | 62% | 61.9% at the floorplan, scan flops counted; 69.1% routed | sign-off placement, tile 21 |
+| SLVT share | at most 32% of cells | tile 18.2%, whole block 17.6% | figures check, top 7 |
 | table entries | 8 to 48, nearest 300,000 placed cells | 36 entries, about 306,000 placed cells | `runs/001-trial-synthesis.rst` |
-| static IR drop | 3% a rail at 1.25 x virus power: 0.4% tile, 2.0% top at virus power | tile 0.468% VDD (miss), 0.318% VSS at 28.1 mW; top not yet measured by sign-off | `runs/006-tile-ir-hot-spots.rst` |
-| bench mutants | 26 of 30, 14 of 20 control | tile 30 / 20, top 29 / 20 | sign-off mutants |
-| bench coverage | 90% lines and branches | 100% / 100% at both levels | sign-off coverage |
-| scan | balanced chains per level and domain | tile 4 x 1,358 + 4 x 1,357 core, 220 ring; all 77 top chains shift | scan shift check |
+| static IR drop | 0.4% tile, 2.0% top at virus power | tile 0.321% on each rail at 27.7 mW; top 0.857% VDD and 0.715% VSS at 240.9 mW | sign-off, tile 21 and top 7 |
+| bench mutants | 85% of all, 70% of control | tile 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | sign-off mutants |
+| bench coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
+| scan | balanced chains per level and domain | tile 4 x 1,358 + 4 x 1,357 core, 220 ring; all 77 top chains shift | scan shift check, top 7 |
 
-Tile figures come from sign-off runs on the tile at commit `759356e`
-(record 006); the top's from its first routed run (record 004) and the
-project's flat-timing check, run on tile 17 with the top routed on its views, and the floorplan check on the latest placed top.
+Figures come from tile run 21 and top run 7, both built from commit
+`a949434` (record `runs/007-both-levels-sign-off.rst`). The IR maps of both
+levels are in `doc/figures` (`tile_ir_final_*.png`, `parser_ir_*.png`), drawn
+from those sign-off runs' voltage files by `scripts/ir_map.py`.
 
 ## Layout of the repository
 
@@ -75,6 +97,8 @@ make synth       # both levels
 make layout      # tile, then top, to GDS and the tile's views
 make handoff     # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
 make signoff     # every check of both levels
+make review-tile # per-cycle slack, table and rotator extent, congestion of the tile
+make pictures    # layout pictures of both routed levels
 make test        # the CI test command
 ```
 
