@@ -434,6 +434,16 @@ each other, which is the skew that the hold budget below allows. The
 the tiles' ``ring_clk`` pins in the same way. Each tile builds its own trees
 from its south-edge clock pins.
 
+As built, the tiles hang on a spine of their own along the south strip, with
+one trunk cell for each pair of tiles, chained west to east, and a leaf buffer
+under each tile's pin. Each pair is clocked about 40 ps after the pair to its
+west at the slow corner, which eases the window paths from tile to tile but
+exceeds the 30 ps above at three of the seven channels. Flat timing finds at
+least 26.7 ps of hold between tiles at the fast corner, and the skew is listed
+as open (see the run record Both levels through sign-off). The top's own
+registers are held behind the last tiles by two delay cells at the root of
+their tree.
+
 Resets
 ------
 
