@@ -79,7 +79,7 @@ from those sign-off runs' voltage files by `scripts/ir_map.py`.
 | `tests/cases/` | cases the model writes for the benches |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, clock tree and routing scripts of each level |
-| `scripts/` | the project's own checks (floorplan and scan targets, flat timing) |
+| `scripts/` | the project's own checks (floorplan and scan targets, flat timing, clock and SLVT figures), the design review figures, layout pictures and IR maps |
 | `signoff/` | sign-off configuration and locked limits of each level, and `pending` |
 | `doc/` | the plan, the interface specification, integration notes and the design review |
 | `runs/` | the table of runs and a record of each decisive run |
