@@ -31,3 +31,9 @@ uncertainty_ns = [0.010, 0.020]
 [[goal]]
 figure = "bench_max_stage_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: 52.272 x 202.5 um from the 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 10533
+max = 10638

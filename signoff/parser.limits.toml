@@ -69,3 +69,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.98
 max = 2.02
+
+# Outline at RTL freeze: 486.864 x 243.432 um from the tile row, channels and strips
+[[goal]]
+figure = "die_area_um2"
+min = 117926
+max = 119111
