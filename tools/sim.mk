@@ -1,7 +1,8 @@
 # Simulation checks with poppy, included by the Makefile: scan shift through
-# every chain of each routed level, and the four-state check of each level's
-# RTL after reset. The check-*-fault targets plant a fault in a copy of the
-# input under build/checks and pass only when the check catches it.
+# every chain of each routed level, the four-state check of each level's RTL
+# after reset, and single bench runs for scripts. The check-*-fault targets
+# plant a fault in a copy of the input under build/checks and pass only when
+# the check catches it.
 
 PYTHON ?= python3
 SIM_EXE := poppy
@@ -110,3 +111,27 @@ check-xprop-fault: $(CELL_MODELS)
 	  && echo "pass  the four-state check failed on both lost resets"
 
 check-sim-faults: check-scan-shift-fault check-xprop-fault
+
+# One bench run of a level's RTL, as its design file lists it, with
+# BENCH_RTL standing in for rtl/ so that a copy of the RTL can be run.
+# The run passes only on the bench's own BENCH PASS line.
+BENCH_DESIGN ?= designs/parse_stage.json
+BENCH_RTL ?= rtl
+BENCH_ARGS ?=
+BENCH_OUT ?= $(CHECKS_DIR)/bench
+BENCH_THREADS := 1
+BENCH_BUILD_THREADS := 3
+
+bench_arguments = $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  files = [sys.argv[2] + name[3:] if name.startswith("rtl/") else name for name in design["files"]]; \
+  print("\n".join(["--top", design["bench"]["top"]] + files + design["bench"]["files"]))' $(1) $(2) > $(3)
+
+.PHONY: sim-bench
+sim-bench: $(CELL_MODELS)
+	@$(call checks_require,$(BENCH_DESIGN))
+	@mkdir -p $(BENCH_OUT)
+	@$(call bench_arguments,$(BENCH_DESIGN),$(BENCH_RTL),$(BENCH_OUT)/bench.f)
+	@$(SIM_EXE) sim -nospecify --threads $(BENCH_THREADS) --build-threads $(BENCH_BUILD_THREADS) $(CELL_MODELS) \
+	  -f $(BENCH_OUT)/bench.f $(BENCH_ARGS) > $(BENCH_OUT)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(BENCH|ERROR)|rror:' $(BENCH_OUT)/sim.log | head -20; \
+	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(BENCH_OUT)/sim.log
