@@ -141,3 +141,11 @@ check-floorplan-fault:
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py > build/checks/floorplan_fault/check.log 2>&1; then \
 	  echo "the moved pin passed the floorplan check"; exit 1; fi
 	grep 'FAIL' build/checks/floorplan_fault/check.log
+
+# Lost-reset mutants: each clock gate without its reset term, on a copy of
+# the RTL, must fail one of the benches that cover resets behind gates.
+RESET_MUTANTS_RTL ?= rtl
+RESET_MUTANTS_OUT ?= build/checks/reset_mutants
+.PHONY: check-reset-mutants
+check-reset-mutants: $(CELL_MODELS)
+	$(PYTHON) scripts/reset_mutants.py --rtl $(RESET_MUTANTS_RTL) --out $(RESET_MUTANTS_OUT) --make "$(MAKE)"

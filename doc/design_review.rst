@@ -48,7 +48,7 @@ layout run by its run record.
      - Synchronous resets behind closed clock gates never act. An idle core reset left the counters as they were, and a ring reset left entries valid.
      - serious
      - Each gate is enabled while the reset that clears its registers is asserted. The core reset never opens an entry's gates.
-     - Top bench ``counters``, counters read 0 after an idle core reset. Tile bench ``entries`` and ``resets``, entries miss after a ring reset. Sign-off's gate-level runs from random and all-ones starts at both levels. Lost-reset mutants have not been run.
+     - Top bench ``counters``, counters read 0 after an idle core reset. Tile bench ``entries`` and ``resets``, entries miss after a ring reset. Sign-off's gate-level runs from random and all-ones starts at both levels. The three lost-reset mutants of ``make check-reset-mutants`` are all caught, after the same benches pass on the unmodified RTL. Without the ring reset in the match gates' enable, tile benches ``entries`` and ``resets`` fail, and without the core reset in the counter gates' or the snapshot gates' enable, top bench ``counters`` (3) fails. No reset clears the registers behind the result gates, so they have no mutant.
    * - 6
      - The IR limit was split as 1.0% in the tile and 1.4% at the top. At about 20 mA per VDD bump the top alone needs about 2% even with a strong mesh, while a tile's own drop is a few tenths of a percent.
      - serious
