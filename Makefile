@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 6
 
 .PHONY: all test handoff model-test check-floorplan signoff ci
-all: handoff
+all: signoff
 
 # Content stamps
 # A stamp's inputs are made first, and the stamp is rewritten only when their
@@ -45,30 +45,49 @@ layout: layout-top
 layout-tile: build/parse_stage/layout.done
 layout-top: build/parser/layout.done
 
+# Each level's stamp holds the commit that its layout run started from, which
+# the hand-off manifest names.
 build/parse_stage/layout.done: $(call content_stamp,layout-parse_stage,$(TILE_FLOW_INPUTS))
+	git describe --always --dirty > $@.commit
 	$(MAKE) pnr-parse_stage
-	touch $@
+	mv $@.commit $@ && touch $@
 
 $(TILE_RESULTS)/parse_stage.lef $(TILE_RESULTS)/parse_stage_slow.lib $(TILE_RESULTS)/parse_stage_fast.lib: build/parse_stage/layout.done
 
 build/parser/layout.done: build/parse_stage/layout.done $(call content_stamp,layout-parser,$(TOP_FLOW_INPUTS))
+	git describe --always --dirty > $@.commit
 	$(MAKE) pnr-parser
-	touch $@
+	mv $@.commit $@ && touch $@
 
 # Hand-off views
+# The IR reports come from the last sign-off run of each level, and the
+# manifest script refuses them unless that run read the GDS handed over.
 HANDOFF := build/handoff
+HANDOFF_LEVELS := parse_stage parser
+HANDOFF_NETS := VDD VSS
+SIGNOFF_RESULTS := build/signoff
+
 handoff: layout
-	mkdir -p $(HANDOFF)
-	for level in parse_stage parser; do \
+	rm -rf $(HANDOFF)
+	set -e; for level in $(HANDOFF_LEVELS); do \
 	  results=build/$$level/flow/results/asap7/$$level/base; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	  views=$(HANDOFF)/$$level; \
+	  mkdir -p $$views; \
+	  cp -p $$results/6_final.gds $$views/$$level.gds; \
+	  cp -p $$results/6_final.odb $$views/$$level.odb; \
+	  cp -p $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib $$views/; \
+	  cp -p $$results/6_final.v $$views/$$level.v; \
+	  cp -p $$results/6_final.spef $$views/$$level.spef; \
+	  cp -p constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$views/; \
 	done
-	cp $(TILE_RESULTS)/parse_stage.lef $(TILE_RESULTS)/parse_stage_*.lib $(HANDOFF)/
-	$(MAKE) pnr-parser-abstract
-	cp $(TOP_RESULTS)/parser.lef $(TOP_RESULTS)/parser_*.lib $(HANDOFF)/
+	set -e; for level in $(HANDOFF_LEVELS); do \
+	  report=$(SIGNOFF_RESULTS)/$$level/report.json; \
+	  test -s $$report || { echo "No sign-off report $$report: run make signoff."; exit 1; }; \
+	  mkdir -p $(HANDOFF)/$$level/signoff/ir; \
+	  cp -p $$report $(HANDOFF)/$$level/signoff/; \
+	  for net in $(HANDOFF_NETS); do cp -p $(SIGNOFF_RESULTS)/$$level/ir/$$net.voltage.csv $(HANDOFF)/$$level/signoff/ir/; done; \
+	done
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --levels $(HANDOFF_LEVELS) --nets $(HANDOFF_NETS)
 
 # Reference model
 model-test:
@@ -106,29 +125,67 @@ pictures:
 	$(call picture,$(TILE_RESULTS),build/pictures/parse_stage_layout.png,,400)
 	$(call picture,$(TOP_RESULTS),build/pictures/parser_layout.png,$(TILE_RESULTS)/parse_stage.lef,1600)
 
-# Sign-off of both levels, tile first
+# Sign-off of both levels, tile first, then the hand-off
 # The project's own checks run after the command, whatever its verdict, so
-# that every miss is seen; the target fails if any of them failed.
-signoff: handoff
-	status=0; \
-	$(SIGNOFF) run signoff/parse_stage.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(SIGNOFF) run signoff/parser.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) -k check-floorplan check-scan-shift check-xprop check-flat-timing check-level-figures || status=1; \
+# that every miss is seen, and the hand-off is written from the routed
+# databases even after a miss. The target fails if any step failed.
+SIGNOFF_LEVELS := parse_stage parser
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record
+
+signoff: layout
+	$(MAKE) -j1 -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan check-scan-shift check-xprop \
+	  check-flat-timing check-level-figures; status=$$?; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # Continuous integration: the README's test command
+# The function checks need neither synthesis nor layout, so they run beside
+# the flow in a second lane of make -j2. Sign-off takes six cores and the flow
+# four, so two lanes fit the machine. The top's layout and checks follow the
+# tile's layout in one lane, and the tile's checks take the other lane once
+# the function checks are done. Nested makes run -j1 to keep the flow's
+# stages in sequence. Each step writes its own log under build/ci, and a
+# failing step prints its log.
 CI_OUT := build/ci
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_TILE_LAYOUT_CHECKS := constrained,sdc,grid,routing,slack
+CI_TOP_LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack
+ci_step = @mkdir -p $(CI_OUT); start=$$SECONDS; \
+  if { $(2); } > $(CI_OUT)/$(1).log 2>&1; then echo "pass  $(1), $$(( (SECONDS - start) / 60 )) min"; \
+  else echo "FAIL  $(1) after $$(( (SECONDS - start) / 60 )) min, log $(CI_OUT)/$(1).log:"; cat $(CI_OUT)/$(1).log; exit 1; fi
+
+.PHONY: ci-function ci-flow ci-top ci-tile-checks
 ci:
-	$(MAKE) model-test
-	$(SIGNOFF) run signoff/parse_stage.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_function
-	$(SIGNOFF) run signoff/parser.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function
-	$(MAKE) synth eqcheck
-	$(MAKE) layout
-	$(SIGNOFF) run signoff/parse_stage.toml --early $(TILE_RESULTS)/3_place.def --out $(CI_OUT)/tile_early
-	$(SIGNOFF) run signoff/parser.toml --early $(TOP_RESULTS)/3_place.def --out $(CI_OUT)/top_early
-	$(SIGNOFF) run signoff/parse_stage.toml --only constrained,sdc,grid,routing,slack -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_layout
-	$(SIGNOFF) run signoff/parser.toml --only constrained,sdc,macros,grid,routing,slack -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_layout
-	$(MAKE) eqcheck-routed check-floorplan
+	rm -f $(CI_OUT)/*.log
+	$(MAKE) --no-print-directory -k -j2 ci-function ci-top ci-tile-checks
+
+ci-function:
+	$(call ci_step,model_test,$(MAKE) -j1 model-test)
+	$(call ci_step,tile_function,$(SIGNOFF) run signoff/parse_stage.toml --only $(CI_FUNCTION_CHECKS) \
+	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_function)
+	$(call ci_step,top_function,$(SIGNOFF) run signoff/parser.toml --only $(CI_FUNCTION_CHECKS) \
+	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function)
+
+ci-flow:
+	$(call ci_step,synth,$(MAKE) -j1 synth eqcheck)
+	$(call ci_step,tile_flow,$(MAKE) -j1 layout-tile)
+
+ci-top: ci-flow
+	$(call ci_step,top_flow,$(MAKE) -j1 layout-top)
+	$(call ci_step,top_early,$(SIGNOFF) run signoff/parser.toml --early $(TOP_RESULTS)/3_place.def \
+	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_early)
+	$(call ci_step,top_layout,$(SIGNOFF) run signoff/parser.toml --only $(CI_TOP_LAYOUT_CHECKS) \
+	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_layout)
+	$(call ci_step,top_routed,$(MAKE) -j1 eqcheck-routed-parser check-floorplan-top)
+
+ci-tile-checks: ci-flow
+	$(call ci_step,tile_early,$(SIGNOFF) run signoff/parse_stage.toml --early $(TILE_RESULTS)/3_place.def \
+	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_early)
+	$(call ci_step,tile_layout,$(SIGNOFF) run signoff/parse_stage.toml --only $(CI_TILE_LAYOUT_CHECKS) \
+	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_layout)
+	$(call ci_step,tile_routed,$(MAKE) -j1 eqcheck-routed-parse_stage check-floorplan-tile)
 
 test: ci
 

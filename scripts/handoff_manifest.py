@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off views: size, checksum, commit and the run behind each file."""
+
+import argparse
+import datetime
+import hashlib
+import json
+import pathlib
+import subprocess
+import sys
+
+
+def layout_views(level):
+    return [f"{level}.gds", f"{level}.odb", f"{level}.lef", f"{level}_slow.lib", f"{level}_typ.lib",
+            f"{level}_fast.lib", f"{level}.v", f"{level}.spef"]
+
+
+def signoff_views(nets):
+    return ["signoff/report.json"] + [f"signoff/ir/{net}.voltage.csv" for net in nets]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def utc(seconds):
+    return datetime.datetime.fromtimestamp(seconds, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+
+
+def layout_run(level, stamp):
+    """The layout's own commit, which the Makefile writes into its stamp when the run starts."""
+    if not stamp.is_file():
+        sys.exit(f"{stamp} is missing, so the layout of {level} is not finished")
+    commit = stamp.read_text().strip()
+    if commit:
+        return f"layout {level} at {commit}"
+    return f"layout {level} finished {utc(stamp.stat().st_mtime)}, commit not recorded"
+
+
+def signoff_run(level, report_path, gds_digest):
+    try:
+        report = json.loads(report_path.read_text())
+        verdict, inputs, checks = report["verdict"], report["inputs"], report["checks"]
+    except (ValueError, KeyError) as error:
+        sys.exit(f"{report_path}: not a sign-off report ({error!r})")
+    if "ir" not in checks:
+        sys.exit(f"{report_path}: the sign-off run of {level} did not judge IR drop")
+
+    # The IR reports belong to the layout handed over only if the run read
+    # this very GDS. A layout rebuilt since then needs a new sign-off run.
+    if gds_digest not in inputs.values():
+        sys.exit(f"{report_path}: the sign-off run of {level} judged another GDS than {level}.gds; run make signoff")
+
+    # The report has no run identifier or date of its own, so its file date
+    # (kept by cp -p) stands in.
+    return (f"sign-off {report.get('name', level)} {verdict}, IR {checks['ir'].get('status', 'unknown')}, "
+            f"signoff {report.get('version', 'unknown')}, report of {utc(report_path.stat().st_mtime)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("handoff", type=pathlib.Path, help="the hand-off folder, one subfolder a level")
+    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--nets", nargs="+", required=True, help="supply nets with a voltage file each")
+    parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build"),
+                        help="the build folder, which holds LEVEL/layout.done")
+    args = parser.parse_args()
+
+    manifest = args.handoff / "MANIFEST.tsv"
+    manifest.unlink(missing_ok=True)
+
+    # Every view present and not empty
+    expected = {level: layout_views(level) + [f"{level}_func.sdc", f"{level}_shift.sdc"] + signoff_views(args.nets)
+                for level in args.levels}
+    faults = []
+    for level, names in expected.items():
+        for name in names:
+            path = args.handoff / level / name
+            if not path.is_file():
+                faults.append(f"missing  {level}/{name}")
+            elif path.stat().st_size == 0:
+                faults.append(f"empty    {level}/{name}")
+    listed = {args.handoff / level / name for level, names in expected.items() for name in names}
+    for level in args.levels:
+        for path in sorted((args.handoff / level).rglob("*")):
+            if path.is_file() and path not in listed:
+                faults.append(f"not a view  {path.relative_to(args.handoff)}")
+    if faults:
+        print("\n".join(faults))
+        sys.exit(f"hand-off incomplete: {len(faults)} of its files missing, empty or not views")
+
+    describe = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True)
+    if describe.returncode != 0 or not describe.stdout.strip():
+        sys.exit(f"git describe failed: {describe.stderr.strip()}")
+    commit = describe.stdout.strip()
+
+    rows = []
+    for level, names in expected.items():
+        digests = {name: sha256(args.handoff / level / name) for name in names}
+        layout = layout_run(level, args.build / level / "layout.done")
+        signoff = signoff_run(level, args.handoff / level / "signoff/report.json", digests[f"{level}.gds"])
+        for name in names:
+            if name.startswith("signoff/"):
+                run = signoff
+            elif name.endswith(".sdc"):
+                run = f"constraints/{name} of the checkout"
+            else:
+                run = layout
+            size = (args.handoff / level / name).stat().st_size
+            rows.append(f"{level}/{name}\t{size}\t{digests[name]}\t{commit}\t{run}")
+
+    lines = [f"# Generated by scripts/handoff_manifest.py from {args.handoff}; do not edit.",
+             "file\tbytes\tsha256\tcommit\trun"] + rows
+    partial = manifest.with_suffix(".tsv.new")
+    partial.write_text("\n".join(lines) + "\n")
+    partial.replace(manifest)
+    print(f"{manifest}: {len(rows)} files of {', '.join(args.levels)} at {commit}")
+
+
+if __name__ == "__main__":
+    main()

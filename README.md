@@ -95,12 +95,30 @@ the project's sign-off.
 ```
 make synth       # both levels
 make layout      # tile, then top, to GDS and the tile's views
-make handoff     # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
-make signoff     # every check of both levels
+make handoff     # the views and IR reports of both levels in build/handoff
+make signoff     # every check of both levels, then the hand-off
 make review-tile # per-cycle slack, table and rotator extent, congestion of the tile
 make pictures    # layout pictures of both routed levels
 make test        # the CI test command
 ```
+
+`make handoff` puts the views of each level (`parse_stage` and `parser`) in
+`build/handoff/LEVEL/`. The IR reports are those of the level's last sign-off
+run in `build/signoff/LEVEL/`, so the hand-off fails when that run is missing
+or judged another GDS, and `make signoff` writes the hand-off as its last
+step. `build/handoff/MANIFEST.tsv` gives the size and SHA-256 of every file,
+the commit of the checkout, and the run that made the file: the layout with
+the commit it started from, or the sign-off run with its verdict.
+
+| file | contents |
+|---|---|
+| `LEVEL.gds`, `LEVEL.odb` | the layout and the routed database |
+| `LEVEL.lef` | the abstract |
+| `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` | timing models at SS, TT and FF |
+| `LEVEL.v`, `LEVEL.spef` | the routed netlist with scan, and its parasitics |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | the constraints of each mode |
+| `signoff/report.json` | the sign-off report, with the static drop of each rail |
+| `signoff/ir/VDD.voltage.csv`, `VSS.voltage.csv` | the voltage at every cell pin of each rail |
 
 `build/` may be a link to a cache folder. A stage reruns when the content of
 its inputs changes.
