@@ -64,20 +64,46 @@ proc worst_path {options side} {
 }
 
 # Reference of the port budgets
-# The constraints count the port budgets from the mean clock arrival over the
-# registers that they find. Flat, these are every tile's registers as well,
-# while the top's own sign-off sees only the top's, which hold the port
-# registers that the budgets are meant for. Port groups are therefore judged
-# with their slack moved to the top's own mean, and the flat reading is shown
-# beside it.
+# The port budgets count, at each corner, from the clock arrival at the
+# register nearest the mean over the level's registers (interface
+# specification, Splitter interface timing). At the top these are the top's
+# own registers, the hardened tiles left out, while flat the constraints pick
+# the register nearest the mean over every tile's registers as well. Each port
+# group's slack is therefore moved by the difference between the two
+# registers' arrivals, early for hold and late for setup, and the flat reading
+# is shown beside it.
+proc reference_register {clock with_tiles} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
+    set name [get_full_name $pin]
+    if {!$with_tiles && [lsearch -exact $::tiles [lindex [split $name /] 0]] >= 0} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} continue
+    lappend pins [list $name [expr {($early + $late) / 2.0}]]
+  }
+  if {![llength $pins]} {
+    puts "FAIL  no register clocked by [get_name $clock] has a propagated arrival"
+    exit 1
+  }
+  set mean_arrival [mean [lmap entry $pins {lindex $entry 1}]]
+  set ranked [lmap entry $pins {list [expr {abs([lindex $entry 1] - $mean_arrival)}] [lindex $entry 0]}]
+  return [list [get_pins [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]] $mean_arrival]
+}
+
 set reference_shift {}
 foreach clock [all_clocks] {
-  set groups_by_owner [dict remove [clock_insertion $clock] unknown]
-  set top_mean [mean [dict get $groups_by_owner top]]
-  set flat_mean [mean [concat {*}[dict values $groups_by_owner]]]
-  dict set reference_shift [get_name $clock] [expr {$top_mean - $flat_mean}]
-  puts [format "note  %s mean arrival %.1f over every register, %.1f over the top's own" \
-          [get_name $clock] $flat_mean $top_mean]
+  set name [get_name $clock]
+  lassign [reference_register $clock 1] flat_pin flat_mean
+  lassign [reference_register $clock 0] top_pin top_mean
+  foreach {edge property} {early arrival_min_rise late arrival_max_rise} {
+    dict set reference_shift $name $edge \
+      [expr {[get_property $top_pin $property] - [get_property $flat_pin $property]}]
+  }
+  puts [format "note  %s reference %s at the top's mean %.1f, flat %s at %.1f" \
+          $name [get_full_name $top_pin] $top_mean [get_full_name $flat_pin] $flat_mean]
+  puts [format "note  %s reference moved %+.1f early, %+.1f late" \
+          $name [dict get $reference_shift $name early] [dict get $reference_shift $name late]]
 }
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
@@ -99,12 +125,16 @@ foreach {name side options} $groups {
   set setup_slack [lindex $setup 0]
   set hold_slack [lindex $hold 0]
   if {$side ne "none"} {
-    set shift [dict get $reference_shift [lindex $side 1]]
+    # A later reference makes input data later and an output's capture later.
+    set early [dict get $reference_shift [lindex $side 1] early]
+    set late [dict get $reference_shift [lindex $side 1] late]
     if {[lindex $side 0] eq "input"} {
-      set shift [expr {-$shift}]
+      set setup_slack [expr {$setup_slack - $late}]
+      set hold_slack [expr {$hold_slack + $early}]
+    } else {
+      set setup_slack [expr {$setup_slack + $early}]
+      set hold_slack [expr {$hold_slack - $late}]
     }
-    set setup_slack [expr {$setup_slack + $shift}]
-    set hold_slack [expr {$hold_slack - $shift}]
   }
   if {$setup_slack >= 0 && $hold_slack >= 0} {
     set verdict pass
