@@ -206,3 +206,16 @@ RESET_MUTANTS_OUT ?= build/checks/reset_mutants
 .PHONY: check-reset-mutants
 check-reset-mutants: $(CELL_MODELS)
 	$(PYTHON) scripts/reset_mutants.py --rtl $(RESET_MUTANTS_RTL) --out $(RESET_MUTANTS_OUT) --make "$(MAKE)"
+
+# Feed points of the top's supply sources in its sign-off configuration
+.PHONY: feed-points check-feed-points
+feed-points:
+	$(PYTHON) scripts/feed_points.py $(TOP_RESULTS)/2_floorplan.def --toml signoff/parser.toml
+
+# The block regenerated into a copy must equal the committed one; FEED_POINTS_TOML
+# names another configuration to compare.
+check-feed-points:
+	mkdir -p build/checks/feed_points
+	$(PYTHON) scripts/feed_points.py $(TOP_RESULTS)/2_floorplan.def --toml $(or $(FEED_POINTS_TOML),signoff/parser.toml) \
+	  --out build/checks/feed_points/parser.toml
+	diff -u $(or $(FEED_POINTS_TOML),signoff/parser.toml) build/checks/feed_points/parser.toml
