@@ -1,12 +1,20 @@
 #!/usr/bin/env python3
-"""Extent of the tile's table and rotator, and global-route congestion over the rotator."""
+"""Extent of the tile's table and rotator, and global-route demand over capacity around the rotator."""
 
 import argparse
 import csv
+import math
 import os
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
+
+import numpy as np
+
+from ir_map import colour, colour_bar, write_ppm
 
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 PORT_BUFFER = re.compile(r"^output\d+$")
@@ -135,19 +143,89 @@ def extent(label, cells, components, sizes, core):
     return box
 
 
-def congestion(label, values):
-    if not values:
+def read_congestion(path):
+    """Bins of the heat map as (x0, y0, x1, y1, percent of capacity)."""
+    with open(path, newline="") as text:
+        rows = list(csv.reader(text))
+    if not rows or rows[0] != ["x0", "y0", "x1", "y1", "value (%)"]:
+        fail(f"{path} is not a congestion map in percent (header {rows[0] if rows else 'missing'})")
+    bins = []
+    for number, row in enumerate(rows[1:], start=2):
+        try:
+            if len(row) != 5:
+                raise ValueError
+            bins.append(tuple(float(field) for field in row))
+        except ValueError:
+            fail(f"{path} line {number}: {','.join(row)}")
+    if not bins:
+        fail(f"{path} has no bins")
+    return bins
+
+
+def congestion(label, bins):
+    if not bins:
         fail(f"{label}: no congestion bins")
-    full = sum(value >= 100 for value in values)
-    over = sum(value > 100 for value in values)
+    values = [value for *_, value in bins]
+    full = sum(value == 100 for value in values)
+    over = [gcell for gcell in bins if gcell[4] > 100]
     print(f"{label:14s} {len(values):6d} bins  max {max(values):6.1f}%  mean {sum(values) / len(values):5.1f}%  "
-          f"at 100%: {full - over}  over 100%: {over}")
+          f"at capacity: {full}  over: {len(over)}")
+    for x0, y0, x1, y1, value in sorted(over, key=lambda gcell: -gcell[4])[:3]:
+        print(f"{'':14s} {value:6.1f}% at x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f}")
+
+
+def draw_congestion(bins, region, path, pixels_per_um=5):
+    """Map of every bin on one scale from 0% to the worst bin, at least 100%."""
+    convert = shutil.which("convert")
+    if convert is None:
+        fail("ImageMagick's convert is needed to draw the congestion map")
+    top = max(100.0, 10.0 * math.ceil(max(gcell[4] for gcell in bins) / 10.0))
+
+    width = round(max(gcell[2] for gcell in bins) * pixels_per_um)
+    height = round(max(gcell[3] for gcell in bins) * pixels_per_um)
+    layout = np.full((height, width, 3), 255.0)
+    for x0, y0, x1, y1, value in bins:
+        left, right = round(x0 * pixels_per_um), round(x1 * pixels_per_um)
+        bottom, upper = height - round(y0 * pixels_per_um), height - round(y1 * pixels_per_um)
+        layout[upper:bottom, left:right] = colour(np.array(value), top)
+
+    # Canvas: title, map, colour bar
+    bar = colour_bar(height // 2, 16, top)
+    title_height = 40
+    bar_left = width + 30
+    canvas = np.full((height + title_height + 10, width + 150, 3), 255, dtype=np.uint8)
+    canvas[title_height:title_height + height, 10:10 + width] = layout.astype(np.uint8)
+    canvas[title_height:title_height + bar.shape[0], bar_left:bar_left + bar.shape[1]] = bar
+
+    box = [10 + round(region[0] * pixels_per_um), title_height + height - round(region[3] * pixels_per_um),
+           10 + round(region[2] * pixels_per_um), title_height + height - round(region[1] * pixels_per_um)]
+    labels = [("+%d+%d" % (bar_left + 22, title_height + 10), f"{top:.0f}%"),
+              ("+%d+%d" % (bar_left + 22, title_height + bar.shape[0]), "0%")]
+    if top > 100:
+        mark = title_height + round(bar.shape[0] * (1 - 100 / top))
+        labels.append(("+%d+%d" % (bar_left + 22, mark + 5), "100%"))
+    with tempfile.TemporaryDirectory() as scratch:
+        ppm = Path(scratch) / "map.ppm"
+        write_ppm(ppm, canvas)
+        command = [convert, str(ppm),
+                   "-fill", "none", "-stroke", "black", "-strokewidth", "1",
+                   "-draw", "rectangle %d,%d %d,%d" % tuple(box),
+                   "-stroke", "none", "-fill", "black", "-font", "DejaVu-Sans", "-pointsize", "12",
+                   "-annotate", "+10+16", "Global route, demand / capacity of the fuller direction",
+                   "-annotate", "+10+32", f"per bin, scale 0% to {top:.0f}%; rotator box outlined"]
+        for offset, text in labels:
+            command += ["-annotate", offset, text]
+        subprocess.run(command + ["-strip", "PNG8:" + str(path)], check=True)
+    return top
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, help="routed DEF of the tile")
-    parser.add_argument("congestion", type=Path, help="global-route congestion map (x0,y0,x1,y1,percent)")
+    parser.add_argument("congestion", type=Path,
+                        help="global-route heat map (x0,y0,x1,y1,value in percent of capacity)")
+    parser.add_argument("--figure", type=Path,
+                        help="map to draw, by default beside the heat map as NAME_demand.png")
     arguments = parser.parse_args()
     for path in (arguments.def_file, arguments.congestion):
         if not path.is_file():
@@ -168,21 +246,24 @@ def main():
     region = extent("rotator", rotator - port_buffers, components, sizes, core)
     print(f"{'':14s} {len(port_buffers)} output port buffers left out")
 
-    # Congestion inside and outside the rotator's box
+    # Demand over capacity inside and outside the rotator's box
+    bins = read_congestion(arguments.congestion)
     inside = []
     outside = []
-    with open(arguments.congestion) as text:
-        for row in csv.reader(line for line in text if not line.startswith("x0")):
-            x0, y0, x1, y1, value = (float(field) for field in row)
-            x, y = (x0 + x1) / 2, (y0 + y1) / 2
-            if not (core[0] <= x <= core[2] and core[1] <= y <= core[3]):
-                continue
-            if region[0] <= x <= region[2] and region[1] <= y <= region[3]:
-                inside.append(value)
-            else:
-                outside.append(value)
+    for gcell in bins:
+        x, y = (gcell[0] + gcell[2]) / 2, (gcell[1] + gcell[3]) / 2
+        if not (core[0] <= x <= core[2] and core[1] <= y <= core[3]):
+            continue
+        if region[0] <= x <= region[2] and region[1] <= y <= region[3]:
+            inside.append(gcell)
+        else:
+            outside.append(gcell)
     congestion("over rotator", inside)
     congestion("rest of core", outside)
+
+    figure = arguments.figure or arguments.congestion.with_name(arguments.congestion.stem + "_demand.png")
+    top = draw_congestion(bins, region, figure)
+    print(f"demand over capacity map, 0% to {top:.0f}%: {figure}")
 
 
 if __name__ == "__main__":
