@@ -8,28 +8,26 @@ if {$level ne "parser"} {
 set mode [level_input MODE]
 puts "Flat timing of parser, mode $mode, corner $corner (slack in ps)"
 
-# Path groups: a name, the port side whose budget counts from the mean
-# arrival of a clock (none, or input or output with the clock), and the
-# options of find_timing_paths
+# Path groups: a name and the options of find_timing_paths
 set groups {}
-lappend groups "splitter input" {input clk} [list -from [get_ports {win_valid win_data* win_meta*}]]
-lappend groups "input stage to tile 0" none [list -through [get_pins [lindex $tiles 0]/in_*]]
+lappend groups "splitter input" [list -from [get_ports {win_valid win_data* win_meta*}]]
+lappend groups "input stage to tile 0" [list -through [get_pins [lindex $tiles 0]/in_*]]
 for {set index 1} {$index < 8} {incr index} {
-  lappend groups "tile [expr {$index - 1}] to tile $index" none [list -through [get_pins [lindex $tiles $index]/in_*]]
+  lappend groups "tile [expr {$index - 1}] to tile $index" [list -through [get_pins [lindex $tiles $index]/in_*]]
 }
-lappend groups "tile 7 to top registers" none [list -through [get_pins [lindex $tiles 7]/out_*]]
+lappend groups "tile 7 to top registers" [list -through [get_pins [lindex $tiles 7]/out_*]]
 set result_pins {}
 foreach tile $tiles {
   lappend result_pins {*}[get_pins $tile/result*]
 }
-lappend groups "tile results to aligner" none [list -through $result_pins]
-lappend groups "result output" {output clk} [list -to [get_ports {res_valid res_vector* res_meta*}]]
+lappend groups "tile results to aligner" [list -through $result_pins]
+lappend groups "result output" [list -to [get_ports {res_valid res_vector* res_meta*}]]
 set ring_pins {}
 foreach tile $tiles {
   lappend ring_pins {*}[get_pins $tile/ring_in_*]
 }
 lappend ring_pins {*}[get_pins [lindex $tiles 7]/ring_out_*]
-lappend groups "ring through the tiles" none [list -through $ring_pins]
+lappend groups "ring through the tiles" [list -through $ring_pins]
 if {$mode eq "shift"} {
   set core_scan_in {}
   set core_scan_out {}
@@ -44,12 +42,12 @@ if {$mode eq "shift"} {
       lappend core_scan_out "scan_out\[$chain\]"
     }
   }
-  lappend groups "scan input, core chains" {input clk} [list -from [get_ports $core_scan_in]]
-  lappend groups "scan output, core chains" {output clk} [list -to [get_ports $core_scan_out]]
-  lappend groups "scan input, ring chains" {input ring_clk} [list -from [get_ports $ring_scan_in]]
-  lappend groups "scan output, ring chains" {output ring_clk} [list -to [get_ports $ring_scan_out]]
+  lappend groups "scan input, core chains" [list -from [get_ports $core_scan_in]]
+  lappend groups "scan output, core chains" [list -to [get_ports $core_scan_out]]
+  lappend groups "scan input, ring chains" [list -from [get_ports $ring_scan_in]]
+  lappend groups "scan output, ring chains" [list -to [get_ports $ring_scan_out]]
 }
-lappend groups "register to register" none [list -from [all_registers] -to [all_registers]]
+lappend groups "register to register" [list -from [all_registers] -to [all_registers]]
 
 # Worst path of a group on one side, as {slack startpoint endpoint}
 proc worst_path {options side} {
@@ -68,10 +66,10 @@ proc worst_path {options side} {
 # register nearest the mean over the level's registers (interface
 # specification, Splitter interface timing). At the top these are the top's
 # own registers, the hardened tiles left out, while flat the constraints pick
-# the register nearest the mean over every tile's registers as well. Each port
-# group's slack is therefore moved by the difference between the two
-# registers' arrivals, early for hold and late for setup, and the flat reading
-# is shown beside it.
+# the register nearest the mean over every tile's registers as well. Every
+# port delay that the constraints count from a register is therefore set
+# again from the top's own one, so that its clock path and the pessimism
+# removal along it are timed as at the top.
 proc reference_register {clock with_tiles} {
   set pins {}
   foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
@@ -88,23 +86,51 @@ proc reference_register {clock with_tiles} {
   }
   set mean_arrival [mean [lmap entry $pins {lindex $entry 1}]]
   set ranked [lmap entry $pins {list [expr {abs([lindex $entry 1] - $mean_arrival)}] [lindex $entry 0]}]
-  return [list [get_pins [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]] $mean_arrival]
+  return [list [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1] $mean_arrival]
 }
 
-set reference_shift {}
+set top_reference {}
 foreach clock [all_clocks] {
-  set name [get_name $clock]
   lassign [reference_register $clock 1] flat_pin flat_mean
   lassign [reference_register $clock 0] top_pin top_mean
-  foreach {edge property} {early arrival_min_rise late arrival_max_rise} {
-    dict set reference_shift $name $edge \
-      [expr {[get_property $top_pin $property] - [get_property $flat_pin $property]}]
-  }
-  puts [format "note  %s reference %s at the top's mean %.1f, flat %s at %.1f" \
-          $name [get_full_name $top_pin] $top_mean [get_full_name $flat_pin] $flat_mean]
-  puts [format "note  %s reference moved %+.1f early, %+.1f late" \
-          $name [dict get $reference_shift $name early] [dict get $reference_shift $name late]]
+  dict set top_reference [get_name $clock] $top_pin
+  puts [format "note  %s reference %s at the top's mean %.1f; flat the constraints took %s at %.1f" \
+          [get_name $clock] $top_pin $top_mean $flat_pin $flat_mean]
 }
+
+# The port delays as the timer holds them, written out and read back, in the
+# written file's time unit
+set written [file tempfile written_path .sdc]
+close $written
+write_sdc $written_path
+set written [open $written_path]
+set lines [split [read $written] "\n"]
+close $written
+file delete $written_path
+set scale {}
+foreach line $lines {
+  if {[regexp {^create_clock -name (\S+) -period (\S+) } $line -> name period]} {
+    dict set scale $name [expr {[get_property [get_clocks $name] period] / $period}]
+  }
+}
+set moved 0
+foreach line $lines {
+  if {[string first -reference_pin $line] < 0} continue
+  if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) (?:-add_delay )?-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+          $line -> direction value clock side pin port] || ![dict exists $scale $clock]} {
+    puts "FAIL  port delay not understood: $line"
+    exit 1
+  }
+  set_${direction}_delay [expr {$value * [dict get $scale $clock]}] -clock $clock $side \
+    -reference_pin [get_pins [dict get $top_reference $clock]] [get_ports $port]
+  incr moved
+}
+if {!$moved} {
+  puts "FAIL  no port delay counts from a reference register"
+  exit 1
+}
+puts "note  $moved port delays counted from the top's own reference registers"
+read_parasitics
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
   puts "FAIL  no parasitic annotation count"
@@ -114,7 +140,7 @@ puts "note  $unannotated net drivers without parasitics"
 
 set passed 0
 set failed 0
-foreach {name side options} $groups {
+foreach {name options} $groups {
   set setup [worst_path $options max]
   set hold [worst_path $options min]
   if {$setup eq {} || $hold eq {}} {
@@ -124,18 +150,6 @@ foreach {name side options} $groups {
   }
   set setup_slack [lindex $setup 0]
   set hold_slack [lindex $hold 0]
-  if {$side ne "none"} {
-    # A later reference makes input data later and an output's capture later.
-    set early [dict get $reference_shift [lindex $side 1] early]
-    set late [dict get $reference_shift [lindex $side 1] late]
-    if {[lindex $side 0] eq "input"} {
-      set setup_slack [expr {$setup_slack - $late}]
-      set hold_slack [expr {$hold_slack + $early}]
-    } else {
-      set setup_slack [expr {$setup_slack + $early}]
-      set hold_slack [expr {$hold_slack - $late}]
-    }
-  }
   if {$setup_slack >= 0 && $hold_slack >= 0} {
     set verdict pass
     incr passed
@@ -144,9 +158,6 @@ foreach {name side options} $groups {
     incr failed
   }
   puts [format "%-4s  %-28s setup %8.1f  hold %8.1f" $verdict $name $setup_slack $hold_slack]
-  if {$side ne "none"} {
-    puts [format "        flat reading: setup %.1f  hold %.1f" [lindex $setup 0] [lindex $hold 0]]
-  }
   puts "        setup [lindex $setup 1] -> [lindex $setup 2]"
   puts "        hold  [lindex $hold 1] -> [lindex $hold 2]"
 }

@@ -28,7 +28,7 @@ if {$level eq "parser"} {
 set timing_sdc [level_input TIMING_SDC]
 
 # Kit libraries of the corner, every threshold voltage
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS typical TT fast FF}
 if {![dict exists $corner_tags $corner]} {
   puts "FAIL  corner $corner is none of [dict keys $corner_tags]"
   exit 1
