@@ -27,15 +27,20 @@ timing_run = $(1) $(TIMING_EXE) -threads $(TIMING_THREADS) -exit $(2) > $(3) 2>&
 .PHONY: check-timing-faults
 
 # Flat timing, every mode at both corners; all four run before the verdict.
+# It reads the parasitics that sign-off extracted from each level at that
+# corner, so that its port figures are sign-off's own, and fails without them.
 FLAT_TIMING_RUNS := func:slow func:fast shift:slow shift:fast
+SIGNOFF_DIR ?= build/signoff
+flat_parasitics = TILE_SPEF=$(SIGNOFF_DIR)/parse_stage/parasitics/$(1).spef \
+  TOP_SPEF=$(SIGNOFF_DIR)/parser/parasitics/$(1).spef
 
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@failed=0; \
 	for run in $(FLAT_TIMING_RUNS); do \
-	  mode=$${run%:*}; corner=$${run#*:}; \
+	  mode=$${run%:*}; corner=$${run#*:}; tag=$$(test $$corner = slow && echo SS || echo FF); \
 	  ( $(call timing_run,LEVEL=parser MODE=$$mode CORNER=$$corner TIMING_SDC=constraints/parser_$$mode.sdc \
-	    $(TIMING_TOP_FILES),scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log); \
+	    $(TIMING_TOP_FILES) $(call flat_parasitics,$$tag),scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log); \
 	    exit $$status ) || failed=$$((failed + 1)); \
 	done; \
 	echo "flat timing: $$failed of 4 runs failed"; test $$failed -eq 0
@@ -53,9 +58,9 @@ check-flat-timing-fault:
 	@grep -qE '^FAIL  tile [0-7] to tile [1-7] ' $(CHECKS_DIR)/flat_timing_fault/func_slow.log \
 	  && echo "pass  flat timing failed on the tile-to-tile paths"
 
-# SLVT share and clock figures of each level at both corners
+# SLVT share and clock figures of each level at SS, TT and FF
 level_figures = failed=0; \
-  for corner in slow fast; do \
+  for corner in slow typical fast; do \
     ( $(call timing_run,LEVEL=$(1) CORNER=$$corner TIMING_SDC=constraints/$(1)_func.sdc $(2),scripts/level_figures.tcl,$(3)_$$corner.log); \
       exit $$status ) || failed=$$((failed + 1)); \
   done; test $$failed -eq 0
