@@ -188,3 +188,13 @@ of the decisive runs are beside this table.
      -
      - tile 21 views
      - 007-both-levels-sign-off
+   * - tile 17, rebuilt
+     - tile
+     - final, sign-off slack, routing, drc, power and ir
+     - +22.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 147 tracks, free (58 after repair)
+     - 0
+     - 39,081 cells; IR 0.547% / 0.611%
+     - 008-tile-ir-hand-over
