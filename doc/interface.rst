@@ -152,17 +152,24 @@ Splitter interface timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Input and output budgets are 441 ps outside the block, 65% of the period. They
-count from the mean arrival of ``clk`` over the registers of the top level
-(the splitter input register, the aligner and result registers and the
-top's other core registers), not from the ``clk`` pin. The port registers are
-clocked within a few picoseconds of that mean. The block meets the remaining
-237 ps at each end between those registers and their pins, so both registers
-sit next to their pins. The chip's clock tree must therefore deliver ``clk``
-to the splitter's registers at that mean arrival, which is the ``clk`` pin's
-arrival plus the block's insertion delay. The integration notes give that
-insertion delay for each corner, and the block's Liberty views carry it. A
-splitter clocked in step with the ``clk`` pin instead would see the outputs
-late and the inputs early by that delay.
+count from the arrival of ``clk`` at one register of the top level, chosen at
+each corner on its own. At that corner, each register of the top (the splitter
+input register, the aligner and result registers and the top's other core
+registers, but no register inside a tile) has an arrival midway between its
+early and late arrival, and the reference is the register whose arrival is
+nearest the mean of these. Its early arrival starts the hold of the inputs and
+the setup of the outputs, and its late arrival the setup of the inputs and the
+hold of the outputs. For example, if the top's registers arrive between 233 and
+253 ps at FF with a mean of 249 ps, the minimum input delay of 0 ps is counted
+from the early arrival of the register nearest 249 ps. The port registers are
+clocked within a few picoseconds of the reference. The block meets the
+remaining 237 ps at each end between those registers and their pins, so both
+registers sit next to their pins. The chip's clock tree must therefore deliver
+``clk`` to the splitter's registers at the reference arrival, which is the
+``clk`` pin's arrival plus the block's insertion delay. The integration notes
+give that insertion delay for each corner, and the block's Liberty views carry
+it. A splitter clocked in step with the ``clk`` pin instead would see the
+outputs late and the inputs early by that delay.
 
 Parse stage tile ports
 ----------------------
