@@ -77,18 +77,23 @@ export POST_GLOBAL_PLACE_TCL = $(PARSER_FLOW)/scan_stitch.tcl
 # Clock tree
 export PRE_CTS_TCL = $(PARSER_FLOW)/cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Tile spine with one trunk cell for each pair of tiles. Two buffers hold the
+# Tile spine with one trunk cell for each pair of tiles, and a step cell
+# ahead of the second tile's leaf in each pair. Two buffers hold the
 # register tree back behind the last tiles, and one more on each core leaf
 # lets the port registers lead the mean arrival.
 export TILE_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export TILE_CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 export TILE_CLOCK_LEAF_INVERTER = CKINVDCx8_ASAP7_75t_L
+export TILE_CLOCK_STEP_CELL = BUFx4f_ASAP7_75t_L
 export TILE_CLOCK_GROUP = 2
 export REGISTER_CLOCK_DELAY = 2
 export REGISTER_CLOCK_DELAY_BUFFER = BUFx16f_ASAP7_75t_L
 export PORT_REGISTER_LEAD_BUFFER = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARSER_FLOW)/post_cts.tcl
+# Hold margin of the splitter and core scan inputs at the fast corner, which
+# the flow pads them to after routing against sign-off's reference register
+export INPUT_HOLD_MARGIN = 4
 # Below 0, ends that meet hold narrowly get no padding after global routing.
 # Each splitter input needs a cell or two of hold delay, and the granularity
 # of those cells alone leaves them several picoseconds over.
@@ -101,9 +106,11 @@ export FASTROUTE_TCL = $(PARSER_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PARSER_FLOW)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PARSER_FLOW)/post_route.tcl
 # Margins of the repair on extracted parasitics, the scan ports' wider for
-# the choice of reference register
+# the choice of reference register. Shift and delay-line paths between two
+# branches of the register tree read up to 5.4 ps less hold at sign-off than
+# here, so register paths are padded to 8 ps.
 export ROUTED_SETUP_MARGIN = 3
-export ROUTED_HOLD_MARGIN = 4
+export ROUTED_HOLD_MARGIN = 8
 export SCAN_PORT_MARGIN = 10
 
 # Finishing

@@ -11,15 +11,22 @@ source $::env(PARSER_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-# Input hold against the mean arrival
-# The flow times both corners in one session, and the register that it takes
-# as the mean arrival then stands a few picoseconds later at the fast corner
-# than the one sign-off takes with the fast corner alone. On the first top on
-# the final tile that left the splitter inputs 8.3 ps and the scan inputs
-# about 11 ps better in the flow than at sign-off, so the flow pads the inputs
-# on clk for 10 ps more hold than their budgets. Their setup has over 20 ps
-# to spare at SS.
+# Input hold at sign-off's reference
+# Sign-off times each corner alone, and the register nearest that corner's
+# mean arrival is the reference of the port budgets. With both corners in one
+# session the constraints take the register nearest the mean at both, so the
+# inputs' minimum delay is moved by the two registers' early arrival apart at
+# the fast corner, where their hold binds. Their routed timing comes within a
+# picosecond of sign-off's, so they are padded to a margin of their own,
+# narrower than that of the register paths, by a credit on that delay.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {win_valid win_data win_meta}]
-  set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports $core_scan_in]
+  source [file join [file dirname $::env(PARSER_FLOW_SDC)] reference.tcl]
+  set reference [at_mean_arrival clk]
+  set reference_pin [get_full_name [lindex $reference end]]
+  lassign [corner_reference clk fast] fast_pin fast_times
+  set session_times [dict get [corner_arrivals clk fast] $reference_pin]
+  set offset [expr {[lindex $fast_times 0] - [lindex $session_times 0] + $::env(ROUTED_HOLD_MARGIN) - $::env(INPUT_HOLD_MARGIN)}]
+  puts [format "Input hold reference: %s at the fast corner; minimum delay %+.1f ps from %s" $fast_pin $offset $reference_pin]
+  set_input_delay {*}$reference -min $offset [get_ports {win_valid win_data win_meta}]
+  set_input_delay {*}$reference -min $offset [get_ports $core_scan_in]
 }

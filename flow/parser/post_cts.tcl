@@ -1,4 +1,12 @@
 # Repair after the clock tree
+
+# Shift paths within clock leaves
+# As in the tile, each chain is regrouped by clock leaf, because a shift path
+# between two branches of the register tree sees their skew in full.
+set scan_domains {clk {72 73 74 75} ring_clk {76}}
+set scan_stage_pattern {\.stage(\d+)(?!\d)}
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
+
 source [file join [file dirname [info script]] tile_clock.tcl]
 source [file join [file dirname [info script]] register_clock.tcl]
 

@@ -12,6 +12,7 @@ set trunk_master [[ord::get_db] findMaster $::env(TILE_CLOCK_TRUNK_CELL)]
 set trunk_inverts [[lindex [get_lib_cells $::env(TILE_CLOCK_TRUNK_CELL)] 0] is_inverter]
 set leaf_buffer [[ord::get_db] findMaster $::env(TILE_CLOCK_LEAF_BUFFER)]
 set leaf_inverter [[ord::get_db] findMaster $::env(TILE_CLOCK_LEAF_INVERTER)]
+set step_master [[ord::get_db] findMaster $::env(TILE_CLOCK_STEP_CELL)]
 
 # Rows below a tile, nearest first, under a given x
 proc rows_below {block inst x} {
@@ -48,6 +49,13 @@ proc clock_net {block name} {
 # One trunk cell serves a group of neighbouring tiles from the middle of
 # their clock pins, so that the trunk has few stages. Where the trunk cells
 # are inverters, the leaves below every other one are inverters too.
+# Every second tile in flow order gets a step cell ahead of its leaf, which
+# clocks it about half a trunk stage later than the tile before it. The
+# clock then steps by about half a trunk stage from each tile to the next,
+# rather than by a whole one between pairs, and stays within the skew that
+# the tile's input hold budget allows. The last tile has no tile after it,
+# and its outputs to the top's registers have the least setup time, so it
+# gets no step cell.
 create_ndr -name tile_clock_trunk -width *2 -spacing *2
 
 set group_size $::env(TILE_CLOCK_GROUP)
@@ -71,8 +79,13 @@ for {set first 0} {$first < [llength $::tile_clock_pins]} {incr first $group_siz
   set inverted [expr {$inverted ^ $trunk_inverts}]
   set leaf_master [expr {$inverted ? $leaf_inverter : $leaf_buffer}]
   foreach iterm $pins x $xs {
+    set leaf_input $next_net
+    if {$first % 2 == 1 && $first < [llength $::tile_clock_pins] - 1} {
+      set leaf_input [clock_net $block tile_clock_step_net_$first]
+      add_buffer $block $step_master tile_clock_step_$first $x $trunk_y $next_net $leaf_input
+    }
     set leaf_net [clock_net $block tile_clock_leaf_net_$first]
-    add_buffer $block $leaf_master tile_clock_leaf_$first $x $leaf_y $next_net $leaf_net
+    add_buffer $block $leaf_master tile_clock_leaf_$first $x $leaf_y $leaf_input $leaf_net
     $iterm connect $leaf_net
     incr first
   }
@@ -85,7 +98,7 @@ set_net_routing -layers M5-M7 [get_nets tile_clock_*]
 # The repairs leave the spine as built.
 set_dont_touch [get_cells tile_clock_*]
 set_dont_touch [get_nets tile_clock_*]
-utl::info FLW 921 "Tile clock spine of [llength [get_cells tile_clock_trunk_*]] trunk and [llength [get_cells tile_clock_leaf_*]] leaf buffers."
+utl::info FLW 921 "Tile clock spine of [llength [get_cells tile_clock_trunk_*]] trunk, [llength [get_cells tile_clock_step_*]] step and [llength [get_cells tile_clock_leaf_*]] leaf cells."
 
 # Register tree delay
 # Buffers between the clock port and the register tree's root hold the
