@@ -10,7 +10,9 @@ puts "Flat timing of parser, mode $mode, corner $corner (slack in ps)"
 
 # Path groups: a name and the options of find_timing_paths
 set groups {}
-lappend groups "splitter input" [list -from [get_ports {win_valid win_data* win_meta*}]]
+lappend groups "splitter input win_valid" [list -from [get_ports win_valid]]
+lappend groups "splitter input win_data" [list -from [get_ports win_data*]]
+lappend groups "splitter input win_meta" [list -from [get_ports win_meta*]]
 lappend groups "input stage to tile 0" [list -through [get_pins [lindex $tiles 0]/in_*]]
 for {set index 1} {$index < 8} {incr index} {
   lappend groups "tile [expr {$index - 1}] to tile $index" [list -through [get_pins [lindex $tiles $index]/in_*]]
