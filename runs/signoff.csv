@@ -22,18 +22,18 @@ parser,bench_latency_cycles,43
 parser,bench_packets_per_cycle,1
 parser,bench_workload_end_ns,18711.1
 parser,bench_workload_start_ns,7573.6
-parser,cell_area_um2,2669.57
+parser,cell_area_um2,2620.64
 parser,core_area_um2,115696
 parser,die_area_um2,118518
 parser,die_aspect,2
 parser,excepted_endpoints,1676
 parser,exceptions,15
-parser,hold_slack_ns,0.002109
+parser,hold_slack_ns,0.004009
 parser,max_delays_ns,16.712
 parser,period_ns,0.678
-parser,power_mw,240.879
-parser,setup_slack_ns,0.011305
+parser,power_mw,236.899
+parser,setup_slack_ns,0.006885
 parser,synth_cells,10570
 parser,throughput_gpps,1.47493
 parser,timed_endpoints,37308
-parser,wire_length_um,292953
+parser,wire_length_um,246594
