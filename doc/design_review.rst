@@ -53,7 +53,7 @@ layout run by its run record.
      - The IR limit was split as 1.0% in the tile and 1.4% at the top. At about 20 mA per VDD bump the top alone needs about 2% even with a strong mesh, while a tile's own drop is a few tenths of a percent.
      - serious
      - Split as 0.4% in the tile and 2.0% at the top, 2.4% in all at workload power, which is 3% at 1.25 times. The top grid is sized for the bump current from the start, and the limits were changed to match.
-     - Sign-off IR of tile run 21, 0.321% on each rail against 0.4%, and of top run 7 against 2.0% (run record Both levels through sign-off).
+     - Sign-off IR of tile run 21, 0.321% on each rail against 0.4%, and of top run 17, 0.849% on VDD and 0.703% on VSS against 2.0%, 1.46% and 1.28% for both levels at 1.25 times the power (run record Tile IR drop: hand-over).
    * - 7
      - The table and match logic, about 40% of the tile, cannot sit beside bytes 0 to 31. Spread over the tile, the cycle 2 broadcast of the lookahead fails with LVT cells.
      - moderate
@@ -83,7 +83,7 @@ layout run by its run record.
      - Stitching by placement can end a chain on a synchronizer's first stage, which fails the sign-off crossings check.
      - moderate
      - Synchronizer stages are stitched in order, and no chain ends on any stage but the last.
-     - Crossings check of tile run 21 and top run 7, and the floorplan and scan check, which finds no chain ending on a synchronizer's first stage (run record Both levels through sign-off).
+     - Crossings check of tile run 21 and top runs 7 and 17, and the floorplan and scan check, which finds no chain ending on a synchronizer's first stage (run record Both levels through sign-off).
    * - 13
      - The length written as ``base + ((field >> shift) & mask) << scale`` reads two ways under SystemVerilog precedence. Geneve with option length 0 gave 32 bytes instead of 8.
      - minor
@@ -93,7 +93,7 @@ layout run by its run record.
      - A true rotator needs twice the vertical wiring of a zero-fill shifter, and nothing reads the wrapped bytes.
      - moderate
      - Not taken. The specification asks for a rotator, and with zero fill the power virus would leave later stages with an all-zero window, so the sign-off workload would no longer be the worst case. The wiring stays the known risk that 62% utilization allows for.
-     - Routed tile of run 11 with 0 router DRC violations (run record Routed tile: the stage input budget). Global-route congestion map of tile run 21, 83.0% on average over the rotator against 71.2% elsewhere, 0 router DRC violations (run record Both levels through sign-off).
+     - Routed tile of run 11 with 0 router DRC violations (run record Routed tile: the stage input budget). Global-route congestion map of tile run 21, drawn by ``make review-tile`` as demand over capacity: 83.0% on average over the rotator against 71.2% elsewhere, 239 bins at capacity over the rotator and none over it, 0 router DRC violations (run record Both levels through sign-off). The map comes from OpenROAD's global route of the routed DEF. The router's own global route of the same run ends with 154 tracks over capacity on 152 edges, which the map does not show (run record Tile IR drop: hand-over).
    * - 15
      - A staging write refused with busy, followed by an accepted COMMIT, installed an entry that mixed new and old staging words.
      - serious
@@ -103,7 +103,7 @@ layout run by its run record.
      - The splitter port budgets left out the clock insertion delay, so the 237 ps inside the block would also have had to hold the clock tree.
      - serious
      - The budgets count from the mean arrival of ``clk`` at the port registers (the interface specification, section Splitter interface timing). The 5% derates still charge about 10% of that latency at each end, so the top keeps it short, and ``win_valid`` is captured raw (run record First routed top).
-     - Sign-off timing of top run 7, the splitter inputs met at SS and FF, and the flat-timing check, which reads -3.8 ps of hold at FF on them and is listed as open (run record Both levels through sign-off). The first routed top missed the splitter inputs by 20 ps (run record First routed top).
+     - Sign-off timing of top run 17, the splitter inputs met with +6.9 ps of setup at SS and +5.8 ps of hold at FF, and the flat-timing check, which counts from the same reference register and reads them within 0.1 ps of sign-off (run record Closure of both levels). The first routed top missed the splitter inputs by 20 ps (run record First routed top).
    * - 17
      - A lookup miss could not be counted, because the stage result is zero for a miss just as for a stage with no header.
      - moderate

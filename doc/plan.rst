@@ -436,13 +436,17 @@ from its south-edge clock pins.
 
 As built, the tiles hang on a spine of their own along the south strip, with
 one trunk cell for each pair of tiles, chained west to east, and a leaf buffer
-under each tile's pin. Each pair is clocked about 40 ps after the pair to its
-west at the slow corner, which eases the window paths from tile to tile but
-exceeds the 30 ps above at three of the seven channels. Flat timing finds at
-least 26.7 ps of hold between tiles at the fast corner, and the skew is listed
-as open (see the run record Both levels through sign-off). The top's own
-registers are held behind the last tiles by two delay cells at the root of
-their tree.
+under each tile's pin. A trunk stage takes about 47 ps at SS, so the pairs
+alone would step by that much. The second tile of each of the first three
+pairs therefore gets a step cell (``BUFx4f``) ahead of its leaf, which clocks
+it about half a trunk stage after the first. The last tile has no tile after
+it and its outputs to the top's registers have the least setup time, so it
+gets none. From each tile to the next the mean arrival then steps by at most
+26.3 ps at SS, 22.2 ps at TT and 20.0 ps at FF, inside the 30 ps that the
+tile's input hold budget credits (figures check on the top, run record
+Closure of both levels). A later tile only eases the window paths from tile to
+tile. The top's own registers are held behind the last tiles by two delay
+cells at the root of their tree.
 
 Resets
 ------
@@ -675,6 +679,21 @@ the splitter inputs missed by 20 ps. At the fast corner the same effect forced
 hold delay onto inputs whose minimum delay is 0, and that delay cost setup at
 the slow corner (see the run record First routed top). The top's tree must
 therefore keep the port registers' latency short.
+
+The splitter budgets count from one register of the top at each corner, the
+one nearest the mean arrival of the top's registers (interface specification,
+section Splitter interface timing). The port registers' branch of the tree is
+built to arrive at that mean: the leaves that clock no port register get one
+buffer more, which makes up for the length of the port registers' branch along
+the west strip. Their hold at FF is then set by the derates rather than by
+skew. The reference's early arrival and the capturing register's late arrival
+stand about 5% either side of a mean near 245 ps, which takes about 25 ps.
+With the 10 ps hold uncertainty and about 7 ps of hold time, each input needs
+about 42 ps from pin to register at FF. The pin's wire and the input buffer
+give about 15 ps, so the flow adds two or three hold cells for the rest and a
+margin of 4 ps, counted from the same reference register as sign-off. Each
+picosecond of hold delay at FF costs about two at SS, so these cells take
+about 55 ps of the setup time at SS that the 237 ps leave.
 
 Between tiles the cycle 5 path runs from R4 through six mux levels and the
 output buffer, across the channel, and through the input buffer into the next

@@ -320,6 +320,56 @@ not judged, grew from 19,754 to 26,955 in the windows sampled. Nearly all of
 the growth is in the via enclosure rules ``V2.M3.AUX.2``, ``V4.M5.AUX.2`` and
 ``V5.M6.AUX.2``, which follow the number of stacks.
 
+The top
+-------
+
+The top was judged at its own power and on its own grid, with each tile
+drawing its sign-off power (27.72 mW) at its supply pins. Top run 17, the
+released layout (run record Closure of both levels), was signed off in full
+from a clean checkout of commit ``14833d6``. It draws 236.9 mW at the
+power-virus workload, 221.7 mW of it in the eight tiles. Its ir items read::
+
+    drop/VDD: 0.84886 % (at most 2), 5.94 mV at clkbuf_leaf_22_clk (7.344, 175.77)
+    drop/VSS: 0.70329 % (at most 2), 4.92 mV at g_stage[4].u_stage (279.72, 140.373)
+
+The maps (``doc/figures/parser_ir_VDD.png`` and ``_VSS.png``, 0 to 6 mV,
+drawn by ``scripts/ir_map.py`` from that run's voltage files) show each tile as
+one point, since its own drop is judged in its own run. The VDD peak is the
+leaf buffer ``clkbuf_leaf_22_clk`` in the west strip, which clocks 40 flops
+of the splitter input register (``u_input.packet_window``). The strip holds
+the 1,089 flops of that register and their clock leaves far from the tiles'
+M9 feed, so it is the top's densest load. The VSS peak is the supply pins of
+tile 4, in the middle of the row.
+
+The specification's target is 3% per rail at 1.25 times the power-virus
+power. The drops of the two levels add at a tile's pins, and static drop
+scales with current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile (run 21)
+     - top (run 17)
+     - together
+     - at 1.25 times
+     - target
+   * - VDD
+     - 0.321%
+     - 0.849%
+     - 1.170%
+     - 1.46%
+     - 3%
+   * - VSS
+     - 0.321%
+     - 0.703%
+     - 1.024%
+     - 1.28%
+     - 3%
+
+The sum overstates the drop, because the top's peak on VDD is in the west
+strip, not at a tile's pins.
+
 What was run
 ------------
 
@@ -334,6 +384,8 @@ What was run
   buffer moves, and ``scripts/tile_regions.py`` on run 21's DEF. The design
   review target, ``make review-tile``, was not run.
 - The four maps, drawn by ``scripts/ir_map.py``.
+- The whole sign-off of top run 17 by ``make signoff`` in a clean checkout,
+  and the top's two maps from its voltage files.
 
 Not run: the other checks of sign-off on the rebuilt run 17 (clocks,
 electrical, grid, LVS and the function checks among them), and runs 18 to 20,

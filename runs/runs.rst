@@ -198,3 +198,23 @@ of the decisive runs are beside this table.
      - 0
      - 39,081 cells; IR 0.547% / 0.611%
      - 008-tile-ir-hand-over
+   * - top 8 to 16, 18
+     - top
+     - final, sign-off slack
+     - +4.3 to +17.1 (sign-off)
+     - 0
+     - -1.5 to +4.5 (sign-off)
+     -
+     -
+     - tile 21 views
+     - 009-closure
+   * - top 17
+     - top
+     - final, whole sign-off from a clean checkout of 14833d6
+     - +6.9 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     -
+     - 0
+     - 16,857 cells, 326,937 with eight tiles; IR 0.849% / 0.703%
+     - 009-closure

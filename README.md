@@ -14,60 +14,62 @@ placed eight times in a row, and the top `parser`.
 
 ![Routed top: eight tiles in a row west to east, the west input strip and the south strip, supply straps hidden](doc/figures/parser_layout.png)
 
-The picture is the routed top of top run 7 on the views of tile run 21,
-drawn by `make pictures` at commit `a949434` (record
-`runs/007-both-levels-sign-off.rst`); `doc/figures/parse_stage_layout.png`
-shows the routed tile of the same run. The floorplan picture of the first
-routed top is `doc/figures/parser_floorplan.png` (record
-`runs/004-top-first-route.rst`).
+The picture is the routed top of top run 17 on the views of tile run 21,
+drawn by `make pictures` from a clean checkout of commit `14833d6` (record
+`runs/009-closure.rst`); `doc/figures/parse_stage_layout.png` shows the
+routed tile of run 21. The floorplan picture of the first routed top is
+`doc/figures/parser_floorplan.png` (record `runs/004-top-first-route.rst`).
 
 ## Status
 
+Release 1.0 is the layout of commit `14833d6`: tile run 21 and top run 17.
 RTL freeze is declared at commit `5d22deb` (the plan, section RTL freeze).
 Later RTL changes need a reason from a report, a review or a failing test.
 
-The tile is signed off: `signoff run signoff/parse_stage.toml` gives
-SIGNOFF PASS on tile run 21, from the layout scripts of commit `a949434`.
-The top is signed off too: `signoff run signoff/parser.toml` gives SIGNOFF
-PASS on top run 7, built on the views of tile run 21 from the same commit,
-in both modes (`func` and `shift`), with DRC, LVS, IR and the check that the
-tile's own run passed on the same GDS. The sign-off command times the top on
-the tile's Liberty views; the project's flat-timing check times both levels
-together.
-
-Two of the project's own targets are open and stand in `signoff/pending`:
-
-- Neighbouring tiles are clocked up to 40.4 ps apart at SS at the top,
-  against the 30 ps that the tile's hold budget credits. Flat hold between
-  tiles passes with 26.7 ps at FF.
-- The flat-timing check reads -3.8 ps of hold at FF on the splitter inputs,
-  where sign-off reads +5.9 ps on the same endpoint. The check measures from
-  the top's mean arrival, and sign-off from the register nearest it, and the
-  two readings are not yet reconciled.
+Both levels are signed off. `make signoff` in a clean checkout of commit
+`14833d6` rebuilt both levels and gave SIGNOFF PASS for the tile (27 checks)
+and for the top (29 checks, both modes `func` and `shift`, with DRC, LVS, IR
+and the check that the tile's own run passed on the same GDS). Every one of
+the project's own checks passed in the same run: floorplan and scan targets,
+scan shift through all chains, the four-state check, flat timing of both
+levels together, and the clock and SLVT figures at SS, TT and FF.
+`signoff/pending` is empty. The sign-off command times the top on the
+tile's Liberty views, and the flat-timing check times both levels together.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 678 ps, 5% OCV, 20 ps setup uncertainty | setup +28.3 ps at SS, hold +8.8 ps at FF, both modes | sign-off, tile 21 |
-| core clock at SS, top | as above | setup +11.3 ps at SS, hold +2.1 ps at FF, both modes, on the tile's views | sign-off, top 7 |
-| flat timing, both levels | as above | register to register +8.8 ps setup at SS, tile to tile at least +26.7 ps hold at FF; splitter input hold -3.8 ps at FF (open; +5.9 ps at sign-off) | flat-timing check, top 7 |
-| splitter input and output delay | 441 ps outside, from the mean clock arrival | met at sign-off; flat +13.9 ps in and +33.5 ps out at SS | sign-off and flat-timing check, top 7 |
+| core clock at SS, top | as above | setup +6.9 ps at SS, hold +4.0 ps at FF, both modes, on the tile's views | sign-off, top 17 |
+| flat timing, both levels | as above | register to register +14.5 ps setup at SS and +2.6 ps hold at FF; tile to tile at least +161.4 ps setup at SS and +31.8 ps hold at FF | flat-timing check, top 17 |
+| splitter input and output delay | 441 ps outside, from the top register nearest the mean clock arrival at each corner | inputs +6.9 ps setup at SS and +5.8 ps hold at FF; outputs +54.0 ps setup at SS; the flat check reads the inputs within 0.1 ps | sign-off and flat-timing check, top 17 |
+| clock step between neighbouring tiles | at most 30 ps, the tile's hold budget | 26.3 ps at SS, 22.2 ps at TT, 20.0 ps at FF | figures check, top 17 |
 | latency, tile input register to next | at most 5 cycles | 5 | sign-off bench, tile |
 | latency, splitter input to result register | at most 45 cycles | 43 | sign-off bench, top |
 | throughput | 1.474 Gpps | 1.0 packet a cycle in the power-virus run, 1.475 Gpps | sign-off bench, top |
-| outline | 2:1 | die 486.864 x 243.432 um (118,518 um2), tile 52.272 x 202.5 um | floorplan check, top 7 |
-| channels between tiles | at most 12 um, plain | 6.05 um, no cell in them | floorplan check, top 7 |
+| outline | 2:1 | die 486.864 x 243.432 um (118,518 um2), tile 52.272 x 202.5 um | sign-off goals, top 17 and tile 21 |
+| channels between tiles | at most 12 um, plain | 6.05 um, no cell in them | floorplan check, top 17 |
 | tile starting utilization | 62% | 61.9% at the floorplan, scan flops counted; 69.1% routed | sign-off placement, tile 21 |
-| SLVT share | at most 32% of cells | tile 18.2%, whole block 17.6% | figures check, top 7 |
-| table entries | 8 to 48, nearest 300,000 placed cells | 36 entries, about 306,000 placed cells | `runs/001-trial-synthesis.rst` |
-| static IR drop | 0.4% tile, 2.0% top at virus power | tile 0.321% on each rail at 27.7 mW; top 0.857% VDD and 0.715% VSS at 240.9 mW | sign-off, tile 21 and top 7 |
+| SLVT share | at most 32% of cells | tile 18.2%, top 1.9%, whole block 17.3% | figures check, top 17 |
+| table entries | 8 to 48, nearest 300,000 placed cells | 36 entries; 326,937 placed cells (8 x 38,760 in the tiles and 16,857 at the top, fill and tap cells left out) | routed DEFs, tile 21 and top 17 |
+| static IR drop | 3% per rail at 1.25 times power-virus power; split as 0.4% tile and 2.0% top at virus power | tile 0.321% on each rail at 27.7 mW; top 0.849% VDD and 0.703% VSS at 236.9 mW; both levels at 1.25 times 1.46% VDD and 1.28% VSS | sign-off, tile 21 and top 17 |
 | bench mutants | 85% of all, 70% of control | tile 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | sign-off mutants |
 | bench coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
-| scan | balanced chains per level and domain | tile 4 x 1,358 + 4 x 1,357 core, 220 ring; all 77 top chains shift | scan shift check, top 7 |
+| scan | balanced chains per level and domain | tile 4 x 1,358 + 4 x 1,357 core, 220 ring; top 1,099 + 3 x 1,098 core, 152 ring; all 77 chains shift | scan shift check, top 17 |
 
-Figures come from tile run 21 and top run 7, both built from commit
-`a949434` (record `runs/007-both-levels-sign-off.rst`). The IR maps of both
-levels are in `doc/figures` (`tile_ir_final_*.png`, `parser_ir_*.png`), drawn
-from those sign-off runs' voltage files by `scripts/ir_map.py`.
+Figures come from tile run 21 and top run 17, both rebuilt and signed off by
+`make signoff` from a clean checkout of commit `14833d6` (records
+`runs/009-closure.rst`, and `runs/008-tile-ir-hand-over.rst` for the IR
+maps). The IR maps of both levels are in `doc/figures`
+(`tile_ir_handover_*.png`, `parser_ir_*.png`), drawn from those sign-off runs'
+voltage files by `scripts/ir_map.py`.
+
+Weaknesses that stay, each in its record: the top's hold margin is 4.0 ps at
+sign-off and 2.6 ps in flat timing (tile 0's results into the aligner); the
+splitter inputs have 6.9 ps of setup at SS; the flat check reads the result
+outputs about 30 ps below sign-off for a reason not found; the 8 ps hold
+margin of the top's register paths is measured, not derived; and the
+design review's congestion map comes from OpenROAD's global route, not the
+router's own, which ends with 154 tracks over capacity.
 
 ## Layout of the repository
 
@@ -122,3 +124,9 @@ the commit it started from, or the sign-off run with its verdict.
 
 `build/` may be a link to a cache folder. A stage reruns when the content of
 its inputs changes.
+
+`make test` runs the model tests and both levels' function checks beside
+synthesis, equivalence and both layouts, then the early and layout checks of
+sign-off, routed equivalence and the floorplan check. From a clean clone of
+commit `2aa68f4` with an empty HOME, `.ci/run` passed in 32 minutes while the
+top's whole sign-off ran on the same machine.
