@@ -2,44 +2,156 @@ Header parser integration notes
 ===============================
 
 The header parser block ``parser`` serves one 800GbE port, and the chip places
-it sixteen times. Each copy is a hardened 2:1 rectangle of 486.864 um by
-243.432 um with no macros, eight ``parse_stage`` tiles inside it and no pins on
-its north or east edge. The splitter interface is on the west edge, and the
-register ring, resets, scan and test pins are on the south edge. The block
-draws its supply from bumps over its outline.
+it sixteen times. Each copy is a hardened 2:1 rectangle with no macros and
+eight copies of the parse stage tile ``parse_stage`` in a row inside it. The
+splitter interface and ``clk`` are on the west edge, and the register ring,
+resets, scan and test pins are on the south edge. The block draws its supply
+from bumps over its whole outline, on M8 and M9.
 
-The outline follows from the routed tile of run 11 by the steps in the plan,
-section Sizes, and changes with the tile. The first routed top, built on an
-earlier tile, was 497.232 um by 248.616 um (see the run record First routed
-top). The currents below are still the plan's estimates from before synthesis.
-The views handed over carry the measured figures, and where they differ from
-this note the views stand.
-
-Views
------
+Both levels are signed off, as release 1.0. Tile run 21 and top run 17,
+rebuilt by ``make signoff`` from a clean checkout of commit ``14833d6``, each
+give SIGNOFF PASS, and every check of the project's own passes (run record
+Closure of both levels). Every figure below names the run, script or file that
+it comes from. The floorplan, pins, bumps and grid of top run 17 are those of
+top run 7, from the same floorplan scripts. Where the views handed over differ
+from this note, the views stand.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the merged layout of ``parser`` with its eight tiles, M1 to M9
-   * - LEF
-     - the abstract of ``parser``, with signal pins, VDD and VSS pins on M9 at each bump site, and obstructions on M1 to M9 over the whole outline
-   * - Liberty
-     - the timing model of ``parser`` in ``func`` at the slow corner (SS, 0.63 V, 100 C), the typical corner and the fast corner, with the ``clk`` insertion delay
-   * - netlist
-     - Verilog of ``parser`` and ``parse_stage`` after scan insertion and routing
-   * - SPEF
-     - parasitics of each level at each corner, the tile's applied to each of its eight instances
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
-   * - bump map
-     - the position and net of every bump site, from the block's power grid
+   * - item
+     - value
+     - from
+   * - block outline
+     - 486.864 um x 243.432 um
+     - ``flow/parser/floorplan.tcl``, from the tile outline
+   * - tile outline
+     - 52.272 um x 202.5 um, eight instances
+     - tile run 21
+   * - cells of the top's own netlist
+     - 16,857
+     - level-figures check (``scripts/level_figures.tcl``), top run 17
+   * - cells of the whole block, tiles included
+     - 326,937
+     - level-figures check, top run 17
+   * - signal routing layers
+     - up to M7 at the top, up to M6 in a tile
+     - ``MAX_ROUTING_LAYER`` of each level's ``config.mk``, ``signoff/*.limits.toml``
 
-The Makefile builds all the views from a clean checkout, and none of them is
-kept in the repository.
+Pins
+----
+
+Every signal pin is on the west or the south edge, and none is on the north or
+east edge. ``flow/parser/pins.tcl`` places each window pin at the height of the
+tile 0 input pin that it feeds, and each tile scan pin under the tile pin that
+it is wired to. The table sums the pins of the routed DEF of top run 17 by edge
+and layer. Positions are measured from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+     - position
+   * - west
+     - M4
+     - ``win_valid``, ``win_meta``, ``win_data``
+     - 1,089
+     - y = 133.692 to 240.348 um
+   * - west
+     - M4
+     - ``clk``
+     - 1
+     - y = 86.268 um
+   * - west
+     - M4
+     - ``res_valid``, ``res_vector``, ``res_meta``
+     - 193
+     - y = 12.588 to 31.02 um
+   * - south
+     - M5
+     - ``scan_in`` and ``scan_out`` of the tiles' chains (bits 0 to 71)
+     - 144
+     - x = 22.716 to 478.38 um, under each tile
+   * - south
+     - M5
+     - ``scan_in[76:72]``, ``scan_out[76:72]``
+     - 10
+     - x = 1.596 to 433.212 um
+   * - south
+     - M5
+     - ``ring_in_ctl``, ``ring_in_data``
+     - 34
+     - x = 96.492 to 101.292 um
+   * - south
+     - M5
+     - ``ring_out_ctl``, ``ring_out_data``
+     - 34
+     - x = 432.876 to 479.916 um
+   * - south
+     - M5
+     - ``scan_en``, ``test_mode``, ``ring_clk``, ``ring_rst_n``, ``rst_n``
+     - 5
+     - x = 169.452 to 211.5 um
+
+That makes 1,283 pins on the west edge and 227 on the south edge. The supply
+pins ``VDD`` and ``VSS`` are the block's M9 straps, 80 of each over the full
+height (``parser.lef``). The ports and their functions are given in the Header
+parser interface specification, section Top ports.
+
+Tiles inside the block
+----------------------
+
+The eight tiles stand in one row from west to east in data-flow order
+(``g_stage[0].u_stage`` to ``g_stage[6].u_stage``, then ``u_last_stage``). All
+are in orientation R0 and fixed in place by ``flow/parser/tiles.tcl``. In top
+run 7 tile ``k`` has its origin at x = 20.304 + 58.32k um and y = 38.88 um.
+The rest of the outline follows from the tile as derived in the plan, section
+Sizes, and the flow log of top run 17 gives these sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size
+     - holds
+   * - west strip
+     - 20.304 um wide
+     - the input stage and splitter input register
+   * - channel between neighbouring tiles, and east margin
+     - 6.048 um wide, against the specification's 12 um
+     - no cells
+   * - south strip
+     - 38.88 um high
+     - aligner, return path, result register, counters and ring controller
+   * - north margin
+     - 2.052 um high
+     - no cells
+
+``flow/parser/keepouts.tcl`` puts a placement blockage over each channel and
+the east margin, so they carry only the straight wires of the 8,022 nets that
+join facing tile pins. Those nets are kept out of repair, since a buffer on
+one could only stand outside the channel. The top's rows stop 2.16 um short of
+each tile's sides and 3.24 um below it (``MACRO_ROWS_HALO_X`` and
+``MACRO_ROWS_HALO_Y`` in ``flow/parser/config.mk``), which leaves a free band
+where the tiles' result, ring and clock pins turn into the south strip.
+
+Placement in the chip
+---------------------
+
+The block's LEF obstructs M1 to M9 over the whole outline. The chip places
+nothing inside the outline and routes nothing across it, and its only
+connections over the block are the bumps. The west edge faces the packet
+buffer and the splitter beyond it. The south edge needs room for the ring,
+reset, scan and test wiring, which runs at 250 MHz or less.
+
+The views describe the block in orientation R0, and sign-off covers only that
+orientation. The bump sites are symmetric about both centre lines of the block.
+A copy mirrored about its east-west centre line (MX) keeps the net of every
+site. A copy mirrored about its north-south centre line (MY) swaps the VDD and
+VSS sites and moves the splitter interface to the east edge.
 
 Clocks and resets
 -----------------
@@ -62,20 +174,38 @@ Clocks and resets
    * - ``rst_n``
      - south
      - core reset, active low, asynchronous
-     - 
+     - from the tester, straight to the registers
    * - ``ring_rst_n``
      - south
      - ring reset, active low, asynchronous
-     - 
+     - from the tester, straight to the registers
 
 Both clocks must run whenever either reset is asserted, because the block
 synchronizes its resets and clears its registers on clock edges. In operation
-each reset pin reaches only the block's synchronizers. The minimum length and
-the outcome of each reset are given in the interface specification, section
-Resets. We bring the block up in this order:
+each reset pin reaches only the block's two-flop synchronizers. The rules
+below come from the interface specification, sections Clocks, resets and
+modes and Resets. Edges are counted from a reset pin that rises between edge 0
+and edge 1 of the clock named. Metastability in a synchronizer can add one
+edge, and the host and the splitter must allow for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - rule
+   * - ``rst_n`` or ``ring_rst_n`` asserted
+     - held low for at least 8 ``ring_clk`` cycles (32 ns), alone or together, in any order
+   * - first packet after ``rst_n`` rises
+     - ``win_valid`` is ignored at ``clk`` edges 1 to 8 and accepted from edge 9
+   * - first ring word after ``ring_rst_n`` rises
+     - words at ``ring_clk`` edges 1 and 2 are dropped, and accepted from edge 3
+   * - first core-domain command after ``rst_n`` rises
+     - executed if the node registers its header at ``ring_clk`` edge 3 or later, otherwise status 3
+
+We bring the block up in this order:
 
 1. Start ``clk`` and ``ring_clk``, with ``scan_en`` and ``test_mode`` at 0.
-2. Assert ``rst_n`` and ``ring_rst_n`` together for at least the minimum length.
+2. Assert ``rst_n`` and ``ring_rst_n`` together for at least 32 ns.
 3. Release them, in either order.
 4. Write START_STATE, START_OFFSET and the transition tables over the ring.
 5. Send packets.
@@ -92,40 +222,108 @@ Splitter interface
 The splitter presents one packet window per cycle on a valid-only bus, and the
 block never pushes back. Each accepted packet returns one result, in order,
 43 cycles later, and ``res_meta`` returns the packet's ``win_meta`` with it, so
-the splitter needs no store matched to the latency. The ports and fields are
-given in the interface specification, section Top ports.
+the splitter needs no store matched to the latency.
 
-Both directions have 441 ps outside the block, 65% of the period, and 237 ps
-inside. The budgets count from the mean arrival of ``clk`` over the top
-level's registers, at which the port registers (the splitter input register
-and the result register) are clocked too, and not from the ``clk`` pin. That
-arrival is the ``clk`` pin's arrival plus the block's insertion delay, and the
-chip's clock tree must deliver ``clk`` to the splitter's registers at the same
-time. The minimum delay is 0 ps at both ends, so ``win_*`` may change from
-that arrival on, and ``res_*`` hold their value until it. The Liberty views
-carry the insertion delay, and the table gives it for each corner.
+Both directions have 441 ps outside the block (65% of the period) and 237 ps
+inside, with a minimum delay of 0 ps. The budgets count from a reference
+register of the top, as the Header parser interface specification defines in
+section Splitter interface timing. At each corner on its own, every register of
+the top level (none inside a tile) is taken at the midway point between its
+early and late clock arrival. The reference is the register whose arrival is
+nearest the mean of these. Its early arrival starts the hold of the inputs and
+the setup of the outputs, and its late arrival the setup of the inputs and the
+hold of the outputs. The constraints derate the clock tree by 5% either way, so
+the early and late arrivals lie 5% below and above the midway point.
+
+The reference arrival is the ``clk`` pin's arrival plus the block's insertion
+delay. The chip's clock tree must deliver ``clk`` to the splitter's registers
+at the reference arrival, at every corner, so it must match the insertion delay
+below. A splitter clocked in step with the ``clk`` pin would see the block's
+outputs late and its inputs early by that delay. The Liberty views, timed with
+the block's own tree, carry it in their arcs.
+
+.. list-table:: Insertion delay of ``clk``
+   :header-rows: 1
+
+   * - corner
+     - mean arrival over the top's registers
+     - reference register
+     - from
+   * - slow (SS, 0.63 V, 100 C)
+     - 407 ps
+     - ``u_aligner.g_delay[3].line[13][0]$_DFF_P_``
+     - top run 17
+   * - typical (TT)
+     - 304 ps
+     - ``u_counters.g_counter[0].count[33]$_SDFFE_PP0P_``
+     - top run 17
+   * - fast (FF)
+     - 247 ps
+     - ``u_input.packet_window[523]$_DFF_P_``
+     - top run 17
+
+Sign-off reports the mean of each corner, and the reference register is by
+definition the one nearest it. The port registers (the splitter input register
+and the result register) are clocked within a few picoseconds of the
+reference. The reference registers are those that sign-off's slack check chose
+on the layout of top run 17. Every other port budget counts in the same way from
+the reference register of its own clock.
+
+No register may be added between the splitter and the block. The splitter's
+wires cross the packet buffer, and their delay belongs to the 441 ps outside.
+The block is timed with each input driven by a ``BUFx4_ASAP7_75t_R`` cell and
+each port loaded with 4 fF, so the splitter's wires must be buffered close to
+the block's pins.
+
+Port budgets
+------------
+
+The table gives the delay that the chip may use outside the block at each
+port, from ``constraints/parser_func.sdc`` and
+``constraints/parser_shift.sdc``. Each budget is a maximum, with a minimum
+delay of 0 ps, and counts from the reference register of the clock named.
+Both modes use 20 ps of setup and 10 ps of hold uncertainty and the 5% derates.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - mean insertion delay of ``clk`` over the top's registers
-   * - slow (SS, 0.63 V, 100 C)
-     - 403 ps
-   * - typical (TT)
-     - 300 ps
-   * - fast (FF)
-     - 243 ps
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``win_*`` in, ``res_*`` out
+     - ``clk``
+     - 441 ps
+     - 4.5 ns
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 1.8 ns (45%)
+     - 4.5 ns
+   * - ``scan_in``, ``scan_out`` of the core chains (bits ``9k`` to ``9k+7``, 72 to 75)
+     - ``clk``
+     - 305.1 ps (45%)
+     - 4.5 ns
+   * - ``scan_in``, ``scan_out`` of the ring chains (bits ``9k+8``, 76)
+     - ``ring_clk``
+     - 1.8 ns
+     - 4.5 ns
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 305.1 ps, held at 0
+     - 4.5 ns, held at 1
+   * - ``rst_n``
+     - ``clk``
+     - 305.1 ps, and at most 2,034 ps (three periods) from the pin to the synchronizers, no hold check
+     - 4.5 ns
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 1.8 ns, and at most 4 ns from the pin to the synchronizers, no hold check
+     - 4.5 ns
 
-The figures come from the sign-off run of top run 7 (run record Both levels
-through sign-off), each register's arrival taken midway between its early and
-late derated values.
-
-No register may be added between the splitter and the block. The splitter's
-wires cross the packet buffer, and their delay belongs to the 441 ps outside.
-The block is timed with each input driven by a ``BUFx4`` cell of the kit and
-each output loaded with 4 fF, so the splitter's wires must be buffered close to
-the block's pins.
+The reset bounds of ``func`` include the outside delay and the reference
+arrival, and cover only the paths to the synchronizers, which are asynchronous
+inputs. In ``shift`` the resets act straight on the registers and are timed as
+ordinary inputs.
 
 Register ring
 -------------
@@ -222,6 +420,11 @@ Scan and test
 
 The block has no test access port. ``scan_en`` and ``test_mode`` are static
 pins, driven from a test data register behind the chip's IEEE 1149.1 port.
+Both are 0 in operation and 1 for the whole scan test, and the constraints
+hold them at those values by case analysis in each mode. With ``test_mode`` at
+1 each reset acts straight from its pin, so that the tester controls it.
+``test_mode`` may change only while both resets are low or both are high
+(interface specification, section Clocks, resets and modes).
 
 .. list-table::
    :header-rows: 1
@@ -239,44 +442,282 @@ pins, driven from a test data register behind the chip's IEEE 1149.1 port.
      - unused, ``scan_out`` carries no function
      - 77 chains, shifted at 100 MHz
 
-Tile ``k``'s chains are bits ``9k`` to ``9k+7`` on ``clk`` and bit ``9k+8`` on
-``ring_clk``. Bits 72 to 75 are the top's chains on ``clk`` and bit 76 is its
-chain on ``ring_clk``. In ``shift`` both clocks run at 10 ns, and a chain must
-be shifted with the clock of its domain. With ``test_mode`` at 1 the resets act
-straight from their pins, so that the tester controls them, and the interface
-specification, section Clocks, resets and modes, says when ``test_mode`` may
-change. The scan, ring, reset and test pins are budgeted at 45% of their
-clock's period outside the block, with a minimum delay of 0.
+Every flop is a scan flop, and a chain never crosses a clock domain. In
+``shift`` both clocks run at 10 ns, and each chain must be shifted with the
+clock of its domain. The lengths come from the chain tables that the layout
+writes (``scan_chains.tsv`` of tile run 21 and of top run 17), which
+``scripts/scan_lengths.py`` reads for the scan shift check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - pins
+     - domain
+     - length in flops
+   * - 8 in each tile
+     - bits ``9k`` to ``9k+7`` for tile ``k``
+     - ``clk``
+     - 4 x 1,358 and 4 x 1,357
+   * - 1 in each tile
+     - bit ``9k+8``
+     - ``ring_clk``
+     - 220
+   * - 4 in the top
+     - bits 72 to 75
+     - ``clk``
+     - 1,099 and 3 x 1,098
+   * - 1 in the top
+     - bit 76
+     - ``ring_clk``
+     - 152
+
+The block holds 93,185 scan flops in all. A full load of the longest chain
+takes 1,358 cycles, or 13.6 us at 100 MHz. The project's scan shift check
+shifts a pattern through all 77 chains of top run 17.
 
 Power
 -----
 
-Bumps sit over the whole block at 50 um pitch, VDD and VSS alternating, and land
-on the block's M8 and M9 mesh. The bump map handed over gives each site and its
-net. The block assumes the chip's bump grid is offset by 25 um from its origin
-in both directions, and the power grid is rebuilt if the chip's grid falls
-elsewhere.
+Bumps
+~~~~~
+
+``flow/parser/bumps.py`` lays the bumps on a square grid centred on the die,
+with VDD and VSS alternating like a chessboard. It runs in the flow after the
+power grid (``flow/parser/bumps.tcl``) with the pitch and pad size of
+``flow/parser/config.mk``, and writes the bump map to ``bumps/bumps.csv`` in
+the top's results folder. The flow log of top run 17 reads "Bumps: 50 at 50.0
+um on a die of 486.864 x 243.432 um, 25 VDD, 25 VSS".
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - from
+   * - pitch
+     - 50 um in both directions
+     - ``BUMP_PITCH``
+   * - pad
+     - 16 um square, landing on M9
+     - ``BUMP_PAD_SIZE``, ``bumps.py``
+   * - sites
+     - 10 columns by 5 rows
+     - ``bumps.py``
+   * - south-west site
+     - (18.432, 21.716) um, VDD
+     - ``bumps.csv``
+   * - VDD sites
+     - 25, where row plus column is even
+     - ``bumps.py``
+   * - VSS sites
+     - 25
+     - ``bumps.py``
+   * - sign-off feed points on M9
+     - 300 on VDD, 272 on VSS
+     - ``signoff/parser.toml``
+
+The chip must place the block so that these sites fall on its own bump grid.
+The feed points are the supply sources of the top's sign-off, points 4 um apart
+on the M9 straps of the bump's net under each pad. Each VDD pad covers three
+VDD straps, and each VSS pad three VSS straps except seven pads that cover two.
+The feed-point block in ``signoff/parser.toml`` is written by
+``scripts/feed_points.py`` (``make feed-points``) from the bump plan and the
+top's floorplan, and ``make check-feed-points`` compares it with a fresh copy.
+A block placed with its sites elsewhere needs a new bump map, new feed points
+and a new sign-off of the drop.
+
+Supply grid
+~~~~~~~~~~~
+
+``flow/parser/pdn.tcl`` builds the top's grid. M8 and M9 cover the whole
+outline, and M7 joins them to the tiles' M6 supply pins and to the rails of the
+strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps
+     - pitch of each net
+     - straps of each net
+   * - M9
+     - north to south
+     - 2.0 um wide, VSS 1.0 um from VDD
+     - 6.0 um
+     - 80
+   * - M8
+     - east to west
+     - 2.0 um wide, VSS 1.0 um from VDD
+     - 6.0 um
+     - 40
+   * - M7
+     - north to south
+     - 0.544 um wide
+     - 5.4 um
+     - 89
+   * - M1, M2
+     - along the rows of the strips
+     - 0.018 um rails
+     -
+     -
+
+The strap counts are those of the floorplan DEF of top run 17. A tile has its
+own grid of M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
+
+Power and drop
+~~~~~~~~~~~~~~
 
 The specification allows the block 3% static drop per rail at 1.25 times its
-power-virus power, and the block uses all of it inside its outline, from
-ideal sources at the bumps down to its cells. The drop in the package, the bumps
-and the chip's layers above M9 is therefore not part of this budget, and
-chip integration must budget it separately.
+power-virus power. Drop is proportional to current, and sign-off measures it
+at the workload's own power, so the limit there is 2.4%. The drops of the two
+levels add, and the plan, section IR budget, shares the limit out as below.
 
-Before synthesis the block's power-virus power is estimated at 200 mW, or
-286 mA at 0.7 V. With 18 VDD bumps that is 16 mA a bump on average and about
-20 mA for the bumps over the tiles. The measured power and IR reports are handed
-over with the views.
+.. list-table::
+   :header-rows: 1
 
-Placement
----------
+   * - level
+     - share at power-virus power
+     - at 0.7 V
+     - at 1.25 times the power
+   * - tile, from its M6 pins to its cells
+     - 0.4%
+     - 2.8 mV
+     - 0.5%
+   * - top, from the bumps to the tile pins and its own cells
+     - 2.0%
+     - 14 mV
+     - 2.5%
+   * - both
+     - 2.4%
+     - 16.8 mV
+     - 3.0%
 
-The block routes signals on M1 to M7 and its power on M8 and M9 over its whole
-outline. The chip places nothing inside the outline and routes nothing across it
-on any layer, and its only connections over the block are the bumps.
+Sign-off runs the power-virus workload on the final netlist at the typical
+corner and 0.7 V, and judges the static drop from ideal sources at the feed
+points (top) or the M6 supply pins (tile). The top's sign-off counts each tile
+at its own sign-off run's power.
 
-The west edge faces the packet buffer and the splitter beyond it. The south edge
-needs room for the ring, reset, scan and test wiring, which runs at 250 MHz
-or less. The views describe the block in orientation R0. A
-mirrored copy moves the splitter edge with it, and its bump sites must still
-fall on the chip's bump grid.
+.. list-table:: Measured power and drop
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - tile power
+     - 27.72 mW
+     - tile run 21
+   * - tile drop
+     - 0.321% on each rail (2.25 mV)
+     - tile run 21
+   * - block power
+     - 236.9 mW, 338 mA at 0.7 V
+     - top run 17
+   * - of which the eight tiles
+     - 221.7 mW
+     - top run 17
+   * - average current of a VDD bump
+     - 13.5 mA
+     - top run 17, block current over 25 bumps
+   * - top drop on VDD
+     - 0.849% (5.94 mV)
+     - top run 17
+   * - top drop on VSS
+     - 0.703% (4.92 mV)
+     - top run 17
+   * - both levels on VDD, at most
+     - 1.170% at the workload's power, 1.46% at 1.25 times
+     - top run 17 and tile run 21
+   * - both levels on VSS, at most
+     - 1.024% at the workload's power, 1.28% at 1.25 times
+     - top run 17 and tile run 21
+
+The sum of the two levels bounds the drop from a bump to any tile cell, since
+the worst points of the two analyses need not lie on one path. The top's worst
+VDD point in top run 17 is a clock leaf buffer of the splitter input register in
+the west strip, and its worst VSS point is the supply pin of tile 4. The
+drop in the package, the bumps and the chip's layers above M9 is outside this
+budget, and chip integration must budget it separately. The IR maps of both
+levels are in ``doc/figures`` (``tile_ir_handover_after_*.png``,
+``parser_ir_*.png``, run record Tile IR drop: hand-over).
+
+Hand-off
+--------
+
+``make handoff`` builds the layout of both levels if needed and writes the
+views of each level (``parse_stage`` and ``parser``) to
+``build/handoff/LEVEL/``. ``make signoff`` writes the hand-off as its last
+step. The IR reports come from the level's last sign-off run, and the
+hand-off fails when that run is missing or judged another GDS. None of these
+files is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the layout, M1 to M9 at the top, with the tile's layout merged into ``parser.gds``
+   * - ``LEVEL.odb``
+     - the routed database
+   * - ``LEVEL.lef``
+     - the abstract, with obstructions over the whole outline and the supply pins on M9 (top) or M6 (tile)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models in ``func`` at SS, TT and FF, with the level's own clock tree in their arcs
+   * - ``LEVEL.v``
+     - the routed netlist with scan
+   * - ``LEVEL.spef``
+     - the parasitics that the flow extracted
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode
+   * - ``signoff/report.json``
+     - the sign-off report, with its figures and the drop of each rail
+   * - ``signoff/ir/VDD.voltage.csv``, ``VSS.voltage.csv``
+     - the voltage at every cell pin of each rail
+
+``build/handoff/MANIFEST.tsv`` gives the size and SHA-256 of every file, the
+commit of the checkout and the run that made the file. The chip needs the
+``parser`` views for placement and timing. The ``parse_stage`` views are
+needed to read ``parser.v``, ``parser.spef`` or ``parser.odb``, because the
+top's netlist holds the eight tiles as instances and its parasitics stop at
+their pins.
+
+The hand-off does not contain the bump map or the scan chain tables.
+``make handoff`` does not copy them, and they stand in the layout's results
+folder of each level (``bumps/bumps.csv`` at the top, ``scan_chains.tsv`` at
+both levels). Both SDC files find each reference register with a procedure of
+the sign-off command, so they can be read only where that command is
+installed. Elsewhere each budget must be set against the reference register
+that the interface specification defines, and the table in the section
+Splitter interface names those of ``clk``.
+
+What the checks do not cover
+----------------------------
+
+The block's sign-off judges each level inside its own outline. It does not
+cover the following.
+
+- No check was made at chip level. There is no LVS or DRC of the chip, no
+  timing against the chip's clock tree, and no drop in the package, the bumps
+  or the chip's layers.
+- ASAP7 has no LVS deck. Sign-off holds each cell's layout to its library's and
+  traces the GDS's metal and vias to every pin, but extracts no device.
+- ASAP7 has no sign-off DRC deck either. Sign-off runs the flow's deck on a
+  sample of windows, 36 of the tile's 126 in tile run 21 (run record Tile IR
+  drop: hand-over), so the rest of each GDS is not checked by it. Markers in the
+  rule classes that stock blocks also break are counted but not judged (26,955
+  in the tile's sampled windows).
+- Current density is not judged at either level, so there is no
+  electromigration check of the grid, bumps or signal wires.
+- The drop is static only, at the typical corner. The workload's activity comes
+  from a simulation without cell delays, so glitch power is left out.
+- ASAP7 has no antenna rules, so no antenna check applies.
+- Sign-off times the top on the tile's Liberty views. Both levels are timed
+  together only by the project's flat-timing check.
+
+Nothing is open in ``signoff/pending``. The margins that stay thin are the
+top's hold at sign-off, 4.0 ps at FF from tile 0's results into the aligner
+(2.6 ps in flat timing), and the splitter inputs' setup, 6.9 ps at SS (top run
+17). Neighbouring tiles are clocked at most 26.3 ps apart at SS, against the
+30 ps that the tile's hold budget credits.
