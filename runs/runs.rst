@@ -218,3 +218,13 @@ of the decisive runs are beside this table.
      - 0
      - 16,857 cells, 326,937 with eight tiles; IR 0.849% / 0.703%
      - 009-closure
+   * - release 1.0
+     - both
+     - whole sign-off with --release, clean checkout
+     - tile +28.3, top +6.9 (sign-off)
+     - 0
+     - tile +8.8, top +4.0 (sign-off)
+     -
+     - 0
+     - tile 21 and top 17
+     - 010-release-1.0

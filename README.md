@@ -23,6 +23,8 @@ routed tile of run 21. The floorplan picture of the first routed top is
 ## Status
 
 Release 1.0 is the layout of commit `14833d6`: tile run 21 and top run 17.
+`signoff run signoff/NAME.toml --release` gives SIGNOFF PASS at both levels
+on it, with nothing open (record `runs/010-release-1.0.rst`).
 RTL freeze is declared at commit `5d22deb` (the plan, section RTL freeze).
 Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -128,5 +130,5 @@ its inputs changes.
 `make test` runs the model tests and both levels' function checks beside
 synthesis, equivalence and both layouts, then the early and layout checks of
 sign-off, routed equivalence and the floorplan check. From a clean clone of
-commit `2aa68f4` with an empty HOME, `.ci/run` passed in 32 minutes while the
-top's whole sign-off ran on the same machine.
+commit `cc87148` with an empty HOME, `.ci/run` passed in 33 minutes while the
+top's release sign-off ran on the same machine.
