@@ -24,7 +24,8 @@ routed tile of run 21. The floorplan picture of the first routed top is
 
 Release 1.0 is the layout of commit `14833d6`: tile run 21 and top run 17.
 `signoff run signoff/NAME.toml --release` gives SIGNOFF PASS at both levels
-on it, with nothing open (record `runs/010-release-1.0.rst`).
+in a clean checkout of commit `8b396ce`, whose design and layout scripts are
+those of `14833d6`, with nothing open (record `runs/010-release-1.0.rst`).
 RTL freeze is declared at commit `5d22deb` (the plan, section RTL freeze).
 Later RTL changes need a reason from a report, a review or a failing test.
 
