@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Proves a level's last routed netlist equal to its RTL with eqcheck.
 
-Usage: tools/eqcheck_routed.py LEVEL NETLIST
+Usage: tools/eqcheck_routed.py LEVEL NETLIST [DESIGN FOLDER]
+
+DESIGN and FOLDER name another design file, such as an ECO's patched copy of
+the RTL, and the folder under build/ that the check then runs in.
 
 The reference is the RTL as gatesyn reads it, without the scan outputs, which
 the RTL ties low and the layout drives from the chains. The netlist is copied
@@ -52,14 +55,18 @@ def strip_scan_outputs(text, top):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in DESIGNS:
+    if len(sys.argv) not in (3, 5) or sys.argv[1] not in DESIGNS:
         sys.exit(__doc__)
     level, netlist = sys.argv[1], os.path.abspath(sys.argv[2])
-    if not os.path.exists(netlist):
-        sys.exit(f"{netlist} is missing")
-    design = json.load(open(os.path.join(ROOT, DESIGNS[level])))
+    design_file, folder = DESIGNS[level], os.path.join("build", level, "routed_eq")
+    if len(sys.argv) == 5:
+        design_file, folder = sys.argv[3], os.path.join("build", sys.argv[4])
+    for path in (netlist, os.path.join(ROOT, design_file)):
+        if not os.path.exists(path):
+            sys.exit(f"{path} is missing")
+    design = json.load(open(os.path.join(ROOT, design_file)))
     sources = [os.path.join(ROOT, name) for name in design["files"]]
-    folder = os.path.realpath(os.path.join(ROOT, "build", level, "routed_eq"))
+    folder = os.path.realpath(os.path.join(ROOT, folder))
     inputs = os.path.join(folder, "inputs")
     os.makedirs(inputs, exist_ok=True)
     libs = libraries()

@@ -84,16 +84,21 @@ set_design_rules -needed_arms
 set_keep_hierarchy -all -across
 
 # Sources
-set sources [glob $root/rtl/tile/*_pkg.sv]
-lappend sources {*}[lsort [glob $root/rtl/common/*.sv]]
-foreach file [lsort [glob $root/rtl/tile/*.sv]] {
+# SYNTH_RTL names a patched copy of the RTL for an ECO.
+set rtl $root/rtl
+if {[info exists env(SYNTH_RTL)]} {
+  set rtl [file normalize $env(SYNTH_RTL)]
+}
+set sources [glob $rtl/tile/*_pkg.sv]
+lappend sources {*}[lsort [glob $rtl/common/*.sv]]
+foreach file [lsort [glob $rtl/tile/*.sv]] {
   if {$file ni $sources} {
     lappend sources $file
   }
 }
 if {$level eq "parser"} {
-  lappend sources {*}[lsort [glob -nocomplain $root/rtl/top/*_pkg.sv]]
-  foreach file [lsort [glob $root/rtl/top/*.sv]] {
+  lappend sources {*}[lsort [glob -nocomplain $rtl/top/*_pkg.sv]]
+  foreach file [lsort [glob $rtl/top/*.sv]] {
     if {$file ni $sources} {
       lappend sources $file
     }
