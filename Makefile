@@ -24,6 +24,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# The own checks judge release 1.1's top, the ECO's result.
+CHECKS_TOP_RESULTS := build/parser/flow/results/asap7/parser/eco
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -40,10 +43,11 @@ TOP_FLOW_INPUTS := build/parser/synth/parser.v $(wildcard flow/parser/*) constra
   constraints/parser_shift.sdc tools/pnr.mk $(TILE_RESULTS)/parse_stage.lef $(TILE_RESULTS)/parse_stage_slow.lib \
   $(TILE_RESULTS)/parse_stage_fast.lib
 
-.PHONY: layout-tile layout-top layout
-layout: layout-top
+.PHONY: layout-tile layout-top layout-eco layout
+layout: layout-eco
 layout-tile: build/parse_stage/layout.done
 layout-top: build/parser/layout.done
+layout-eco: build/parser/eco.done
 
 # Each level's stamp holds the commit that its layout run started from, which
 # the hand-off manifest names.
@@ -58,6 +62,50 @@ build/parser/layout.done: build/parse_stage/layout.done $(call content_stamp,lay
 	git describe --always --dirty > $@.commit
 	$(MAKE) pnr-parser
 	mv $@.commit $@ && touch $@
+
+# ECO of release 1.1
+# Release 1.0's RTL, benches and layout scripts stay as they are, so that make
+# rebuilds its routed top. The ECO applies the patches under eco/ to a copy
+# of the RTL, benches and model in build/eco/src, synthesizes it, copies the
+# fan-in cones of the changed clock gates into release 1.0's routed top and
+# routes them. It starts only from release 1.0's exact databases: the
+# checksums of its tile views, its top's synthesized netlist and routed
+# databases are those of the release's own runs.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_INPUTS := $(wildcard rtl/*/*.sv tb/*.sv model/*.py) design.json $(ECO_PATCHES)
+ECO_ENDPOINTS := u_counters.g_counter[*].u_count_gate.u_icg/ENA
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+build/eco/src/design.json: $(call content_stamp,eco-source,$(ECO_SOURCE_INPUTS))
+	rm -rf build/eco/src
+	mkdir -p build/eco/src
+	cp -a rtl tb model build/eco/src/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d build/eco/src < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = ["build/eco/src/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = ["build/eco/src/" + name for name in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
+.PHONY: eco-start
+eco-start: layout-top
+	sha256sum --check --quiet eco/release-1.0.sha256 || \
+	  { echo "The ECO starts from release 1.0's routed top, and this build is not it."; exit 1; }
+
+build/eco/patch/patch.tcl: build/eco/synth/parser.v scripts/eco_patch.py eco-start
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_patch.py --old build/parser/synth/parser.v --new build/eco/synth/parser.v \
+	  --routed $(TOP_RESULTS)/6_final.v --lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --lef $(TILE_RESULTS)/parse_stage.lef $(addprefix --endpoint ,$(ECO_ENDPOINTS)) \
+	  --tcl $@ --table $(@D)/patch.tsv --verilog $(@D)/parser.v
+
+build/parser/eco.done: $(call content_stamp,layout-eco,build/eco/patch/patch.tcl $(wildcard flow/parser_eco/*) \
+  tools/eco.mk eco/release-1.0.sha256)
+	git describe --always --dirty > $@.commit
+	$(MAKE) pnr-parser-eco
+	mv $@.commit $@ && touch $@
+
+include tools/eco.mk
 
 # Hand-off views
 # The IR reports come from the last sign-off run of each level, and the
