@@ -79,9 +79,11 @@ check-xprop-tile: $(CELL_MODELS)
 	@$(call sim_verdicts,--top parse_stage_xprop_tb $(CELL_MODELS) -f $(CHECKS_DIR)/xprop_tile/files.f \
 	  tb/parse_stage_xprop_tb.sv,$(CHECKS_DIR)/xprop_tile/sim.log)
 
-check-xprop-top: $(CELL_MODELS)
+XPROP_TOP_DESIGN ?= design.json
+
+check-xprop-top: $(CELL_MODELS) $(XPROP_TOP_DESIGN)
 	mkdir -p $(CHECKS_DIR)/xprop_top
-	$(call xprop_files,design.json,$(CHECKS_DIR)/xprop_top/files.f)
+	$(call xprop_files,$(XPROP_TOP_DESIGN),$(CHECKS_DIR)/xprop_top/files.f)
 	@$(call sim_verdicts,--top parser_xprop_tb $(CELL_MODELS) -f $(CHECKS_DIR)/xprop_top/files.f \
 	  tb/parser_xprop_tb.sv,$(CHECKS_DIR)/xprop_top/sim.log)
 

@@ -31,8 +31,9 @@ timing_run = $(1) $(TIMING_EXE) -threads $(TIMING_THREADS) -exit $(2) > $(3) 2>&
 # corner, so that its port figures are sign-off's own, and fails without them.
 FLAT_TIMING_RUNS := func:slow func:fast shift:slow shift:fast
 SIGNOFF_DIR ?= build/signoff
+TOP_SIGNOFF ?= parser
 flat_parasitics = TILE_SPEF=$(SIGNOFF_DIR)/parse_stage/parasitics/$(1).spef \
-  TOP_SPEF=$(SIGNOFF_DIR)/parser/parasitics/$(1).spef
+  TOP_SPEF=$(SIGNOFF_DIR)/$(TOP_SIGNOFF)/parasitics/$(1).spef
 
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
