@@ -140,9 +140,26 @@ if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
 }
 puts "note  $unannotated net drivers without parasitics"
 
+# Pessimism removal
+# A port delay counts from the reference register's clock arrival as a point
+# in time, the early one for output setup and input hold (interface
+# specification, Splitter interface timing). The port groups therefore get no
+# credit for the clock path that the reference shares with the port's
+# register, while register paths keep it.
+set port_groups {}
+foreach {name options} $groups {
+  if {[regexp {^(splitter input|result output|scan input|scan output)} $name]} {
+    lappend port_groups $name
+  }
+}
+
 set passed 0
 set failed 0
 foreach {name options} $groups {
+  set crpr [expr {$name ni $port_groups}]
+  if {$::sta_crpr_enabled != $crpr} {
+    set ::sta_crpr_enabled $crpr
+  }
   set setup [worst_path $options max]
   set hold [worst_path $options min]
   if {$setup eq {} || $hold eq {}} {
