@@ -24,8 +24,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# The own checks judge release 1.1's top, the ECO's result.
+# The own checks judge release 1.1's top, the ECO's result, with its patched
+# RTL and its sign-off run's parasitics.
 CHECKS_TOP_RESULTS := build/parser/flow/results/asap7/parser/eco
+TOP_SIGNOFF := parser_eco
+XPROP_TOP_DESIGN := build/eco/src/design.json
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -162,8 +165,8 @@ review-tile:
 	$(PYTHON) scripts/tile_regions.py $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/5_1_grt.routing.csv
 
 # Layout pictures of both routed levels for the documents, without the
-# supply straps, drawn by OpenROAD's GUI from the final DEF and reduced to 64
-# colours.
+# supply straps, and of the ECO's region with the patch's cells highlighted,
+# drawn by OpenROAD's GUI from the final DEF and reduced to 64 colours.
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_final.def PICTURE_LEFS="$(3)" PICTURE_WIDTH=$(4) \
   PICTURE_PNG=$(2) $(OPENROAD) -exit scripts/layout_picture.tcl > $(2:.png=.log) 2>&1 || { tail $(2:.png=.log); exit 1; }; \
   convert $(2) -colors 64 $(2)
@@ -171,13 +174,18 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_final.def PICTURE_LEFS="$
 pictures:
 	mkdir -p build/pictures
 	$(call picture,$(TILE_RESULTS),build/pictures/parse_stage_layout.png,,400)
-	$(call picture,$(TOP_RESULTS),build/pictures/parser_layout.png,$(TILE_RESULTS)/parse_stage.lef,1600)
+	$(call picture,$(CHECKS_TOP_RESULTS),build/pictures/parser_layout.png,$(TILE_RESULTS)/parse_stage.lef,1600)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECKS_TOP_RESULTS)/6_final.def PICTURE_LEFS=$(TILE_RESULTS)/parse_stage.lef \
+	  PICTURE_PREFIX=eco_ PICTURE_PNG=build/pictures/parser_eco_region.png $(OPENROAD) -exit scripts/eco_picture.tcl \
+	  > build/pictures/parser_eco_region.log 2>&1 || { tail build/pictures/parser_eco_region.log; exit 1; }
+	grep 'cells in' build/pictures/parser_eco_region.log
+	convert build/pictures/parser_eco_region.png -colors 64 build/pictures/parser_eco_region.png
 
 # Sign-off of both levels, tile first, then the hand-off
 # The project's own checks run after the command, whatever its verdict, so
 # that every miss is seen, and the hand-off is written from the routed
 # databases even after a miss. The target fails if any step failed.
-SIGNOFF_LEVELS := parse_stage parser
+SIGNOFF_LEVELS := parse_stage $(TOP_SIGNOFF)
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record
@@ -199,7 +207,7 @@ signoff: layout
 CI_OUT := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_TILE_LAYOUT_CHECKS := constrained,sdc,grid,routing,slack
-CI_TOP_LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack
+CI_TOP_LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack,frozen
 ci_step = @mkdir -p $(CI_OUT); start=$$SECONDS; \
   if { $(2); } > $(CI_OUT)/$(1).log 2>&1; then echo "pass  $(1), $$(( (SECONDS - start) / 60 )) min"; \
   else echo "FAIL  $(1) after $$(( (SECONDS - start) / 60 )) min, log $(CI_OUT)/$(1).log:"; cat $(CI_OUT)/$(1).log; exit 1; fi
@@ -207,26 +215,27 @@ ci_step = @mkdir -p $(CI_OUT); start=$$SECONDS; \
 .PHONY: ci-function ci-flow ci-top ci-tile-checks
 ci:
 	rm -f $(CI_OUT)/*.log
+	$(MAKE) --no-print-directory build/eco/src/design.json
 	$(MAKE) --no-print-directory -k -j2 ci-function ci-top ci-tile-checks
 
 ci-function:
 	$(call ci_step,model_test,$(MAKE) -j1 model-test)
 	$(call ci_step,tile_function,$(SIGNOFF) run signoff/parse_stage.toml --only $(CI_FUNCTION_CHECKS) \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_function)
-	$(call ci_step,top_function,$(SIGNOFF) run signoff/parser.toml --only $(CI_FUNCTION_CHECKS) \
+	$(call ci_step,top_function,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_FUNCTION_CHECKS) \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function)
 
 ci-flow:
-	$(call ci_step,synth,$(MAKE) -j1 synth eqcheck)
+	$(call ci_step,synth,$(MAKE) -j1 synth eqcheck eqcheck-eco)
 	$(call ci_step,tile_flow,$(MAKE) -j1 layout-tile)
 
 ci-top: ci-flow
-	$(call ci_step,top_flow,$(MAKE) -j1 layout-top)
-	$(call ci_step,top_early,$(SIGNOFF) run signoff/parser.toml --early $(TOP_RESULTS)/3_place.def \
+	$(call ci_step,top_flow,$(MAKE) -j1 layout-eco)
+	$(call ci_step,top_early,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --early $(ECO_RESULTS)/7_2_place.def \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_early)
-	$(call ci_step,top_layout,$(SIGNOFF) run signoff/parser.toml --only $(CI_TOP_LAYOUT_CHECKS) \
+	$(call ci_step,top_layout,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_TOP_LAYOUT_CHECKS) \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_layout)
-	$(call ci_step,top_routed,$(MAKE) -j1 eqcheck-routed-parser check-floorplan-top)
+	$(call ci_step,top_routed,$(MAKE) -j1 eqcheck-routed-eco check-floorplan-top)
 
 ci-tile-checks: ci-flow
 	$(call ci_step,tile_early,$(SIGNOFF) run signoff/parse_stage.toml --early $(TILE_RESULTS)/3_place.def \
