@@ -112,33 +112,141 @@ include tools/eco.mk
 
 # Hand-off views
 # The IR reports come from the last sign-off run of each level, and the
-# manifest script refuses them unless that run read the GDS handed over.
+# manifest script refuses them unless that run read the GDS handed over. The
+# results folder, layout stamp and sign-off run of a level can be named on the
+# command line, for a layout that another variant of the flow built.
 HANDOFF := build/handoff
+HANDOFF_LOGS = $(HANDOFF)-logs
 HANDOFF_LEVELS := parse_stage parser
 HANDOFF_NETS := VDD VSS
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_THREADS := 4
 SIGNOFF_RESULTS := build/signoff
+HANDOFF_RESULTS_parse_stage ?= $(TILE_RESULTS)
+HANDOFF_RESULTS_parser ?= $(CHECKS_TOP_RESULTS)
+HANDOFF_STAMP_parse_stage ?= build/parse_stage/layout.done
+HANDOFF_STAMP_parser ?= build/parser/eco.done
+HANDOFF_SIGNOFF_parse_stage ?= parse_stage
+HANDOFF_SIGNOFF_parser ?= $(TOP_SIGNOFF)
+HANDOFF_FEED_POINTS ?= signoff/$(TOP_SIGNOFF).toml
 
+.PHONY: $(addprefix handoff-views-,$(HANDOFF_LEVELS)) $(addprefix handoff-reports-,$(HANDOFF_LEVELS))
 handoff: layout
-	rm -rf $(HANDOFF)
-	set -e; for level in $(HANDOFF_LEVELS); do \
-	  results=build/$$level/flow/results/asap7/$$level/base; \
-	  views=$(HANDOFF)/$$level; \
-	  mkdir -p $$views; \
-	  cp -p $$results/6_final.gds $$views/$$level.gds; \
-	  cp -p $$results/6_final.odb $$views/$$level.odb; \
-	  cp -p $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib $$views/; \
-	  cp -p $$results/6_final.v $$views/$$level.v; \
-	  cp -p $$results/6_final.spef $$views/$$level.spef; \
-	  cp -p constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$views/; \
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	$(MAKE) -j1 $(addprefix handoff-views-,$(HANDOFF_LEVELS)) $(addprefix handoff-reports-,$(HANDOFF_LEVELS))
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --levels $(HANDOFF_LEVELS) --nets $(HANDOFF_NETS) \
+	  $(foreach level,$(HANDOFF_LEVELS),--stamp $(level)=$(HANDOFF_STAMP_$(level))) --bumps parser
+
+# The commit in a level's layout stamp, for the headers of the written views
+handoff_run = $$(commit=$$(cat $(HANDOFF_STAMP_$(1))) && echo $${commit:+commit $$commit})
+
+# Views of one level
+# Each constraints file is also written plain for every corner, with the
+# reference arrival of its port budgets fixed as sign-off's parasitics of that
+# corner give it, and read back in a fresh timer session that must report
+# nothing.
+$(addprefix handoff-views-,$(HANDOFF_LEVELS)): handoff-views-%:
+	@test -f $(HANDOFF_STAMP_$*) || { echo "No layout stamp $(HANDOFF_STAMP_$*)"; exit 1; }
+	mkdir -p $(HANDOFF)/$*/scan $(HANDOFF_LOGS)
+	cp -p $(HANDOFF_RESULTS_$*)/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp -p $(HANDOFF_RESULTS_$*)/6_final.odb $(HANDOFF)/$*/$*.odb
+	cp -p $(addprefix $(HANDOFF_RESULTS_$*)/$*,.lef _slow.lib _typ.lib _fast.lib) $(HANDOFF)/$*/
+	cp -p $(HANDOFF_RESULTS_$*)/6_final.v $(HANDOFF)/$*/$*.v
+	cp -p $(HANDOFF_RESULTS_$*)/6_final.spef $(HANDOFF)/$*/$*.spef
+	cp -p $(foreach mode,$(HANDOFF_MODES),constraints/$*_$(mode).sdc) $(HANDOFF)/$*/
+	set -e; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  plain=$*_$${mode}_$${corner/typical/typ}; \
+	  tag=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
+	  LEVEL=$* CORNER=$$corner RESULTS=$(HANDOFF_RESULTS_$*) TILE_RESULTS=$(HANDOFF_RESULTS_parse_stage) \
+	    SPEF=$(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_$*)/parasitics/$$tag.spef \
+	    SDC=constraints/$*_$$mode.sdc OUT=$(HANDOFF)/$*/$$plain.sdc RUN="$(call handoff_run,$*)" \
+	    $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	    > $(HANDOFF_LOGS)/$$plain.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$$plain.log; exit 1; }; \
+	  grep '^wrote' $(HANDOFF_LOGS)/$$plain.log; \
+	  LEVEL=$* CORNER=$$corner NETLIST=$(HANDOFF)/$*/$*.v SDC=$(HANDOFF)/$*/$$plain.sdc \
+	    TILE_LIB=$(HANDOFF_RESULTS_parse_stage)/parse_stage_$${corner/typical/typ}.lib \
+	    sta -no_init -no_splash -exit scripts/check_plain_sdc.tcl > $(HANDOFF_LOGS)/$$plain.check.log 2>&1 \
+	    || { grep -A10 '^FAIL' $(HANDOFF_LOGS)/$$plain.check.log || tail -5 $(HANDOFF_LOGS)/$$plain.check.log; exit 1; }; \
+	  grep '^pass' $(HANDOFF_LOGS)/$$plain.check.log; \
+	done; done
+	$(PYTHON) scripts/scan_tables.py $* $(HANDOFF_RESULTS_$*) $(HANDOFF)/$*/scan \
+	  --tile-results $(HANDOFF_RESULTS_parse_stage) --run "$(call handoff_run,$*)"
+	$(if $(filter parser,$*),$(PYTHON) scripts/bump_map.py $(HANDOFF_RESULTS_$*) $(HANDOFF)/$*/$*_bumps.csv \
+	  --signoff-config $(HANDOFF_FEED_POINTS) --run "$(call handoff_run,$*)")
+
+$(addprefix handoff-reports-,$(HANDOFF_LEVELS)): handoff-reports-%:
+	@test -s $(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_$*)/report.json || \
+	  { echo "No sign-off report $(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_$*)/report.json: run make signoff."; exit 1; }
+	mkdir -p $(HANDOFF)/$*/signoff/ir
+	cp -p $(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_$*)/report.json $(HANDOFF)/$*/signoff/
+	cp -p $(foreach net,$(HANDOFF_NETS),$(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_$*)/ir/$(net).voltage.csv) $(HANDOFF)/$*/signoff/ir/
+
+# The plain constraints against the committed ones: every port's setup and
+# hold slack, both modes at SS and FF, on the handed-over netlist and
+# parasitics of each level
+HANDOFF_COMPARE_CORNERS := slow fast
+.PHONY: check-handoff-sdc check-handoff-fault
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_LOGS)/compare
+	@failed=0; \
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_COMPARE_CORNERS); do \
+	  case=$${level}_$${mode}_$${corner}; \
+	  for source in committed:constraints/$${level}_$$mode.sdc handoff:$(HANDOFF)/$$level/$$case.sdc; do \
+	    log=$(HANDOFF_LOGS)/compare/$$case.$${source%%:*}; \
+	    LEVEL=$$level CORNER=$$corner RESULTS=$(HANDOFF)/$$level TILE_RESULTS=$(HANDOFF)/parse_stage \
+	      NETLIST=$(HANDOFF)/$$level/$$level.v SPEF=$(HANDOFF)/$$level/$$level.spef TIMING_SDC=$${source#*:} \
+	      OUT=$$log.tsv $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/port_slacks.tcl \
+	      > $$log.log 2>&1 || { echo "FAIL  port slacks under $${source#*:}, log $$log.log"; tail -3 $$log.log; }; \
+	  done; \
+	  $(PYTHON) scripts/compare_port_slacks.py $(HANDOFF_LOGS)/compare/$$case.committed.tsv \
+	    $(HANDOFF_LOGS)/compare/$$case.handoff.tsv --label "$$level $$mode $$corner" || failed=$$((failed + 1)); \
+	done; done; done; \
+	echo "plain constraints: $$failed comparisons failed"; test $$failed -eq 0
+
+# Negative tests: the reading check must fail on the committed constraints,
+# which source sign-off's procedures, the comparison on the top's plain SS
+# constraints with the result outputs' budget cleared, the scan tables on a
+# chain whose first scan input is tied low, the bump map on a feed point moved
+# off its strap, and the manifest on a hand-off with a view missing.
+check-handoff-fault:
+	mkdir -p $(HANDOFF_LOGS)/fault
+	@if LEVEL=parse_stage CORNER=slow NETLIST=$(HANDOFF)/parse_stage/parse_stage.v SDC=constraints/parse_stage_func.sdc \
+	  sta -no_init -no_splash -exit scripts/check_plain_sdc.tcl > $(HANDOFF_LOGS)/fault/sdc.log 2>&1; then \
+	  echo "FAIL  the reading check passed the committed constraints"; exit 1; fi
+	@grep -A1 '^FAIL' $(HANDOFF_LOGS)/fault/sdc.log && echo "pass  the reading check failed on sign-off's procedures"
+	$(PYTHON) scripts/plant_fault.py $(HANDOFF)/parser/parser_func_slow.sdc $(HANDOFF_LOGS)/fault/parser_func_slow.sdc \
+	  '^(set_output_delay -clock clk -max )\S+( \[get_ports \{res_valid)' '\g<1>0\2'
+	set -e; for source in committed:constraints/parser_func.sdc handoff:$(HANDOFF_LOGS)/fault/parser_func_slow.sdc; do \
+	  LEVEL=parser CORNER=slow RESULTS=$(HANDOFF)/parser TILE_RESULTS=$(HANDOFF)/parse_stage \
+	    NETLIST=$(HANDOFF)/parser/parser.v SPEF=$(HANDOFF)/parser/parser.spef TIMING_SDC=$${source#*:} \
+	    OUT=$(HANDOFF_LOGS)/fault/$${source%%:*}.tsv $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) \
+	    -exit scripts/port_slacks.tcl > $(HANDOFF_LOGS)/fault/$${source%%:*}.log 2>&1; \
 	done
-	set -e; for level in $(HANDOFF_LEVELS); do \
-	  report=$(SIGNOFF_RESULTS)/$$level/report.json; \
-	  test -s $$report || { echo "No sign-off report $$report: run make signoff."; exit 1; }; \
-	  mkdir -p $(HANDOFF)/$$level/signoff/ir; \
-	  cp -p $$report $(HANDOFF)/$$level/signoff/; \
-	  for net in $(HANDOFF_NETS); do cp -p $(SIGNOFF_RESULTS)/$$level/ir/$$net.voltage.csv $(HANDOFF)/$$level/signoff/ir/; done; \
-	done
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --levels $(HANDOFF_LEVELS) --nets $(HANDOFF_NETS)
+	@if $(PYTHON) scripts/compare_port_slacks.py $(HANDOFF_LOGS)/fault/committed.tsv $(HANDOFF_LOGS)/fault/handoff.tsv \
+	  --label "parser func slow" > $(HANDOFF_LOGS)/fault/compare.log 2>&1; then \
+	  echo "FAIL  the comparison passed a changed budget"; exit 1; fi
+	@grep -m2 '^FAIL' $(HANDOFF_LOGS)/fault/compare.log && echo "pass  the comparison failed on the changed budget"
+	mkdir -p $(HANDOFF_LOGS)/fault/scan
+	cp -p $(HANDOFF_RESULTS_parse_stage)/scan_chains.tsv $(HANDOFF_LOGS)/fault/scan/
+	$(PYTHON) scripts/plant_fault.py $(HANDOFF_RESULTS_parse_stage)/6_final.v $(HANDOFF_LOGS)/fault/scan/6_final.v \
+	  '\.SI\([^)]*\)' ".SI(1'b0)"
+	@if $(PYTHON) scripts/scan_tables.py parse_stage $(HANDOFF_LOGS)/fault/scan $(HANDOFF_LOGS)/fault/scan/tables \
+	  > $(HANDOFF_LOGS)/fault/scan.log 2>&1; then echo "FAIL  the scan tables passed a broken chain"; exit 1; fi
+	@grep 'reaches 0 scan elements' $(HANDOFF_LOGS)/fault/scan.log && echo "pass  the scan tables failed on the broken chain"
+	$(PYTHON) scripts/plant_fault.py $(HANDOFF_FEED_POINTS) $(HANDOFF_LOGS)/fault/feed_points.toml \
+	  '^  \["M9", ([0-9.]+), ([0-9.]+)\],' '  ["M9", \1, 0.5],'
+	@if $(PYTHON) scripts/bump_map.py $(HANDOFF_RESULTS_parser) $(HANDOFF_LOGS)/fault/bumps.csv \
+	  --signoff-config $(HANDOFF_LOGS)/fault/feed_points.toml > $(HANDOFF_LOGS)/fault/bumps.log 2>&1; then \
+	  echo "FAIL  the bump map passed a moved feed point"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_LOGS)/fault/bumps.log && echo "pass  the bump map failed on the moved feed point"
+	rm -rf $(HANDOFF_LOGS)/fault/handoff && cp -al $(HANDOFF) $(HANDOFF_LOGS)/fault/handoff
+	rm $(HANDOFF_LOGS)/fault/handoff/$(lastword $(HANDOFF_LEVELS))/scan/$(lastword $(HANDOFF_LEVELS))_scan.def
+	@if $(PYTHON) scripts/handoff_manifest.py $(HANDOFF_LOGS)/fault/handoff --levels $(HANDOFF_LEVELS) \
+	  --nets $(HANDOFF_NETS) $(foreach level,$(HANDOFF_LEVELS),--stamp $(level)=$(HANDOFF_STAMP_$(level))) --bumps parser \
+	  > $(HANDOFF_LOGS)/fault/manifest.log 2>&1; then echo "FAIL  the manifest passed a missing view"; exit 1; fi
+	@grep '^missing  $(lastword $(HANDOFF_LEVELS))/scan/$(lastword $(HANDOFF_LEVELS))_scan.def' $(HANDOFF_LOGS)/fault/manifest.log \
+	  && echo "pass  the manifest failed on the missing view"
 
 # Reference model
 model-test:

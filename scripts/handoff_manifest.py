@@ -15,6 +15,15 @@ def layout_views(level):
             f"{level}_fast.lib", f"{level}.v", f"{level}.spef"]
 
 
+def constraint_views(level, modes, corners):
+    committed = [f"{level}_{mode}.sdc" for mode in modes]
+    return committed + [f"{level}_{mode}_{corner}.sdc" for mode in modes for corner in corners]
+
+
+def scan_views(level):
+    return [f"scan/{level}_scan_chains.tsv", f"scan/{level}_scan_cells.tsv", f"scan/{level}_scan.def"]
+
+
 def signoff_views(nets):
     return ["signoff/report.json"] + [f"signoff/ir/{net}.voltage.csv" for net in nets]
 
@@ -68,13 +77,26 @@ def main():
     parser.add_argument("--nets", nargs="+", required=True, help="supply nets with a voltage file each")
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build"),
                         help="the build folder, which holds LEVEL/layout.done")
+    parser.add_argument("--stamp", action="append", default=[], metavar="LEVEL=PATH",
+                        help="the layout stamp of a level, where it is not LEVEL/layout.done in the build folder")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"],
+                        help="the corners of the plain constraints, as their file names end")
+    parser.add_argument("--bumps", nargs="*", default=[], help="levels that hand off a bump map")
     args = parser.parse_args()
+    stamps = {level: args.build / level / "layout.done" for level in args.levels}
+    for entry in args.stamp:
+        level, _, path = entry.partition("=")
+        if level not in stamps or not path:
+            sys.exit(f"--stamp {entry}: not LEVEL=PATH for one of {', '.join(args.levels)}")
+        stamps[level] = pathlib.Path(path)
 
     manifest = args.handoff / "MANIFEST.tsv"
     manifest.unlink(missing_ok=True)
 
     # Every view present and not empty
-    expected = {level: layout_views(level) + [f"{level}_func.sdc", f"{level}_shift.sdc"] + signoff_views(args.nets)
+    expected = {level: layout_views(level) + constraint_views(level, args.modes, args.corners) + scan_views(level)
+                + ([f"{level}_bumps.csv"] if level in args.bumps else []) + signoff_views(args.nets)
                 for level in args.levels}
     faults = []
     for level, names in expected.items():
@@ -101,13 +123,16 @@ def main():
     rows = []
     for level, names in expected.items():
         digests = {name: sha256(args.handoff / level / name) for name in names}
-        layout = layout_run(level, args.build / level / "layout.done")
+        layout = layout_run(level, stamps[level])
         signoff = signoff_run(level, args.handoff / level / "signoff/report.json", digests[f"{level}.gds"])
         for name in names:
             if name.startswith("signoff/"):
                 run = signoff
-            elif name.endswith(".sdc"):
+            elif name in (f"{level}_{mode}.sdc" for mode in args.modes):
                 run = f"constraints/{name} of the checkout"
+            elif name.endswith(".sdc"):
+                mode = name[len(level) + 1:].split("_")[0]
+                run = f"constraints/{level}_{mode}.sdc on the {layout}"
             else:
                 run = layout
             size = (args.handoff / level / name).stat().st_size
