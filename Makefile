@@ -248,9 +248,10 @@ check-handoff-fault:
 	@grep '^missing  $(lastword $(HANDOFF_LEVELS))/scan/$(lastword $(HANDOFF_LEVELS))_scan.def' $(HANDOFF_LOGS)/fault/manifest.log \
 	  && echo "pass  the manifest failed on the missing view"
 
-# Reference model
-model-test:
+# Reference model, as frozen for release 1.0 and as patched for release 1.1
+model-test: build/eco/src/design.json
 	$(PYTHON) -m pytest -q model
+	cd build/eco/src && $(PYTHON) -m pytest -q model
 
 # Floorplan and scan targets of the placed levels
 check-floorplan-tile:

@@ -67,8 +67,8 @@ layout run by its run record.
    * - 9
      - 32-bit counters wrap every 2.9 s at 1.475 Gpps.
      - moderate
-     - 48-bit counters, read through a snapshot taken with the low word. The counters are writable, so a test can preset them.
-     - Top bench ``counters``, reads in cycles that count, a counter preset just below 2\ :sup:`32` with both words read across the carry, and the wrap at 2\ :sup:`48`.
+     - 48-bit counters, read through a snapshot taken with the low word. The counters are writable, so a test can preset them. From release 1.1 a counter saturates at 2\ :sup:`48` - 1 instead of wrapping, so a read never shows a small count after a flood.
+     - Top bench ``counters``, reads in cycles that count, a counter preset just below 2\ :sup:`32` with both words read across the carry, and, for release 1.1, counters preset near the top and held at 2\ :sup:`48` - 1 by every counted kind of packet (run record Release 1.1: saturating counters as an ECO).
    * - 10
      - A second command to a node with a transfer outstanding had no outcome, and the obvious design returned another register's data.
      - moderate

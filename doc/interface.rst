@@ -460,16 +460,18 @@ packet once, however many stages flag it.
      - whose parse had not ended after stage 7
 
 The counters are cleared by ``rst_n`` and can be written through the ring.
-From release 1.1 each counter saturates: once it holds 2\ :sup:`48` - 1 it
+From release 1.1 each counter saturates. Once it holds 2\ :sup:`48` - 1 it
 keeps that value while packets go on arriving, until ``rst_n`` clears it or a
-ring write presets it; after a preset below 2\ :sup:`48` - 1 it counts again.
-A write of either word of a saturated counter takes effect as on any other
-value. (Release 1.0 wrapped to 0 at 2\ :sup:`48`.) A read of a
-counter's low word returns bits 31 to 0 as they are at the clock edge at
-which the core domain executes the read, and copies bits 47 to 32 of that same
-value into the counter's snapshot. A read of the high word returns the
-snapshot. A packet counted at the same edge as the read is not in the value
-read; it is in the next one.
+ring write presets it, and after a preset below 2\ :sup:`48` - 1 it counts
+again. A write of either word of a saturated counter takes effect as on any
+other value. Release 1.0 wrapped to 0 at 2\ :sup:`48`.
+
+A read of a counter's low word returns bits 31 to 0 as they are at the clock
+edge at which the core domain executes the read, and copies bits 47 to 32 of
+that same value into the counter's snapshot. A read of the high word returns
+the snapshot, and a write of either word leaves the snapshot as it is. A
+packet counted at the same edge as the read is not in the value read; it is in
+the next one.
 
 Register ring
 -------------

@@ -752,6 +752,16 @@ levels have been routed from it, and its function checks pass at both levels.
 A later RTL change needs a reason from a report, a review or a failing test,
 and its commit message gives that reason.
 
+Release 1.1 changes the specification after the freeze: the exception
+counters saturate at 2\ :sup:`48` - 1 instead of wrapping (interface
+specification, section Exception counters). Because release 1.0 is signed off
+and handed over, the change is made as an ECO on its routed top. The frozen
+RTL, benches and layout scripts stay as they are, so that make rebuilds
+release 1.0 exactly. The RTL and bench changes are a patch under ``eco/`` that
+make applies to a copy in ``build/eco/src``, and the top's layout takes the
+changed logic as a scripted patch of its routed database (run record Release
+1.1: saturating counters as an ECO). The tile does not change.
+
 The outlines that the freeze fixes follow from the tile's 62% starting
 utilization, as derived in the section Sizes.
 
@@ -844,7 +854,7 @@ Cases
      - tile ``lengths``, top ``counters``
    * - a seven-header tunnel followed by Ethernet, IPv4, TCP, with slots 3 to 7 empty
      - top ``traffic`` (seeds 1 and 2)
-   * - counters read as 0 after an idle core reset, a read in the cycle of an increment, a preset below 2\ :sup:`32` read across the carry, and the wrap at 2\ :sup:`48`
+   * - counters read as 0 after an idle core reset, a read in the cycle of an increment, a preset below 2\ :sup:`32` read across the carry, and from release 1.1 saturation at 2\ :sup:`48` - 1: presets near the top run past it by every counted kind of packet and read through both words and the snapshot, presets of one or both words after saturation, two counters saturating at one edge, reads one edge before, at and after the saturating edge, and a core reset of saturated counters
      - top ``counters``
    * - two reads and two writes to one node at 1 to 4 ring cycles' spacing, at random phase, with busy and repeat
      - top ``ring``
