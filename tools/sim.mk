@@ -115,7 +115,8 @@ check-xprop-fault: $(CELL_MODELS)
 check-sim-faults: check-scan-shift-fault check-xprop-fault
 
 # One bench run of a level's RTL, as its design file lists it, with
-# BENCH_RTL standing in for rtl/ so that a copy of the RTL can be run.
+# BENCH_RTL standing in for the RTL folder (rtl/, or build/eco/src/rtl/ of a
+# patched copy) so that a copy of the RTL can be run.
 # The run passes only on the bench's own BENCH PASS line.
 BENCH_DESIGN ?= designs/parse_stage.json
 BENCH_RTL ?= rtl
@@ -124,8 +125,8 @@ BENCH_OUT ?= $(CHECKS_DIR)/bench
 BENCH_THREADS := 1
 BENCH_BUILD_THREADS := 3
 
-bench_arguments = $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-  files = [sys.argv[2] + name[3:] if name.startswith("rtl/") else name for name in design["files"]]; \
+bench_arguments = $(PYTHON) -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
+  files = [re.sub(r"^(.*/)?rtl/", sys.argv[2] + "/", name) for name in design["files"]]; \
   print("\n".join(["--top", design["bench"]["top"]] + files + design["bench"]["files"]))' $(1) $(2) > $(3)
 
 .PHONY: sim-bench
