@@ -367,11 +367,14 @@ check-floorplan-fault:
 
 # Lost-reset mutants: each clock gate without its reset term, on a copy of
 # the RTL, must fail one of the benches that cover resets behind gates.
-RESET_MUTANTS_RTL ?= rtl
+# They run on release 1.1's patched RTL and benches unless told otherwise.
+RESET_MUTANTS_RTL ?= build/eco/src/rtl
+RESET_MUTANTS_DESIGN ?= build/eco/src/design.json
 RESET_MUTANTS_OUT ?= build/checks/reset_mutants
 .PHONY: check-reset-mutants
-check-reset-mutants: $(CELL_MODELS)
-	$(PYTHON) scripts/reset_mutants.py --rtl $(RESET_MUTANTS_RTL) --out $(RESET_MUTANTS_OUT) --make "$(MAKE)"
+check-reset-mutants: $(CELL_MODELS) build/eco/src/design.json
+	$(PYTHON) scripts/reset_mutants.py --rtl $(RESET_MUTANTS_RTL) --top-design $(RESET_MUTANTS_DESIGN) \
+	  --out $(RESET_MUTANTS_OUT) --make "$(MAKE)"
 
 # Feed points of the top's supply sources in its sign-off configuration
 .PHONY: feed-points check-feed-points

@@ -19,8 +19,8 @@ MUTANTS = {
                               ".enable     (commit_here || ring_rst_core),",
                               ".enable     (commit_here),"),
     "count_gate_core_reset": ("top/exception_counters.sv",
-                              ".enable     (count_increment[counter] || low_write || high_write || core_rst),",
-                              ".enable     (count_increment[counter] || low_write || high_write),"),
+                              "|| low_write || high_write || core_rst),",
+                              "|| low_write || high_write),"),
     "snapshot_gate_core_reset": ("top/exception_counters.sv",
                                  ".enable     (snapshot_load || core_rst),",
                                  ".enable     (snapshot_load),"),
@@ -31,6 +31,7 @@ BENCHES = {
     "tile_resets": ("designs/parse_stage.json", "+test=resets"),
     "top_counters": ("design.json", "+test=counters +seed=3"),
 }
+TOP_BENCH = "top_counters"
 
 RUN_SECONDS = 300
 
@@ -49,8 +50,10 @@ def make_mutant(rtl, folder, name):
     return folder / "rtl"
 
 
-def run_bench(make, rtl, bench, folder):
+def run_bench(make, rtl, bench, folder, top_design):
     design, arguments = BENCHES[bench]
+    if bench == TOP_BENCH:
+        design = top_design
     folder.mkdir(parents=True, exist_ok=True)
     command = make + ["-s", "--no-print-directory", "sim-bench", f"BENCH_DESIGN={design}", f"BENCH_RTL={rtl}",
                       f"BENCH_ARGS={arguments}", f"BENCH_OUT={folder}"]
@@ -85,6 +88,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, choices=range(1, 5))
     parser.add_argument("--mutant", action="append", choices=sorted(MUTANTS), help="default every mutant")
     parser.add_argument("--bench", action="append", choices=sorted(BENCHES), help="default every bench")
+    parser.add_argument("--top-design", default="design.json",
+                        help="the top's design file, whose bench runs on the mutants")
     arguments = parser.parse_args()
 
     rtl = arguments.rtl.absolute()
@@ -102,9 +107,9 @@ def main():
 
     # Unmutated RTL. The first run also makes the cell models, so it runs alone
     # to avoid several runs writing them at once.
-    baseline = {benches[0]: run_bench(make, rtl, benches[0], out / "unmutated" / benches[0])}
+    baseline = {benches[0]: run_bench(make, rtl, benches[0], out / "unmutated" / benches[0], arguments.top_design)}
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        jobs = {bench: pool.submit(run_bench, make, rtl, bench, out / "unmutated" / bench) for bench in benches[1:]}
+        jobs = {bench: pool.submit(run_bench, make, rtl, bench, out / "unmutated" / bench, arguments.top_design) for bench in benches[1:]}
         baseline.update((bench, job.result()) for bench, job in jobs.items())
     for bench in benches:
         verdict, detail = baseline[bench]
@@ -114,7 +119,8 @@ def main():
 
     # Mutants
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        jobs = {(name, bench): pool.submit(run_bench, make, folders[name], bench, out / name / bench)
+        jobs = {(name, bench): pool.submit(run_bench, make, folders[name], bench, out / name / bench,
+                                              arguments.top_design)
                 for name in mutants for bench in benches}
         results = {key: job.result() for key, job in jobs.items()}
 
