@@ -37,3 +37,23 @@ parser,synth_cells,10570
 parser,throughput_gpps,1.47493
 parser,timed_endpoints,37308
 parser,wire_length_um,246594
+parser_eco,bench_cycles,16427
+parser_eco,bench_latency_cycles,43
+parser_eco,bench_packets_per_cycle,1
+parser_eco,bench_workload_end_ns,18711.1
+parser_eco,bench_workload_start_ns,7573.6
+parser_eco,cell_area_um2,2635.76
+parser_eco,core_area_um2,115696
+parser_eco,die_area_um2,118518
+parser_eco,die_aspect,2
+parser_eco,excepted_endpoints,1676
+parser_eco,exceptions,15
+parser_eco,hold_slack_ns,0.004005
+parser_eco,max_delays_ns,16.712
+parser_eco,period_ns,0.678
+parser_eco,power_mw,236.908
+parser_eco,setup_slack_ns,0.006892
+parser_eco,synth_cells,10510
+parser_eco,throughput_gpps,1.47493
+parser_eco,timed_endpoints,37308
+parser_eco,wire_length_um,247581
