@@ -8,13 +8,17 @@ splitter interface and ``clk`` are on the west edge, and the register ring,
 resets, scan and test pins are on the south edge. The block draws its supply
 from bumps over its whole outline, on M8 and M9.
 
-Both levels are signed off, as release 1.0. Tile run 21 and top run 17,
-rebuilt by ``make signoff`` from a clean checkout of commit ``14833d6``, each
-give SIGNOFF PASS, and every check of the project's own passes (run record
-Closure of both levels). Every figure below names the run, script or file that
-it comes from. The floorplan, pins, bumps and grid of top run 17 are those of
-top run 7, from the same floorplan scripts. Where the views handed over differ
-from this note, the views stand.
+Both levels are signed off, as release 1.1. Tile run 21 is release 1.0's
+tile, unchanged. Top run 19 is an ECO on release 1.0's routed top run 17, in
+which the exception counters saturate instead of wrapping (run record Release
+1.1: saturating counters as an ECO). ``make signoff`` from a clean checkout of
+commit ``8c0bff7`` rebuilt release 1.0, applied the ECO and gave SIGNOFF PASS
+at both levels, and every check of the project's own passed. Every figure
+below names the run, script or file that it comes from. Outside the patch,
+which lies among the counters in the south strip, the floorplan, pins, bumps,
+grid, placement and clock tree of top run 19 are those of top run 17, which
+took them from top run 7, and sign-off's ``frozen`` check confirms it. Where
+the views handed over differ from this note, the views stand.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +33,11 @@ from this note, the views stand.
      - 52.272 um x 202.5 um, eight instances
      - tile run 21
    * - cells of the top's own netlist
-     - 16,857
-     - level-figures check (``scripts/level_figures.tcl``), top run 17
+     - 17,021
+     - level-figures check (``scripts/level_figures.tcl``), top run 19
    * - cells of the whole block, tiles included
-     - 326,937
-     - level-figures check, top run 17
+     - 327,101
+     - level-figures check, top run 19
    * - signal routing layers
      - up to M7 at the top, up to M6 in a tile
      - ``MAX_ROUTING_LAYER`` of each level's ``config.mk``, ``signoff/*.limits.toml``
@@ -232,8 +236,10 @@ the top level (none inside a tile) is taken at the midway point between its
 early and late clock arrival. The reference is the register whose arrival is
 nearest the mean of these. Its early arrival starts the hold of the inputs and
 the setup of the outputs, and its late arrival the setup of the inputs and the
-hold of the outputs. The constraints derate the clock tree by 5% either way, so
-the early and late arrivals lie 5% below and above the midway point.
+hold of the outputs. The constraints derate the clock tree by 5% either way,
+and with the derates on every buffer and wire of the tree the early and late
+arrivals lie about 6.7% below and above the midway point at SS (379.8 ps and
+434.2 ps around 407.0 ps for the reference of top run 17).
 
 The reference arrival is the ``clk`` pin's arrival plus the block's insertion
 delay. The chip's clock tree must deliver ``clk`` to the splitter's registers
@@ -252,22 +258,62 @@ the block's own tree, carry it in their arcs.
    * - slow (SS, 0.63 V, 100 C)
      - 407 ps
      - ``u_aligner.g_delay[3].line[13][0]$_DFF_P_``
-     - top run 17
+     - top run 19
    * - typical (TT)
      - 304 ps
-     - ``u_counters.g_counter[0].count[33]$_SDFFE_PP0P_``
-     - top run 17
+     - ``u_input.packet_window[880]$_DFF_P_``
+     - top run 19
    * - fast (FF)
      - 247 ps
-     - ``u_input.packet_window[523]$_DFF_P_``
-     - top run 17
+     - ``u_input.packet_window[521]$_DFF_P_``
+     - top run 19
 
 Sign-off reports the mean of each corner, and the reference register is by
 definition the one nearest it. The port registers (the splitter input register
 and the result register) are clocked within a few picoseconds of the
 reference. The reference registers are those that sign-off's slack check chose
-on the layout of top run 17. Every other port budget counts in the same way from
+on the layout of top run 19. At TT and FF they differ from those of top run 17
+(``u_counters.g_counter[0].count[33]`` and ``u_input.packet_window[523]``),
+while the mean arrivals are the same to the picosecond. Every other port budget counts in the same way from
 the reference register of its own clock.
+
+Sign-off and the flat-timing check read the result outputs differently.
+Sign-off's timer takes the reference register's clock on the same side as the
+data, so it counts output setup from the late arrival and output hold from
+the early one. The flat check follows the rule above, setup from the early
+arrival and hold from the late one, and gives the port paths no credit for
+the clock path that the reference shares with the result register, because
+the splitter's registers do not share it. On the worst result output
+(``res_meta[9]``, setup at SS, release 1.0) the two agree on everything else
+within 0.05 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``res_meta[9]``, setup at SS (ps)
+     - sign-off
+     - flat check
+   * - launch clock at the result register (late)
+     - 414.2
+     - 414.1
+   * - register, inverter, output buffer and wire
+     - 181.4
+     - 181.5
+   * - reference clock arrival
+     - 434.2 (late)
+     - 379.8 (early)
+   * - uncertainty, output delay
+     - 20, 441
+     - 20, 441
+   * - slack
+     - +55.5
+     - +1.3
+
+So the outputs keep +1.3 ps of setup at SS as this note defines the budget
+(+1.2 ps on top run 19),
+and the splitter must not count on the 55.5 ps that sign-off shows. At FF the
+two readings differ by 32.4 ps. The splitter inputs agree within 0.1 ps,
+because both timers put the reference on the launch side there.
 
 No register may be added between the splitter and the block. The splitter's
 wires cross the packet buffer, and their delay belongs to the 441 ps outside.
@@ -414,6 +460,12 @@ and a READ of ``16'h0011 + 2c`` returns the snapshot. Each READ's data comes
 back with a later FETCH. For the miss counter (counter 1) the host sends READ
 ``32'h2000_0012``, FETCH ``32'h3000_0000``, READ ``32'h2000_0013`` and FETCH
 ``32'h3000_0000``, each READ and its FETCH apart by the spacing.
+
+From release 1.1 a counter that reaches 2\ :sup:`48` - 1 stays there until a
+core reset or a write, so software that reads all ones in both words knows
+that the count has overflowed. A counter of release 1.0 wraps to 0 instead,
+and a read cannot tell a wrapped counter from a small count. At 1.475 Gpps
+the packet counter reaches the top after about 2.2 days.
 
 Scan and test
 -------------
@@ -612,30 +664,30 @@ at its own sign-off run's power.
      - 0.321% on each rail (2.25 mV)
      - tile run 21
    * - block power
-     - 236.9 mW, 338 mA at 0.7 V
-     - top run 17
+     - 236.9 mW, 338 mA at 0.7 V (236.91 mW, 0.01 mW over top run 17)
+     - top run 19
    * - of which the eight tiles
      - 221.7 mW
-     - top run 17
+     - top run 19
    * - average current of a VDD bump
      - 13.5 mA
-     - top run 17, block current over 25 bumps
+     - top run 19, block current over 25 bumps
    * - top drop on VDD
      - 0.849% (5.94 mV)
-     - top run 17
+     - top run 19
    * - top drop on VSS
      - 0.703% (4.92 mV)
-     - top run 17
+     - top run 19
    * - both levels on VDD, at most
      - 1.170% at the workload's power, 1.46% at 1.25 times
-     - top run 17 and tile run 21
+     - top run 19 and tile run 21
    * - both levels on VSS, at most
      - 1.024% at the workload's power, 1.28% at 1.25 times
-     - top run 17 and tile run 21
+     - top run 19 and tile run 21
 
 The sum of the two levels bounds the drop from a bump to any tile cell, since
 the worst points of the two analyses need not lie on one path. The top's worst
-VDD point in top run 17 is a clock leaf buffer of the splitter input register in
+VDD point in top runs 17 and 19 is a clock leaf buffer of the splitter input register in
 the west strip, and its worst VSS point is the supply pin of tile 4. The
 drop in the package, the bumps and the chip's layers above M9 is outside this
 budget, and chip integration must budget it separately. The IR maps of both
@@ -670,27 +722,104 @@ files is kept in the repository.
    * - ``LEVEL.spef``
      - the parasitics that the flow extracted
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of each mode
+     - the constraints of each mode as committed, which need a procedure of the sign-off command
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of each mode (``func``, ``shift``) at each corner (``slow``, ``typ``, ``fast``) as plain commands
+   * - ``scan/LEVEL_scan_chains.tsv``
+     - one row for each chain: clock, scan-in and scan-out port, length, whether it inverts, and at the top the tile chain it runs through
+   * - ``scan/LEVEL_scan_cells.tsv``
+     - every scan cell in order from scan-in to scan-out, with its cell and its inversion from scan-in and to scan-out
+   * - ``scan/LEVEL_scan.def``
+     - the same chains as a DEF ``SCANCHAINS`` section
+   * - ``parser_bumps.csv``
+     - net, position and layer of every bump and every supply feed point of the top
    * - ``signoff/report.json``
      - the sign-off report, with its figures and the drop of each rail
    * - ``signoff/ir/VDD.voltage.csv``, ``VSS.voltage.csv``
      - the voltage at every cell pin of each rail
 
 ``build/handoff/MANIFEST.tsv`` gives the size and SHA-256 of every file, the
-commit of the checkout and the run that made the file. The chip needs the
-``parser`` views for placement and timing. The ``parse_stage`` views are
-needed to read ``parser.v``, ``parser.spef`` or ``parser.odb``, because the
-top's netlist holds the eight tiles as instances and its parasitics stop at
-their pins.
+commit of the checkout and the run that made the file, and the hand-off fails
+when a view is missing or empty. The chip needs the ``parser`` views for
+placement and timing. The ``parse_stage`` views are needed to read
+``parser.v``, ``parser.spef`` or ``parser.odb``, because the top's netlist
+holds the eight tiles as instances and its parasitics stop at their pins.
 
-The hand-off does not contain the bump map or the scan chain tables.
-``make handoff`` does not copy them, and they stand in the layout's results
-folder of each level (``bumps/bumps.csv`` at the top, ``scan_chains.tsv`` at
-both levels). Both SDC files find each reference register with a procedure of
-the sign-off command, so they can be read only where that command is
-installed. Elsewhere each budget must be set against the reference register
-that the interface specification defines, and the table in the section
-Splitter interface names those of ``clk``.
+The ``parser`` views are those of release 1.1, the ECO's layout in
+``build/parser/flow/results/asap7/parser/eco`` and its sign-off run
+``parser_eco``. A layout from another variant of the flow is handed off by
+naming its results folder, layout stamp and sign-off run on the command line,
+for example ``make handoff HANDOFF_RESULTS_parser=DIR HANDOFF_STAMP_parser=FILE
+HANDOFF_SIGNOFF_parser=NAME HANDOFF_FEED_POINTS=signoff/NAME.toml``.
+
+Plain constraints
+~~~~~~~~~~~~~~~~~
+
+The committed SDC files find the reference register of each port budget with
+a procedure of the sign-off command, so they can be read only where that
+command is installed. For each mode and corner, ``scripts/handoff_sdc.tcl``
+reads them on the routed netlist and on the parasitics that sign-off
+extracted at that corner, as sign-off does, and writes them again as plain
+commands, comments included. The header names the
+reference register of each clock with its early and late clock arrival at
+that corner, and every port delay holds its budget with that arrival added
+in. For example, ``parse_stage_func_slow.sdc`` gives the stage inputs
+``set_input_delay -clock clk -max 738.837``, which is the budget of 508.5 ps
+plus the late arrival of 230.337 ps at the tile's reference register. Each
+``-max`` delay takes the late arrival and each ``-min`` delay the early one,
+for outputs too, as sign-off's timer counts them, so the result outputs read
+as sign-off reads them and not as the section Splitter interface defines
+their budget. The clocks are set propagated, because the arrivals are those
+of the level's own tree.
+
+Because the plain files take sign-off's parasitics, their reference
+registers and arrivals are sign-off's. The parasitics handed over
+(``LEVEL.spef``) are the flow's own, which place the top's ``clk`` reference
+about 6 ps earlier, so a timer that reads a plain file with them sees the
+port budgets shifted by that much.
+
+``make handoff`` reads each plain file back in a fresh OpenSTA session in
+which sourcing a file is an error, and fails on any message, such as an
+unknown command or a query that matches nothing. ``make check-handoff-sdc``
+times every port of both levels in both modes at SS and FF, once with the
+committed files and once with the plain ones, on the netlists and parasitics
+handed over, and fails when any setup or hold slack differs by more than
+0.01 ps. ``make check-handoff-fault`` shows that the reading check fails on
+a committed file, and that the comparison, the scan tables, the bump map and
+the manifest each fail on a planted fault.
+
+Scan chains
+~~~~~~~~~~~
+
+``scripts/scan_tables.py`` traces each chain through the routed netlist from
+its ``scan_in`` port, through buffers and inverters, from each cell's ``QN``
+to the next cell's ``SI``, up to its ``scan_out`` port. It fails unless the
+order is that of the chain table that the layout writes (``scan_chains.tsv``)
+and every cell of a chain is clocked from one clock port. The scan flop
+``SDFH`` has only an inverted output, so every cell inverts. A cell's
+``inverted_from_scan_in`` is 1 when it holds the complement of the bit that
+was shifted in, and ``inverted_to_scan_out`` is 1 when its bit leaves
+``scan_out`` complemented. For example, a 1 shifted into ``scan_in[0]`` of the
+tile is held as 0 at position 1, and a chain of odd length, such as the
+tile's chains 4 to 7 with 1,357 cells, inverts as a whole.
+
+At the top, chain ``9k + j`` runs from the top's pins through chain ``j`` of
+tile ``k``, and its cells are named by the tile instance and the tile's own
+cell (``g_stage[1].u_stage/u_table.g_entry[5].mask[6]$_DFF_P_``). The flow
+stitches the chains with its own odb script and writes no scan DEF, so the
+scan DEF of each level is generated from the traced chains. In the top's scan
+DEF each tile chain is one ordered element with its length in ``BITS``.
+
+Bump map
+~~~~~~~~
+
+``scripts/bump_map.py`` places the bumps on the top's final DEF by the bump
+plan of the flow (``flow/parser/bumps.py``) and finds the feed points on the
+M9 straps under each pad. It fails unless the feed points are exactly the
+supply sources of the sign-off configuration and the bumps those of the
+layout's own bump map (``bumps/bumps.csv``). The CSV has one row for each of
+the 50 bumps and 572 feed points, with ``kind`` set to ``bump`` or
+``feed point``, and its header gives the pad size.
 
 What the checks do not cover
 ----------------------------

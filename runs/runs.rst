@@ -228,3 +228,13 @@ of the decisive runs are beside this table.
      - 0
      - tile 21 and top 17
      - 010-release-1.0
+   * - top 19
+     - top
+     - ECO of release 1.1 on top run 17: 170 cells added, 6 removed, 2 swapped, 468 nets routed again; whole sign-off from a clean checkout of 8c0bff7
+     - +6.9 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     -
+     - 0
+     - 17,021 cells, 327,101 with eight tiles; IR 0.849% / 0.703%
+     - 011-release-1.1-eco
