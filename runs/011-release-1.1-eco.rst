@@ -291,6 +291,21 @@ under the committed ones within 0.001 ps at SS and FF in both modes, at both
 levels (``make check-handoff-sdc``). That comparison was not repeated on
 release 1.1's views.
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` ran for each level, tile first,
+in a clean checkout of ``2a34006``, whose layouts are those of ``8c0bff7``,
+with five cores each::
+
+    SIGNOFF PASS parse_stage: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS parser_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check passed at both levels, so the release runs' figures lie
+within 2% of those that ``make signoff`` recorded. CI, ``.ci/run`` from a
+clean clone of ``2a34006`` with an empty HOME, passed in 34 minutes beside
+the top's release run.
+
 Not run, and why
 ----------------
 

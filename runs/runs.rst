@@ -238,3 +238,13 @@ of the decisive runs are beside this table.
      - 0
      - 17,021 cells, 327,101 with eight tiles; IR 0.849% / 0.703%
      - 011-release-1.1-eco
+   * - release 1.1
+     - both
+     - whole sign-off with --release, clean checkout of 2a34006
+     - tile +28.3, top +6.9 (sign-off)
+     - 0
+     - tile +8.8, top +4.0 (sign-off)
+     -
+     - 0
+     - tile 21 and top 19
+     - 011-release-1.1-eco
