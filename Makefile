@@ -47,7 +47,7 @@ TOP_FLOW_INPUTS := build/parser/synth/parser.v $(wildcard flow/parser/*) constra
   $(TILE_RESULTS)/parse_stage_fast.lib
 
 .PHONY: layout-tile layout-top layout-eco layout
-layout: layout-eco
+layout: layout-spares
 layout-tile: build/parse_stage/layout.done
 layout-top: build/parser/layout.done
 layout-eco: build/parser/eco.done
@@ -74,7 +74,7 @@ build/parser/layout.done: build/parse_stage/layout.done $(call content_stamp,lay
 # routes them. It starts only from release 1.0's exact databases: the
 # checksums of its tile views, its top's synthesized netlist and routed
 # databases are those of the release's own runs.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/saturating-counters.patch
 ECO_SOURCE_INPUTS := $(wildcard rtl/*/*.sv tb/*.sv model/*.py) design.json $(ECO_PATCHES)
 ECO_ENDPOINTS := u_counters.g_counter[*].u_count_gate.u_icg/ENA
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -109,6 +109,65 @@ build/parser/eco.done: $(call content_stamp,layout-eco,build/eco/patch/patch.tcl
 	mv $@.commit $@ && touch $@
 
 include tools/eco.mk
+
+# Sources of release 1.2
+# Release 1.1's patch and the benches' patch of release 1.2 on another copy,
+# with both levels' design files pointing into it. The RTL is release 1.1's.
+SPARES_PATCHES := eco/saturating-counters.patch eco/benches-1.2.patch
+SPARES_SOURCE_INPUTS := $(wildcard rtl/*/*.sv tb/*.sv model/*.py) design.json designs/parse_stage.json $(SPARES_PATCHES)
+
+build/spares/src/design.json: $(call content_stamp,spares-source,$(SPARES_SOURCE_INPUTS))
+	rm -rf build/spares/src
+	mkdir -p build/spares/src/designs
+	cp -a rtl tb model build/spares/src/
+	for patch in $(SPARES_PATCHES); do patch -p1 -s -d build/spares/src < $$patch || exit 1; done
+	for design in designs/parse_stage.json design.json; do \
+	  $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = ["build/spares/src/" + name for name in design["files"]]; \
+	    design["bench"]["files"] = ["build/spares/src/" + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $$design build/spares/src/$$design || exit 1; \
+	done
+
+include tools/spares.mk
+
+# Spare cells of release 1.2
+# The tile's spares go on release 1.0's routed tile and the top's on release
+# 1.1's routed top, and each level starts only from that release's exact
+# databases. The top reads the tile's new views, whose LEF must be release
+# 1.0's, so that no wire at the top moves.
+SPARES_TILE_RESULTS := $(call spares_results,parse_stage)
+SPARES_TOP_RESULTS := $(call spares_results,parser)
+SPARES_TILE_START := $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.odb
+SPARES_TOP_START := $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.odb build/eco/synth/parser.v
+SPARES_TILE_VIEWS := $(addprefix $(SPARES_TILE_RESULTS)/,parse_stage.lef parse_stage_slow.lib parse_stage_typ.lib \
+  parse_stage_fast.lib 6_final.gds)
+
+.PHONY: layout-spares layout-spares-tile
+layout-spares: build/parser/spares.done
+layout-spares-tile: build/parse_stage/spares.done
+
+$(SPARES_TILE_START): build/parse_stage/layout.done
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.odb: build/parser/eco.done
+
+build/parse_stage/spares.done: $(call content_stamp,spares-parse_stage,$(SPARES_TILE_START) \
+  $(wildcard flow/spares/* flow/parse_stage_spares/*) tools/spares.mk eco/release-1.0.sha256)
+	grep ' build/parse_stage/' eco/release-1.0.sha256 | sha256sum --check --quiet || \
+	  { echo "The tile's spares start from release 1.0's routed tile, and this build is not it."; exit 1; }
+	git describe --always --dirty > $@.commit
+	$(MAKE) pnr-parse_stage-spares
+	cmp $(TILE_RESULTS)/parse_stage.lef $(SPARES_TILE_RESULTS)/parse_stage.lef || \
+	  { echo "The tile's LEF changed with the spares."; exit 1; }
+	mv $@.commit $@ && touch $@
+
+$(SPARES_TILE_VIEWS): build/parse_stage/spares.done
+
+build/parser/spares.done: $(call content_stamp,spares-parser,$(SPARES_TOP_START) $(SPARES_TILE_VIEWS) \
+  $(wildcard flow/spares/* flow/parser_spares/*) tools/spares.mk eco/release-1.1.sha256)
+	sha256sum --check --quiet eco/release-1.1.sha256 || \
+	  { echo "The top's spares start from release 1.1's routed top, and this build is not it."; exit 1; }
+	git describe --always --dirty > $@.commit
+	$(MAKE) pnr-parser-spares
+	mv $@.commit $@ && touch $@
 
 # Hand-off views
 # The IR reports come from the last sign-off run of each level, and the

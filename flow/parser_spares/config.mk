@@ -1,0 +1,21 @@
+# Header parser top, release 1.2: spare cells on the routed top of release 1.1
+
+# The tiles' views are release 1.2's, whose pins and outline are release 1.0's.
+TILE_VIEWS := $(abspath $(dir $(DESIGN_CONFIG))/../..)/build/parse_stage/flow/results/asap7/parse_stage/spares
+include $(dir $(DESIGN_CONFIG))../parser/config.mk
+
+export FLOW_VARIANT = spares
+
+# Start
+export SPARES_START_ODB = ../eco/6_final.odb
+export SPARES_START_SDC = ../eco/6_final.sdc
+export SPARES_PREFIX = spare
+
+# Clusters
+# Count and mix are derived in the plan, section Spare cells. The top has no
+# rotator, so every cluster is full.
+export SPARES_CLUSTERS = 12
+export SPARES_CENTRING_ROUNDS = 8
+export SPARES_CELL_SUFFIX = _ASAP7_75t_L
+export SPARES_CLUSTER = INVx2 INVx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1 SDFHx1 SDFHx1
+export SPARES_TIE_CELL = TIELOx1_ASAP7_75t_L L
