@@ -169,6 +169,37 @@ build/parser/spares.done: $(call content_stamp,spares-parser,$(SPARES_TOP_START)
 	$(MAKE) pnr-parser-spares
 	mv $@.commit $@ && touch $@
 
+# Spare cells against the plan, section Spare cells: count, mix, ties, open
+# outputs and the largest distance from a logic cell to a cluster
+SPARES_FULL := INVx2 INVx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1 SDFHx1 SDFHx1
+SPARES_SMALL := INVx2 NAND2x1 NOR2x1 AOI22x1 AO22x1 SDFHx1
+SPARES_TILE_PLAN := --clusters 32 --mix "small=$(SPARES_SMALL)" --max-cells 392 --max-distance 20
+SPARES_TOP_PLAN := --clusters 12 --max-cells 168 --max-distance 52
+spares_check = $(PYTHON) scripts/check_spares.py $(1) --lef-dir $(KIT_LEF) --tie TIELOx1_ASAP7_75t_L \
+  --suffix _ASAP7_75t_L --mix "full=$(SPARES_FULL)" $(2)
+
+.PHONY: check-spares check-spares-fault
+check-spares:
+	$(call spares_check,$(SPARES_TILE_RESULTS)/6_final.def,$(SPARES_TILE_PLAN))
+	$(call spares_check,$(SPARES_TOP_RESULTS)/6_final.def,$(SPARES_TOP_PLAN))
+
+# Negative tests: a spare NAND2 swapped for a larger one, and the top's start
+# with one coordinate changed, which the start guard must refuse
+check-spares-fault:
+	mkdir -p build/checks/spares_fault
+	$(PYTHON) scripts/plant_fault.py $(SPARES_TILE_RESULTS)/6_final.def build/checks/spares_fault/6_final.def \
+	  '^( *- spare_\S+_nand2_\S+ )NAND2x1_ASAP7_75t_L' '\g<1>NAND2x2_ASAP7_75t_L'
+	@if $(call spares_check,build/checks/spares_fault/6_final.def,$(SPARES_TILE_PLAN)) \
+	  > build/checks/spares_fault/check.log 2>&1; then echo "FAIL  the spare check passed a changed mix"; exit 1; fi
+	@grep -m1 '^FAIL' build/checks/spares_fault/check.log && echo "pass  the spare check failed on the changed mix"
+	$(PYTHON) scripts/plant_fault.py $(ECO_RESULTS)/6_final.def build/checks/spares_fault/start.def \
+	  '^(DIEAREA \( 0 0 \) \( )(\d+)' '\g<1>1\2'
+	sed 's| $(ECO_RESULTS)/6_final.def$$| build/checks/spares_fault/start.def|' eco/release-1.1.sha256 \
+	  > build/checks/spares_fault/release-1.1.sha256
+	@if sha256sum --check --quiet build/checks/spares_fault/release-1.1.sha256 2>/dev/null; then \
+	  echo "FAIL  the start guard passed a changed start"; exit 1; fi
+	@echo "pass  the start guard refused the changed start"
+
 # Hand-off views
 # The IR reports come from the last sign-off run of each level, and the
 # manifest script refuses them unless that run read the GDS handed over. The

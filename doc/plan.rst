@@ -781,6 +781,126 @@ utilization, as derived in the section Sizes.
      - 486.864 um x 243.432 um, 2:1
      - 118,518.3 um2
 
+Spare cells
+-----------
+
+A block that goes to silicon carries spare cells, so that a late functional
+fix can be made in the metal layers alone by wiring up gates that already stand
+in the base layers. From release 1.2 both levels carry them. They are added as
+an ECO on the released routed databases (tile run 21 of release 1.0 and top
+run 19 of release 1.1) that moves, removes and resizes nothing, so that every
+start cell, wire and figure of the release stays as it was apart from the new
+cells' neighbourhood.
+
+The mix follows from the fixes that the control logic could need. A term of an
+enable or select is inverted, added or dropped (the clock gates' enables, the
+ring node's handshake, the match priority), an input of an AND-OR select is
+changed (the aligner, the rotator), a compare bit is added (a type compare, a
+counter's limit), a signal is delayed or held for a cycle, or a new wire needs
+drive. The kit has no mux cell, so an AO22 with an inverter on the select
+serves as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell (LVT)
+     - use in a fix
+     - full cluster
+     - small cluster
+   * - ``INVx2``
+     - inversion, the select of a mux
+     - 2
+     - 1
+   * - ``BUFx4``
+     - drive for a new wire
+     - 1
+     - 0
+   * - ``NAND2x1``, ``NOR2x1``
+     - a term added to or dropped from an enable
+     - 2 each
+     - 1 each
+   * - ``AOI22x1``
+     - an inverted AND-OR select
+     - 1
+     - 1
+   * - ``OAI22x1``
+     - an inverted OR-AND
+     - 1
+     - 0
+   * - ``AO22x1``
+     - a two-input mux, with an inverter
+     - 1
+     - 1
+   * - ``XOR2x1``
+     - a compare bit, a controlled inversion
+     - 1
+     - 0
+   * - ``SDFHx1``
+     - a register, the design's own flop
+     - 2
+     - 1
+   * - ``TIELOx1``
+     - holds the cluster's inputs low
+     - 1
+     - 1
+   * - in all
+     - 
+     - 14 cells, 33 tied inputs
+     - 7 cells, 17 tied inputs
+
+The count is about 1% of each level's placed logic cells. The tile has 32
+clusters, 24 full and 8 small, which make 360 spares and 32 tie cells (392
+cells, 1.0% of 38,760). The top has 12 full clusters, 156 spares and 12 tie
+cells (168 cells, 1.0% of 17,011).
+
+The clusters are sited from the logic by query. The first site is the logic
+cell nearest the middle of the level's logic, and each next site is the logic
+cell farthest from every site so far. Each site then moves to the logic cell
+nearest the Manhattan centre of the cells that it serves, for as long as the
+largest distance falls. This spreads the clusters evenly over the logic. At
+the top they follow the strip below the tiles and the input stage's column
+beside them, so that the input stage, the aligner, the counters and the ring
+each have clusters among them. The plan's bound is the largest Manhattan
+distance from any logic cell to the centre of the nearest cluster: 20 um in
+the tile and 52 um at the top. The sites alone give 17.5 um and 48.6 um, and
+legalizing a cluster's cells into the gaps of the fill moves its centre by up
+to about 2 um. A 20 um wire adds a few picoseconds at SS, which a fix in
+control logic with tens of picoseconds of slack can carry.
+
+A site among the rotator's cells gets a small cluster. That is where most
+logic cells within 6 um of the site lie in the fan-in cone of ``out_window``.
+The rotator's wiring is the tile's densest (83% of global-route capacity over
+the rotator against 71% elsewhere, see the design review), and a small cluster
+brings half the pins to route.
+
+Every spare input, the flops' clock, scan enable and scan input included, is
+tied to the cluster's tie-low cell, and every output is open. With all inputs
+low no spare switches, so the spares cost only leakage. A fix cuts the tie
+from the inputs that it uses and wires them in metal.
+
+The spare flops' clock is tied off rather than hung on a clock leaf. The
+clock tree, its skew, the tile's clock step and the clock power therefore stay
+as signed off, and no spare flop is a clock sink. A fix that uses a spare flop
+cuts its clock pin from the tie and joins it to the nearest leaf net in metal.
+That leaf then drives one more clock pin (0.49 fF), which moves its arrival by
+well under a picosecond, and the fix's timing run must include it. Flops on
+the leaves now would load every leaf near a cluster for flops that may never
+be used.
+
+Spare flops are in no scan chain. A chain through them would change the chain
+lengths, the scan tables and the scan DEF handed over with release 1.1, and
+shift flops that do nothing on every test. With inputs tied and outputs open
+their faults are untestable and count as tied faults. A fix that uses a spare
+flop leaves it outside the chains, because restitching a chain is a change of
+its own, and the fix's record must say so.
+
+The stages save a database each: clusters placed with every start cell
+locked, tie cells placed, only the tie nets routed, fillers restored where no
+new cell stands and the gaps filled, and the final report, GDS and views. The
+tile's pins and LEF do not change, so no wire at the top moves.
+``make check-spares`` holds both routed levels to the counts, mix, ties and
+distances of this section.
+
 Verification
 ------------
 
