@@ -37,6 +37,8 @@ pnr-$(1)-spares-final:
 	  REPORT_STAGE=6_final
 	QT_QPA_PLATFORM=offscreen $$(call spares_flow,$(1)) run OPENROAD_EXE=$$(shell command -v openroad) \
 	  RUN_SCRIPT=$(abspath flow/common/save_images.tcl) RUN_LOG_NAME_STEM=6_final_images IMAGE_STAGE=6_final
+	QT_QPA_PLATFORM=offscreen $$(call spares_flow,$(1)) run OPENROAD_EXE=$$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/spares/congestion.tcl) RUN_LOG_NAME_STEM=7_congestion
 
 pnr-$(1)-spares-abstract:
 	$$(call spares_flow,$(1)) run CORNERS=slow RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
