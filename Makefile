@@ -24,11 +24,14 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# The own checks judge release 1.1's top, the ECO's result, with its patched
-# RTL and its sign-off run's parasitics.
-CHECKS_TOP_RESULTS := build/parser/flow/results/asap7/parser/eco
-TOP_SIGNOFF := parser_eco
-XPROP_TOP_DESIGN := build/eco/src/design.json
+# The own checks judge release 1.2, both levels with their spares, on release
+# 1.1's patched RTL with release 1.2's benches and each level's sign-off
+# parasitics.
+CHECKS_TILE_RESULTS := build/parse_stage/flow/results/asap7/parse_stage/spares
+CHECKS_TOP_RESULTS := build/parser/flow/results/asap7/parser/spares
+TILE_SIGNOFF := parse_stage_spares
+TOP_SIGNOFF := parser_spares
+XPROP_TOP_DESIGN := build/spares/src/design.json
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -199,6 +202,37 @@ check-spares-fault:
 	@if sha256sum --check --quiet build/checks/spares_fault/release-1.1.sha256 2>/dev/null; then \
 	  echo "FAIL  the start guard passed a changed start"; exit 1; fi
 	@echo "pass  the start guard refused the changed start"
+
+# Margins of release 1.2 against release 1.1's: the flat check's splitter port
+# groups and registers in both modes, and the tile clock step, read from the
+# own checks' last results (make check-flat-timing check-level-figures), with
+# the scan chains traced in both releases' netlists
+MARGIN_BARS := eco/release-1.1-margins.tsv
+margins = $(PYTHON) scripts/check_margins.py $(MARGIN_BARS) --flat $(1) --figures $(CHECKS_DIR)/figures
+.PHONY: check-margins check-margins-fault
+check-margins:
+	$(call margins,$(CHECKS_DIR)/flat_timing)
+	rm -rf $(CHECKS_DIR)/margins && mkdir -p $(CHECKS_DIR)/margins
+	$(PYTHON) scripts/scan_tables.py parse_stage $(TILE_RESULTS) $(CHECKS_DIR)/margins/tile_start --run start
+	$(PYTHON) scripts/scan_tables.py parse_stage $(SPARES_TILE_RESULTS) $(CHECKS_DIR)/margins/tile_spares --run start
+	$(PYTHON) scripts/scan_tables.py parser $(ECO_RESULTS) $(CHECKS_DIR)/margins/top_start \
+	  --tile-results $(TILE_RESULTS) --run start
+	$(PYTHON) scripts/scan_tables.py parser $(SPARES_TOP_RESULTS) $(CHECKS_DIR)/margins/top_spares \
+	  --tile-results $(SPARES_TILE_RESULTS) --run start
+	diff -r $(CHECKS_DIR)/margins/tile_start $(CHECKS_DIR)/margins/tile_spares
+	diff -r $(CHECKS_DIR)/margins/top_start $(CHECKS_DIR)/margins/top_spares
+	@echo "pass  scan chains of both levels as in release 1.1"
+
+# Negative test: register-to-register setup at SS 0.2 ps under its bar
+check-margins-fault:
+	rm -rf $(CHECKS_DIR)/margins_fault && mkdir -p $(CHECKS_DIR)/margins_fault
+	cp -p $(CHECKS_DIR)/flat_timing/*.tsv $(CHECKS_DIR)/margins_fault/
+	bar=$$(awk -F'\t' '$$1 == "flat" && $$2 == "func" && $$3 == "slow" && $$4 == "register to register" {print $$6 - 0.2}' \
+	  $(MARGIN_BARS)); $(PYTHON) scripts/plant_fault.py $(CHECKS_DIR)/flat_timing/func_slow.tsv \
+	  $(CHECKS_DIR)/margins_fault/func_slow.tsv '^(path\tregister to register\t)[-0-9.]+' "\g<1>$$bar"
+	@if $(call margins,$(CHECKS_DIR)/margins_fault) > $(CHECKS_DIR)/margins_fault/check.log 2>&1; then \
+	  echo "FAIL  the margin check passed a thinner margin"; exit 1; fi
+	@grep -m1 '^FAIL' $(CHECKS_DIR)/margins_fault/check.log && echo "pass  the margin check failed on the thinner margin"
 
 # Hand-off views
 # The IR reports come from the last sign-off run of each level, and the
@@ -372,8 +406,12 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_final.def PICTURE_LEFS="$
 .PHONY: pictures
 pictures:
 	mkdir -p build/pictures
-	$(call picture,$(TILE_RESULTS),build/pictures/parse_stage_layout.png,,400)
+	$(call picture,$(CHECKS_TILE_RESULTS),build/pictures/parse_stage_layout.png,,400)
 	$(call picture,$(CHECKS_TOP_RESULTS),build/pictures/parser_layout.png,$(TILE_RESULTS)/parse_stage.lef,1600)
+	$(PYTHON) scripts/spares_picture.py $(CHECKS_TILE_RESULTS)/6_final.def build/pictures/parse_stage_spares.png \
+	  --lef-dir $(KIT_LEF) --small $(SPARES_SMALL) --pixels-per-um 5 --title "Tile spares, release 1.2"
+	$(PYTHON) scripts/spares_picture.py $(CHECKS_TOP_RESULTS)/6_final.def build/pictures/parser_spares.png \
+	  --lef-dir $(KIT_LEF) --lef $(TILE_RESULTS)/parse_stage.lef --pixels-per-um 2.5 --title "Top spares, release 1.2"
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECKS_TOP_RESULTS)/6_final.def PICTURE_LEFS=$(TILE_RESULTS)/parse_stage.lef \
 	  PICTURE_PREFIX=eco_ PICTURE_PNG=build/pictures/parser_eco_region.png $(OPENROAD) -exit scripts/eco_picture.tcl \
 	  > build/pictures/parser_eco_region.log 2>&1 || { tail build/pictures/parser_eco_region.log; exit 1; }
@@ -384,14 +422,15 @@ pictures:
 # The project's own checks run after the command, whatever its verdict, so
 # that every miss is seen, and the hand-off is written from the routed
 # databases even after a miss. The target fails if any step failed.
-SIGNOFF_LEVELS := parse_stage $(TOP_SIGNOFF)
+SIGNOFF_LEVELS := $(TILE_SIGNOFF) $(TOP_SIGNOFF)
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record
 
 signoff: layout
 	$(MAKE) -j1 -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan check-scan-shift check-xprop \
-	  check-flat-timing check-level-figures; status=$$?; \
+	  check-flat-timing check-level-figures check-margins check-margins-fault check-spares check-spares-fault; \
+	  status=$$?; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -405,7 +444,7 @@ signoff: layout
 # failing step prints its log.
 CI_OUT := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_TILE_LAYOUT_CHECKS := constrained,sdc,grid,routing,slack
+CI_TILE_LAYOUT_CHECKS := constrained,sdc,grid,routing,slack,frozen
 CI_TOP_LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack,frozen
 ci_step = @mkdir -p $(CI_OUT); start=$$SECONDS; \
   if { $(2); } > $(CI_OUT)/$(1).log 2>&1; then echo "pass  $(1), $$(( (SECONDS - start) / 60 )) min"; \
@@ -414,34 +453,34 @@ ci_step = @mkdir -p $(CI_OUT); start=$$SECONDS; \
 .PHONY: ci-function ci-flow ci-top ci-tile-checks
 ci:
 	rm -f $(CI_OUT)/*.log
-	$(MAKE) --no-print-directory build/eco/src/design.json
+	$(MAKE) --no-print-directory build/eco/src/design.json build/spares/src/design.json
 	$(MAKE) --no-print-directory -k -j2 ci-function ci-top ci-tile-checks
 
 ci-function:
 	$(call ci_step,model_test,$(MAKE) -j1 model-test)
-	$(call ci_step,tile_function,$(SIGNOFF) run signoff/parse_stage.toml --only $(CI_FUNCTION_CHECKS) \
+	$(call ci_step,tile_function,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --only $(CI_FUNCTION_CHECKS) \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_function)
 	$(call ci_step,top_function,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_FUNCTION_CHECKS) \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function)
 
 ci-flow:
 	$(call ci_step,synth,$(MAKE) -j1 synth eqcheck eqcheck-eco)
-	$(call ci_step,tile_flow,$(MAKE) -j1 layout-tile)
+	$(call ci_step,tile_flow,$(MAKE) -j1 layout-spares-tile)
 
 ci-top: ci-flow
-	$(call ci_step,top_flow,$(MAKE) -j1 layout-eco)
-	$(call ci_step,top_early,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --early $(ECO_RESULTS)/7_2_place.def \
+	$(call ci_step,top_flow,$(MAKE) -j1 layout-spares)
+	$(call ci_step,top_early,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --early $(SPARES_TOP_RESULTS)/7_2_ties.def \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_early)
 	$(call ci_step,top_layout,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_TOP_LAYOUT_CHECKS) \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_layout)
-	$(call ci_step,top_routed,$(MAKE) -j1 eqcheck-routed-eco check-floorplan-top)
+	$(call ci_step,top_routed,$(MAKE) -j1 eqcheck-routed-spares check-floorplan-top check-spares)
 
 ci-tile-checks: ci-flow
-	$(call ci_step,tile_early,$(SIGNOFF) run signoff/parse_stage.toml --early $(TILE_RESULTS)/3_place.def \
+	$(call ci_step,tile_early,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --early $(SPARES_TILE_RESULTS)/7_2_ties.def \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_early)
-	$(call ci_step,tile_layout,$(SIGNOFF) run signoff/parse_stage.toml --only $(CI_TILE_LAYOUT_CHECKS) \
+	$(call ci_step,tile_layout,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --only $(CI_TILE_LAYOUT_CHECKS) \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_layout)
-	$(call ci_step,tile_routed,$(MAKE) -j1 eqcheck-routed-parse_stage check-floorplan-tile)
+	$(call ci_step,tile_routed,$(MAKE) -j1 check-floorplan-tile)
 
 test: ci
 
@@ -457,12 +496,12 @@ check-floorplan-fault:
 
 # Lost-reset mutants: each clock gate without its reset term, on a copy of
 # the RTL, must fail one of the benches that cover resets behind gates.
-# They run on release 1.1's patched RTL and benches unless told otherwise.
-RESET_MUTANTS_RTL ?= build/eco/src/rtl
-RESET_MUTANTS_DESIGN ?= build/eco/src/design.json
+# They run on release 1.2's copy of the RTL and benches unless told otherwise.
+RESET_MUTANTS_RTL ?= build/spares/src/rtl
+RESET_MUTANTS_DESIGN ?= build/spares/src/design.json
 RESET_MUTANTS_OUT ?= build/checks/reset_mutants
 .PHONY: check-reset-mutants
-check-reset-mutants: $(CELL_MODELS) build/eco/src/design.json
+check-reset-mutants: $(CELL_MODELS) build/spares/src/design.json
 	$(PYTHON) scripts/reset_mutants.py --rtl $(RESET_MUTANTS_RTL) --top-design $(RESET_MUTANTS_DESIGN) \
 	  --out $(RESET_MUTANTS_OUT) --make "$(MAKE)"
 
