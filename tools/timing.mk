@@ -29,10 +29,12 @@ timing_run = $(1) $(TIMING_EXE) -threads $(TIMING_THREADS) -exit $(2) > $(3) 2>&
 # Flat timing, every mode at both corners; all four run before the verdict.
 # It reads the parasitics that sign-off extracted from each level at that
 # corner, so that its port figures are sign-off's own, and fails without them.
+# Each run also writes its figures as a table beside its log.
 FLAT_TIMING_RUNS := func:slow func:fast shift:slow shift:fast
 SIGNOFF_DIR ?= build/signoff
+TILE_SIGNOFF ?= parse_stage
 TOP_SIGNOFF ?= parser
-flat_parasitics = TILE_SPEF=$(SIGNOFF_DIR)/parse_stage/parasitics/$(1).spef \
+flat_parasitics = TILE_SPEF=$(SIGNOFF_DIR)/$(TILE_SIGNOFF)/parasitics/$(1).spef \
   TOP_SPEF=$(SIGNOFF_DIR)/$(TOP_SIGNOFF)/parasitics/$(1).spef
 
 check-flat-timing:
@@ -41,7 +43,7 @@ check-flat-timing:
 	for run in $(FLAT_TIMING_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; tag=$$(test $$corner = slow && echo SS || echo FF); \
 	  ( $(call timing_run,LEVEL=parser MODE=$$mode CORNER=$$corner TIMING_SDC=constraints/parser_$$mode.sdc \
-	    $(TIMING_TOP_FILES) $(call flat_parasitics,$$tag),scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log); \
+	    $(TIMING_TOP_FILES) $(call flat_parasitics,$$tag) FIGURES=$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.tsv,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log); \
 	    exit $$status ) || failed=$$((failed + 1)); \
 	done; \
 	echo "flat timing: $$failed of 4 runs failed"; test $$failed -eq 0
