@@ -247,11 +247,11 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_THREADS := 4
 SIGNOFF_RESULTS := build/signoff
-HANDOFF_RESULTS_parse_stage ?= $(TILE_RESULTS)
+HANDOFF_RESULTS_parse_stage ?= $(CHECKS_TILE_RESULTS)
 HANDOFF_RESULTS_parser ?= $(CHECKS_TOP_RESULTS)
-HANDOFF_STAMP_parse_stage ?= build/parse_stage/layout.done
-HANDOFF_STAMP_parser ?= build/parser/eco.done
-HANDOFF_SIGNOFF_parse_stage ?= parse_stage
+HANDOFF_STAMP_parse_stage ?= build/parse_stage/spares.done
+HANDOFF_STAMP_parser ?= build/parser/spares.done
+HANDOFF_SIGNOFF_parse_stage ?= $(TILE_SIGNOFF)
 HANDOFF_SIGNOFF_parser ?= $(TOP_SIGNOFF)
 HANDOFF_FEED_POINTS ?= signoff/$(TOP_SIGNOFF).toml
 
@@ -307,32 +307,74 @@ $(addprefix handoff-reports-,$(HANDOFF_LEVELS)): handoff-reports-%:
 	cp -p $(foreach net,$(HANDOFF_NETS),$(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_$*)/ir/$(net).voltage.csv) $(HANDOFF)/$*/signoff/ir/
 
 # The plain constraints against the committed ones: every port's setup and
-# hold slack, both modes at SS and FF, on the handed-over netlist and
-# parasitics of each level
+# hold slack, both modes at SS and FF, on the handed-over netlist of each
+# level and the parasitics that sign-off extracted, from which the plain files
+# took their reference arrivals. The top's splitter ports are left out,
+# because their plain budgets count as the interface specification defines
+# them and no longer as sign-off reads them, and so is clk, whose slack is
+# that of every path that it launches, the result outputs' included.
 HANDOFF_COMPARE_CORNERS := slow fast
-.PHONY: check-handoff-sdc check-handoff-fault
+HANDOFF_LEFT_OUT := win_* res_* clk
+.PHONY: check-handoff check-handoff-sdc check-handoff-splitter check-handoff-fault
 check-handoff-sdc:
 	@mkdir -p $(HANDOFF_LOGS)/compare
-	@failed=0; \
+	@failed=0; declare -A signoff_runs=($(foreach level,$(HANDOFF_LEVELS),[$(level)]=$(HANDOFF_SIGNOFF_$(level)))); \
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_COMPARE_CORNERS); do \
 	  case=$${level}_$${mode}_$${corner}; \
+	  exclude=(); test $$level != parser || exclude=($(foreach port,$(HANDOFF_LEFT_OUT),--exclude '$(port)')); \
 	  for source in committed:constraints/$${level}_$$mode.sdc handoff:$(HANDOFF)/$$level/$$case.sdc; do \
 	    log=$(HANDOFF_LOGS)/compare/$$case.$${source%%:*}; \
 	    LEVEL=$$level CORNER=$$corner RESULTS=$(HANDOFF)/$$level TILE_RESULTS=$(HANDOFF)/parse_stage \
-	      NETLIST=$(HANDOFF)/$$level/$$level.v SPEF=$(HANDOFF)/$$level/$$level.spef TIMING_SDC=$${source#*:} \
+	      NETLIST=$(HANDOFF)/$$level/$$level.v TIMING_SDC=$${source#*:} \
+	      SPEF=$(SIGNOFF_RESULTS)/$${signoff_runs[$$level]}/parasitics/$(call handoff_tag,$$corner).spef \
 	      OUT=$$log.tsv $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/port_slacks.tcl \
 	      > $$log.log 2>&1 || { echo "FAIL  port slacks under $${source#*:}, log $$log.log"; tail -3 $$log.log; }; \
 	  done; \
 	  $(PYTHON) scripts/compare_port_slacks.py $(HANDOFF_LOGS)/compare/$$case.committed.tsv \
-	    $(HANDOFF_LOGS)/compare/$$case.handoff.tsv --label "$$level $$mode $$corner" || failed=$$((failed + 1)); \
+	    $(HANDOFF_LOGS)/compare/$$case.handoff.tsv --label "$$level $$mode $$corner" "$${exclude[@]}" \
+	    || failed=$$((failed + 1)); \
 	done; done; done; \
 	echo "plain constraints: $$failed comparisons failed"; test $$failed -eq 0
 
+# The top's splitter ports under its plain constraints against the flat-timing
+# check, which counts their budgets in the same way: the worst setup and hold
+# slack of each port group, both modes at SS and FF, timed flat on the
+# netlists handed over and sign-off's parasitics. The flat check's figures come
+# from its last run (make check-flat-timing), which must have timed the same
+# files. Both count from a reference register of their own, so the slacks are
+# compared after the difference of the two reference arrivals.
+HANDOFF_FLAT_FIGURES ?= $(CHECKS_DIR)/flat_timing
+handoff_tag = $$(test $(1) = slow && echo SS || echo FF)
+handoff_flat_files = $(2)TOP_NETLIST=$(HANDOFF)/parser/parser.v $(2)TILE_NETLIST=$(HANDOFF)/parse_stage/parse_stage.v \
+  $(2)TOP_SPEF=$(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_parser)/parasitics/$(call handoff_tag,$(1)).spef \
+  $(2)TILE_SPEF=$(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_parse_stage)/parasitics/$(call handoff_tag,$(1)).spef
+handoff_splitter_slacks = rm -f $(3).tsv; LEVEL=parser CORNER=$(1) $(call handoff_flat_files,$(1)) TIMING_SDC=$(2) OUT=$(3).tsv \
+  $(TIMING_EXE) -threads $(HANDOFF_THREADS) -exit scripts/splitter_slacks.tcl > $(3).log 2>&1 \
+  || { echo "FAIL  splitter slacks under $(2), log $(3).log"; tail -3 $(3).log; }
+handoff_splitter_compare = $(PYTHON) scripts/compare_splitter_slacks.py $(3).tsv $(HANDOFF_FLAT_FIGURES)/$(1)_$(2).tsv \
+  --plain-sdc $(4) --mode $(1) --corner $(2) --label "parser $(1) $(2)" \
+  $(call handoff_flat_files,$(2),--same=) --same=TIMING_SDC=constraints/parser_$(1).sdc
+check-handoff-splitter:
+	@mkdir -p $(HANDOFF_LOGS)/splitter
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_COMPARE_CORNERS); do \
+	  $(call handoff_splitter_slacks,$$corner,$(HANDOFF)/parser/parser_$${mode}_$$corner.sdc,$(HANDOFF_LOGS)/splitter/$${mode}_$$corner); \
+	  $(call handoff_splitter_compare,$${mode},$$corner,$(HANDOFF_LOGS)/splitter/$${mode}_$$corner,$(HANDOFF)/parser/parser_$${mode}_$$corner.sdc) \
+	    || failed=$$((failed + 1)); \
+	done; done; \
+	echo "splitter ports: $$failed comparisons failed"; test $$failed -eq 0
+
+# Both comparisons and the negative tests on the views that make handoff wrote
+check-handoff:
+	$(MAKE) -j1 -k check-handoff-sdc check-handoff-splitter check-handoff-fault
+
 # Negative tests: the reading check must fail on the committed constraints,
-# which source sign-off's procedures, the comparison on the top's plain SS
-# constraints with the result outputs' budget cleared, the scan tables on a
-# chain whose first scan input is tied low, the bump map on a feed point moved
-# off its strap, and the manifest on a hand-off with a view missing.
+# which source sign-off's procedures, the comparison with the committed files
+# on the top's plain SS constraints with the ring outputs' budget cleared, the
+# comparison with the flat check on the same file with the result outputs'
+# budget taken without the reference arrival, the scan tables on a chain
+# whose first scan input is tied low, the bump map on a feed point moved off
+# its strap, and the manifest on a hand-off with a view missing.
 check-handoff-fault:
 	mkdir -p $(HANDOFF_LOGS)/fault
 	@if LEVEL=parse_stage CORNER=slow NETLIST=$(HANDOFF)/parse_stage/parse_stage.v SDC=constraints/parse_stage_func.sdc \
@@ -340,17 +382,26 @@ check-handoff-fault:
 	  echo "FAIL  the reading check passed the committed constraints"; exit 1; fi
 	@grep -A1 '^FAIL' $(HANDOFF_LOGS)/fault/sdc.log && echo "pass  the reading check failed on sign-off's procedures"
 	$(PYTHON) scripts/plant_fault.py $(HANDOFF)/parser/parser_func_slow.sdc $(HANDOFF_LOGS)/fault/parser_func_slow.sdc \
-	  '^(set_output_delay -clock clk -max )\S+( \[get_ports \{res_valid)' '\g<1>0\2'
+	  '^(set_output_delay -clock ring_clk -max )\S+( \[get_ports \{ring_out_ctl)' '\g<1>0\2'
 	set -e; for source in committed:constraints/parser_func.sdc handoff:$(HANDOFF_LOGS)/fault/parser_func_slow.sdc; do \
 	  LEVEL=parser CORNER=slow RESULTS=$(HANDOFF)/parser TILE_RESULTS=$(HANDOFF)/parse_stage \
-	    NETLIST=$(HANDOFF)/parser/parser.v SPEF=$(HANDOFF)/parser/parser.spef TIMING_SDC=$${source#*:} \
-	    OUT=$(HANDOFF_LOGS)/fault/$${source%%:*}.tsv $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) \
+	    NETLIST=$(HANDOFF)/parser/parser.v SPEF=$(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_parser)/parasitics/SS.spef \
+	    TIMING_SDC=$${source#*:} OUT=$(HANDOFF_LOGS)/fault/$${source%%:*}.tsv $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) \
 	    -exit scripts/port_slacks.tcl > $(HANDOFF_LOGS)/fault/$${source%%:*}.log 2>&1; \
 	done
 	@if $(PYTHON) scripts/compare_port_slacks.py $(HANDOFF_LOGS)/fault/committed.tsv $(HANDOFF_LOGS)/fault/handoff.tsv \
-	  --label "parser func slow" > $(HANDOFF_LOGS)/fault/compare.log 2>&1; then \
+	  --label "parser func slow" $(foreach port,$(HANDOFF_LEFT_OUT),--exclude '$(port)') \
+	  > $(HANDOFF_LOGS)/fault/compare.log 2>&1; then \
 	  echo "FAIL  the comparison passed a changed budget"; exit 1; fi
-	@grep -m2 '^FAIL' $(HANDOFF_LOGS)/fault/compare.log && echo "pass  the comparison failed on the changed budget"
+	@grep -m2 '^FAIL  group ring_out' $(HANDOFF_LOGS)/fault/compare.log && echo "pass  the comparison failed on the changed budget"
+	$(PYTHON) scripts/plant_fault.py $(HANDOFF)/parser/parser_func_slow.sdc $(HANDOFF_LOGS)/fault/splitter/parser_func_slow.sdc \
+	  '^(set_output_delay -clock clk -max )\S+( \[get_ports \{res_valid)' '\g<1>441\2'
+	@$(call handoff_splitter_slacks,slow,$(HANDOFF_LOGS)/fault/splitter/parser_func_slow.sdc,$(HANDOFF_LOGS)/fault/splitter/func_slow); \
+	if $(call handoff_splitter_compare,func,slow,$(HANDOFF_LOGS)/fault/splitter/func_slow,$(HANDOFF_LOGS)/fault/splitter/parser_func_slow.sdc) \
+	  > $(HANDOFF_LOGS)/fault/splitter/compare.log 2>&1; then \
+	  echo "FAIL  the splitter comparison passed a changed budget"; exit 1; fi
+	@grep '^FAIL  results setup' $(HANDOFF_LOGS)/fault/splitter/compare.log \
+	  && echo "pass  the splitter comparison failed on the changed budget"
 	mkdir -p $(HANDOFF_LOGS)/fault/scan
 	cp -p $(HANDOFF_RESULTS_parse_stage)/scan_chains.tsv $(HANDOFF_LOGS)/fault/scan/
 	$(PYTHON) scripts/plant_fault.py $(HANDOFF_RESULTS_parse_stage)/6_final.v $(HANDOFF_LOGS)/fault/scan/6_final.v \
@@ -432,6 +483,7 @@ signoff: layout
 	  check-flat-timing check-level-figures check-margins check-margins-fault check-spares check-spares-fault; \
 	  status=$$?; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) check-handoff || status=1; \
 	exit $$status
 
 # Continuous integration: the README's test command

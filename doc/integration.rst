@@ -764,13 +764,106 @@ commands, comments included. The header names the
 reference register of each clock with its early and late clock arrival at
 that corner, and every port delay holds its budget with that arrival added
 in. For example, ``parse_stage_func_slow.sdc`` gives the stage inputs
-``set_input_delay -clock clk -max 738.837``, which is the budget of 508.5 ps
-plus the late arrival of 230.337 ps at the tile's reference register. Each
-``-max`` delay takes the late arrival and each ``-min`` delay the early one,
-for outputs too, as sign-off's timer counts them, so the result outputs read
-as sign-off reads them and not as the section Splitter interface defines
-their budget. The clocks are set propagated, because the arrivals are those
-of the level's own tree.
+``set_input_delay -clock clk -max 740.418``, which is the budget of 508.5 ps
+plus the late arrival of 231.918 ps at the tile's reference register. The
+clocks are set propagated, because the arrivals are those of the level's own
+tree.
+
+Each ``-max`` delay takes the late arrival and each ``-min`` delay the early
+one, as sign-off's timer counts them, except at the top's result outputs
+(``res_*``). Their budget counts as the interface specification defines it in
+section Splitter interface timing, so their ``-max`` delay takes the early
+arrival and their ``-min`` delay the late one. In ``parser_func_slow.sdc``
+that gives ``set_output_delay -clock clk -max 61.11``, which is 441 ps less
+the early arrival of 379.89 ps, and ``-min -434.157``. The splitter inputs
+need no exception, because sign-off already reads them as the specification
+does.
+
+The table gives the worst slack of each splitter port group in ``func`` on
+the layout of top run 19 with the views of tile run 21, on sign-off's
+parasitics. Sign-off's figures come from its own timing of the committed
+constraints, and the specification's from the flat-timing check. Timed with
+the plain files, the same groups come within 0.07 ps of the specification's
+figures, which is the difference between the two reference arrivals (see
+below).
+
+.. list-table:: Splitter ports in ``func`` (ps)
+   :header-rows: 1
+
+   * - ports
+     - corner
+     - setup, sign-off
+     - setup, specification
+     - hold, sign-off
+     - hold, specification
+   * - ``win_valid``
+     - SS
+     - 28.1
+     - 28.1
+     - 36.5
+     - 36.5
+   * - ``win_valid``
+     - FF
+     - 113.7
+     - 113.7
+     - 6.9
+     - 6.9
+   * - ``win_data``
+     - SS
+     - 6.9
+     - 6.9
+     - 34.4
+     - 34.4
+   * - ``win_data``
+     - FF
+     - 104.9
+     - 104.9
+     - 5.9
+     - 5.9
+   * - ``win_meta``
+     - SS
+     - 18.5
+     - 18.5
+     - 35.5
+     - 35.5
+   * - ``win_meta``
+     - FF
+     - 109.4
+     - 109.4
+     - 6.0
+     - 6.1
+   * - ``res_*`` (results)
+     - SS
+     - 55.5
+     - 1.2
+     - 89.8
+     - 35.6
+   * - ``res_*`` (results)
+     - FF
+     - 140.8
+     - 108.5
+     - 40.0
+     - 7.7
+
+Sign-off's timer takes the reference register's clock on the same side as
+the data. For an input that is the launch side, so setup counts from the late
+arrival and hold from the early one, which is what the specification asks,
+and the two columns agree. For an output the reference stands in for the
+splitter's capturing register, and the timer then counts setup from the late
+arrival and hold from the early one. The specification counts them the other
+way round, because the splitter's register does not share the block's clock
+tree and may see the arrival at either end of its range. The results
+therefore lose the whole spread between the reference's early and late
+arrival, 54.3 ps at SS and 32.4 ps at FF, on setup and on hold alike. The
+splitter must plan with +1.2 ps of setup at SS and +7.7 ps of hold at FF.
+
+The committed files are read without their case analysis while the
+references are taken. With ``scan_en`` held at 1 the timer disables the clock
+arc of every clock gate, so the registers behind the gates (the top's
+counters, the tile's table entries) would lose their arrival, and ``shift``
+would count from another register than sign-off picks. Read this way, both
+modes count from the registers that sign-off's own timing names, and the
+plain files still hold the case analysis as committed.
 
 Because the plain files take sign-off's parasitics, their reference
 registers and arrivals are sign-off's. The parasitics handed over
@@ -780,13 +873,34 @@ port budgets shifted by that much.
 
 ``make handoff`` reads each plain file back in a fresh OpenSTA session in
 which sourcing a file is an error, and fails on any message, such as an
-unknown command or a query that matches nothing. ``make check-handoff-sdc``
-times every port of both levels in both modes at SS and FF, once with the
-committed files and once with the plain ones, on the netlists and parasitics
-handed over, and fails when any setup or hold slack differs by more than
-0.01 ps. ``make check-handoff-fault`` shows that the reading check fails on
-a committed file, and that the comparison, the scan tables, the bump map and
-the manifest each fail on a planted fault.
+unknown command or a query that matches nothing. Three further targets work
+on the views that ``make handoff`` wrote, and ``make check-handoff`` runs all
+three.
+
+- ``make check-handoff-sdc`` times every port of both levels in both modes at
+  SS and FF, once with the committed files and once with the plain ones, on
+  the netlists handed over and sign-off's parasitics, and fails when any
+  setup or hold slack differs by more than 0.01 ps. Both readings leave out
+  the case analysis, as above. At the top it leaves out the splitter ports,
+  ``clk`` (whose slack covers the result outputs' paths that it launches) and
+  the worst slack of the whole design, and compares the worst slack of the
+  paths that end at no port instead.
+- ``make check-handoff-splitter`` times the top's splitter ports flat with
+  each plain file of both modes at SS and FF, on the netlists handed over and
+  sign-off's parasitics of both levels, and compares the worst setup and hold
+  slack of each group with the figures of the flat-timing check's last run,
+  so ``make check-flat-timing`` must run first. The two take their reference
+  registers each on its own, and at FF they differ
+  (``u_input.packet_window[521]`` in the plain files and ``[477]`` in the
+  flat check). Each slack is therefore compared after the difference of the
+  two reference arrivals, and must agree within 0.01 ps. The check fails when
+  that difference exceeds 0.1 ps, or when the flat check timed other
+  netlists, parasitics or constraints.
+- ``make check-handoff-fault`` shows that the reading check fails on a
+  committed file, that each comparison fails on a planted fault (the ring
+  outputs' budget cleared, and the result outputs' budget without the
+  reference arrival), and that the scan tables, the bump map and the manifest
+  each fail on a planted fault.
 
 Scan chains
 ~~~~~~~~~~~

@@ -2,6 +2,7 @@
 """Port slacks under the hand-off constraints against those under the committed ones."""
 
 import argparse
+import fnmatch
 import pathlib
 import sys
 
@@ -34,10 +35,23 @@ def main():
     parser.add_argument("committed", type=pathlib.Path)
     parser.add_argument("handoff", type=pathlib.Path)
     parser.add_argument("--label", default="")
+    parser.add_argument("--exclude", action="append", default=[], metavar="PATTERN",
+                        help="leave out the port groups and ports whose names match, and the whole design's row")
     args = parser.parse_args()
 
     committed = read_slacks(args.committed)
     handoff = read_slacks(args.handoff)
+    if args.exclude:
+        def kept(key):
+            if key[:2] == ("design", "all"):
+                return False
+            return not any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.exclude)
+        left_out = {key for key in committed.keys() | handoff.keys() if not kept(key)}
+        committed = {key: value for key, value in committed.items() if key not in left_out}
+        handoff = {key: value for key, value in handoff.items() if key not in left_out}
+        for pattern in args.exclude:
+            if not any(key[0] == "port" and fnmatch.fnmatchcase(key[1], pattern) for key in left_out):
+                sys.exit(f"{args.label}: no port matches {pattern}")
     faults = [f"only under the committed constraints: {key[0]} {key[1]}" for key in committed.keys() - handoff.keys()]
     faults += [f"only under the hand-off constraints: {key[0]} {key[1]}" for key in handoff.keys() - committed.keys()]
 
@@ -64,7 +78,8 @@ def main():
     if faults:
         print("\n".join(f"FAIL  {fault}" for fault in faults[:20]))
         sys.exit(f"{args.label}: {len(faults)} slacks differ by more than {TOLERANCE_PS} ps")
-    print(f"pass  {args.label}: {ports} ports and every group equal within {largest:.3f} ps")
+    excluded = f", {' '.join(args.exclude)} left out" if args.exclude else ""
+    print(f"pass  {args.label}: {ports} ports and every group equal within {largest:.3f} ps{excluded}")
 
 
 if __name__ == "__main__":

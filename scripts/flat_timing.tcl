@@ -7,6 +7,9 @@ if {$level ne "parser"} {
 }
 set mode [level_input MODE]
 puts "Flat timing of parser, mode $mode, corner $corner (slack in ps)"
+if {[info exists ::env(FIGURES)] && $::env(FIGURES) ne ""} {
+  file delete $::env(FIGURES)
+}
 
 # Path groups: a name and the options of find_timing_paths
 set groups {}
@@ -155,6 +158,7 @@ foreach {name options} $groups {
 
 set passed 0
 set failed 0
+set figures {}
 foreach {name options} $groups {
   set crpr [expr {$name ni $port_groups}]
   if {$::sta_crpr_enabled != $crpr} {
@@ -164,11 +168,13 @@ foreach {name options} $groups {
   set hold [worst_path $options min]
   if {$setup eq {} || $hold eq {}} {
     puts [format "FAIL  %-28s no constrained path" $name]
+    dict set figures $name [list $crpr none none]
     incr failed
     continue
   }
   set setup_slack [lindex $setup 0]
   set hold_slack [lindex $hold 0]
+  dict set figures $name [list $crpr [format %.3f $setup_slack] [format %.3f $hold_slack]]
   if {$setup_slack >= 0 && $hold_slack >= 0} {
     set verdict pass
     incr passed
@@ -181,6 +187,35 @@ foreach {name options} $groups {
   puts "        hold  [lindex $hold 1] -> [lindex $hold 2]"
 }
 puts "$passed passed, $failed failed"
+
+# Figures for other checks
+# Each timed file goes with its size and time of change, so that a reader can
+# tell whether the figures are still those of its own inputs. Port groups are
+# those timed without pessimism removal.
+if {[info exists ::env(FIGURES)] && $::env(FIGURES) ne ""} {
+  set stream [open $::env(FIGURES) w]
+  puts $stream "# Flat timing of parser, mode $mode, corner $corner"
+  puts $stream "# file, name, path, size, time; run, name, value; reference, clock, register pin, early and late arrival in ps;"
+  puts $stream "# port or path, group, setup and hold slack in ps"
+  foreach {name path} [list TOP_NETLIST $top_netlist TOP_SPEF $top_spef TILE_NETLIST $tile_netlist \
+                           TILE_SPEF $tile_spef TIMING_SDC $timing_sdc] {
+    puts $stream "file\t$name\t[file normalize $path]\t[file size $path]\t[file mtime $path]"
+  }
+  puts $stream "run\tmode\t$mode"
+  puts $stream "run\tcorner\t$corner"
+  dict for {clock name} $top_reference {
+    set pin [get_pins $name]
+    set early [format %.3f [get_property $pin arrival_min_rise]]
+    set late [format %.3f [get_property $pin arrival_max_rise]]
+    puts $stream "reference\t$clock\t$name\t$early\t$late"
+  }
+  dict for {name values} $figures {
+    lassign $values crpr setup_slack hold_slack
+    puts $stream "[expr {$crpr ? "path" : "port"}]\t$name\t$setup_slack\t$hold_slack"
+  }
+  close $stream
+  puts "note  figures written to $::env(FIGURES)"
+}
 if {$failed} {
   exit 1
 }

@@ -1,5 +1,6 @@
 # Plain constraints of one routed level, mode and corner for the hand-off
 source [file join [file dirname [info script]] routed_level.tcl]
+source [file join [file dirname [info script]] without_case_analysis.tcl]
 
 set committed [level_file [level_input SDC]]
 set output [level_input OUT]
@@ -10,7 +11,7 @@ if {[info exists ::env(RUN)] && $::env(RUN) ne ""} {
 
 # Committed constraints on the built clock tree
 set ::clock_tree_built 1
-read_sdc $committed
+read_sdc_without_case_analysis $committed
 set_propagated_clock [all_clocks]
 read_spef $spef
 
@@ -37,7 +38,7 @@ dict for {clock pins} $chosen {
   set pin [get_pins [lindex [dict keys $pins] 0]]
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e9 || abs($late) > 1e9} {
     puts "FAIL  [get_full_name $pin] has no propagated arrival of $clock"
     exit 1
   }
@@ -58,6 +59,7 @@ set lines {}
 set object_mark "\x01"
 set reference_mark "\x02"
 set procedures_seen 0
+set splitter_noted 0
 
 proc object_text {query args} {
   return "$::object_mark\[[list $query {*}$args]\]"
@@ -122,9 +124,27 @@ proc emit_command {command args} {
   lappend ::lines [join [lmap word [list $command {*}$args] { word_text $word }]]
 }
 
+# Splitter ports of the top
+# Their budgets count as the interface specification defines them, so an
+# output's setup counts from the reference's early arrival and its hold from
+# the late one. Sign-off's timer reads every output the other way round, and
+# the tile and the top's other ports keep its reading.
+proc splitter_ports {object} {
+  if {$::level ne "parser" || [string index $object 0] ne $::object_mark} {
+    return 0
+  }
+  set names [lmap port [uplevel #0 [string range $object 2 end-1]] { get_full_name $port }]
+  set matched [llength [lsearch -all -regexp $names {^(win|res)_}]]
+  if {$matched && $matched != [llength $names]} {
+    error "one port delay holds splitter and other ports: $names"
+  }
+  return [expr {$matched > 0}]
+}
+
 # A port delay from a reference register, as one line for each of -max and -min.
 # Inputs arrive later and outputs are required later by the register's
-# arrival, the late one for -max and the early one for -min.
+# arrival, the late one for -max and the early one for -min, except for the
+# splitter outputs.
 proc port_delay {command clock words} {
   set sides {}
   set kept {}
@@ -146,9 +166,17 @@ proc port_delay {command clock words} {
   }
   lassign [dict get $::references $clock] pin early late
   set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+  set arrivals [dict create -max $late -min $early]
   set result {}
+  if {$command eq "set_output_delay" && [splitter_ports [lindex $kept end]]} {
+    set arrivals [dict create -max $early -min $late]
+    if {!$::splitter_noted} {
+      lappend result "# Splitter outputs: -max from the early arrival, -min from the late one"
+      set ::splitter_noted 1
+    }
+  }
   foreach side $sides {
-    set arrival [expr {$side eq "-max" ? $late : $early}]
+    set arrival [dict get $arrivals $side]
     set delay [format %.3f [expr {$value + $sign * $arrival}]]
     set words [list $command {*}[lrange $kept 0 end-1] $side $delay [lindex $kept end]]
     lappend result [join [lmap word $words { word_text $word }]]
@@ -224,8 +252,17 @@ set header [list "# $title, [dict get $corner_names $corner]" \
   "# into the port delays below, the late one into -max and the early one into" \
   "# -min, with the sign that makes an input arrive and an output be required" \
   "# that much later." \
-  "#" \
-  [format "# %-10s %-56s %9s %9s" clock "reference register" early late]]
+  "#"]
+if {$level eq "parser"} {
+  lappend header \
+    "# The splitter outputs (res_*) are the exception. Their -max takes the early" \
+    "# arrival and their -min the late one, as that section defines their budget," \
+    "# while sign-off's own timer counts them like every other output. A timer" \
+    "# reading this file therefore sees less setup and hold margin on them than" \
+    "# sign-off reports." \
+    "#"
+}
+lappend header [format "# %-10s %-56s %9s %9s" clock "reference register" early late]
 dict for {clock reference} $references {
   lassign $reference pin early late
   lappend header [format "# %-10s %-56s %9.3f %9.3f" $clock $pin $early $late]

@@ -1,12 +1,13 @@
 # Port slacks of one routed level under one constraints file, for comparing
 # the hand-off constraints with the committed ones
 source [file join [file dirname [info script]] routed_level.tcl]
+source [file join [file dirname [info script]] without_case_analysis.tcl]
 
 set sdc [level_file [level_input TIMING_SDC]]
 set output [level_input OUT]
 
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc_without_case_analysis $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
@@ -39,6 +40,15 @@ dict for {key ports} $groups {
   puts $stream "group\t$base\t$direction\t[group_slack $options max]\t[group_slack $options min]"
 }
 puts $stream "design\tall\t-\t[format %.3f [worst_slack -max]]\t[format %.3f [worst_slack -min]]"
+
+# Paths that end at no port, so that a comparison that leaves some ports out
+# still covers the register paths and those into the tiles
+set internal_ends [all_registers -data_pins]
+foreach tile [get_cells -quiet -filter "ref_name == parse_stage" *] {
+  lappend internal_ends {*}[get_pins -quiet -of_objects $tile -filter "direction == input"]
+}
+set internal [list -to $internal_ends]
+puts $stream "design\tinternal\t-\t[group_slack $internal max]\t[group_slack $internal min]"
 dict for {key ports} $groups {
   foreach port $ports {
     set values [lmap property {slack_max slack_min} {
