@@ -80,12 +80,13 @@ check-xprop-tile: $(CELL_MODELS)
 	  tb/parse_stage_xprop_tb.sv,$(CHECKS_DIR)/xprop_tile/sim.log)
 
 XPROP_TOP_DESIGN ?= design.json
+XPROP_TOP_BENCH ?= tb/parser_xprop_tb.sv
 
 check-xprop-top: $(CELL_MODELS) $(XPROP_TOP_DESIGN)
 	mkdir -p $(CHECKS_DIR)/xprop_top
 	$(call xprop_files,$(XPROP_TOP_DESIGN),$(CHECKS_DIR)/xprop_top/files.f)
 	@$(call sim_verdicts,--top parser_xprop_tb $(CELL_MODELS) -f $(CHECKS_DIR)/xprop_top/files.f \
-	  tb/parser_xprop_tb.sv,$(CHECKS_DIR)/xprop_top/sim.log)
+	  $(XPROP_TOP_BENCH),$(CHECKS_DIR)/xprop_top/sim.log)
 
 # Negative tests: a table entry's valid bit that the ring reset no longer
 # clears, and a hold-off counter that the core reset no longer clears
