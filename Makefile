@@ -32,6 +32,7 @@ CHECKS_TOP_RESULTS := build/parser/flow/results/asap7/parser/spares
 TILE_SIGNOFF := parse_stage_spares
 TOP_SIGNOFF := parser_spares
 XPROP_TOP_DESIGN := build/spares/src/design.json
+XPROP_TOP_BENCH := build/spares/src/tb/parser_xprop_tb.sv
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -117,7 +118,8 @@ include tools/eco.mk
 # Release 1.1's patch and the benches' patch of release 1.2 on another copy,
 # with both levels' design files pointing into it. The RTL is release 1.1's.
 SPARES_PATCHES := eco/saturating-counters.patch eco/benches-1.2.patch
-SPARES_SOURCE_INPUTS := $(wildcard rtl/*/*.sv tb/*.sv model/*.py) design.json designs/parse_stage.json $(SPARES_PATCHES)
+SPARES_RUNS := eco/benches-1.2.json
+SPARES_SOURCE_INPUTS := $(wildcard rtl/*/*.sv tb/*.sv model/*.py) design.json designs/parse_stage.json $(SPARES_PATCHES) $(SPARES_RUNS)
 
 build/spares/src/design.json: $(call content_stamp,spares-source,$(SPARES_SOURCE_INPUTS))
 	rm -rf build/spares/src
@@ -128,7 +130,8 @@ build/spares/src/design.json: $(call content_stamp,spares-source,$(SPARES_SOURCE
 	  $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	    design["files"] = ["build/spares/src/" + name for name in design["files"]]; \
 	    design["bench"]["files"] = ["build/spares/src/" + name for name in design["bench"]["files"]]; \
-	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $$design build/spares/src/$$design || exit 1; \
+	    design["bench"]["plusargs"] += json.load(open(sys.argv[3]))[design["top"]]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $$design build/spares/src/$$design $(SPARES_RUNS) || exit 1; \
 	done
 
 include tools/spares.mk

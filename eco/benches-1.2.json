@@ -1,0 +1,4 @@
+{
+  "parse_stage": [],
+  "parser": ["+test=stages +seed=10"]
+}
