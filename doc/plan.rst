@@ -762,6 +762,13 @@ make applies to a copy in ``build/eco/src``, and the top's layout takes the
 changed logic as a scripted patch of its routed database (run record Release
 1.1: saturating counters as an ECO). The tile does not change.
 
+Release 1.2 changes no RTL. It adds spare cells to both routed levels as an
+ECO that moves, removes and resizes nothing (section Spare cells), and its
+bench changes are a second patch under ``eco/``, applied with release 1.1's
+to another copy in ``build/spares/src``. The tile's spares start from release
+1.0's routed tile and the top's from release 1.1's routed top, each checked
+against the checksums of that release's databases.
+
 The outlines that the freeze fixes follow from the tile's 62% starting
 utilization, as derived in the section Sizes.
 
@@ -935,6 +942,15 @@ lines and end with ``BENCH PASS``. The figures below were measured on the RTL.
      - ``packets_per_cycle``, over the workload run
      - at least 1
      - 1.0
+
+Release 1.2's bench patch adds a top run, ``stages``, that programs all 36
+entries of every tile and reaches each entry with short headers whose field
+byte is seen at both values of every bit, and sweeps header ends across the
+window's end in the last stages. The expected results come from a stage model
+inside the bench, written from the specification. The tile's ``resets`` run
+reads a committed entry back after a ring reset, the top's ``counters`` run
+checks that one counter write is not executed again across ring resets, and
+the four-state bench writes, counts and reads the exception counters.
 
 Cases
 ~~~~~
