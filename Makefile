@@ -481,7 +481,7 @@ SIGNOFF_LEVELS := $(TILE_SIGNOFF) $(TOP_SIGNOFF)
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record
 
-signoff: layout
+signoff: layout build/spares/src/design.json
 	$(MAKE) -j1 -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan check-scan-shift check-xprop \
 	  check-flat-timing check-level-figures check-margins check-margins-fault check-spares check-spares-fault; \
 	  status=$$?; \
