@@ -235,7 +235,8 @@ check-margins-fault:
 	  $(CHECKS_DIR)/margins_fault/func_slow.tsv '^(path\tregister to register\t)[-0-9.]+' "\g<1>$$bar"
 	@if $(call margins,$(CHECKS_DIR)/margins_fault) > $(CHECKS_DIR)/margins_fault/check.log 2>&1; then \
 	  echo "FAIL  the margin check passed a thinner margin"; exit 1; fi
-	@grep -m1 '^FAIL' $(CHECKS_DIR)/margins_fault/check.log && echo "pass  the margin check failed on the thinner margin"
+	@grep '^FAIL  register to register  *func  slow' $(CHECKS_DIR)/margins_fault/check.log \
+	  && echo "pass  the margin check failed on the thinner margin"
 
 # Hand-off views
 # The IR reports come from the last sign-off run of each level, and the

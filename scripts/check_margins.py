@@ -29,7 +29,7 @@ def flat_figures(folder):
         if not path.is_file():
             fail(f"{path} is missing")
         for row in csv.reader(path.open(), delimiter="\t"):
-            if not row or row[0].startswith("#") or row[0] in ("file", "run"):
+            if not row or row[0].startswith("#") or row[0] in ("file", "run", "reference"):
                 continue
             if row[0] not in ("port", "path") or len(row) != 4:
                 fail(f"{path}: unread line {row}")
@@ -91,9 +91,10 @@ def main():
         if kind == "flat":
             if (mode, corner, item) not in flat:
                 fail(f"no flat figure for {item}, {mode} at {corner}")
+            # Compared as the flat check prints it, to 0.1 ps, like the bar
             figure = flat[(mode, corner, item)][check]
-            good = figure >= bar - args.tolerance
-            rule = f"at least {bar - args.tolerance:.1f}"
+            good = round(figure, 1) >= round(bar - args.tolerance, 1) - 1e-6
+            rule = f"at least {bar - args.tolerance:.1f} ({figure:.3f} exact)"
         elif kind == "clock":
             figure = steps[corner]
             good = abs(figure - bar) <= args.tolerance
