@@ -17,6 +17,24 @@ parse_stage,setup_slack_ns,0.028296
 parse_stage,synth_cells,32991
 parse_stage,timed_endpoints,46814
 parse_stage,wire_length_um,315810
+parse_stage_spares,bench_stage_latency_cycles,5
+parse_stage_spares,bench_workload_cycles,18009
+parse_stage_spares,bench_workload_end_ns,17484
+parse_stage_spares,bench_workload_packets,18000
+parse_stage_spares,bench_workload_start_ns,5274
+parse_stage_spares,cell_area_um2,6929.61
+parse_stage_spares,core_area_um2,10039.4
+parse_stage_spares,die_area_um2,10585.1
+parse_stage_spares,excepted_endpoints,18480
+parse_stage_spares,exceptions,15
+parse_stage_spares,hold_slack_ns,0.008786
+parse_stage_spares,max_delays_ns,16.712
+parse_stage_spares,period_ns,0.678
+parse_stage_spares,power_mw,27.7202
+parse_stage_spares,setup_slack_ns,0.030307
+parse_stage_spares,synth_cells,32991
+parse_stage_spares,timed_endpoints,46814
+parse_stage_spares,wire_length_um,316112
 parser,bench_cycles,16427
 parser,bench_latency_cycles,43
 parser,bench_packets_per_cycle,1
@@ -57,3 +75,23 @@ parser_eco,synth_cells,10510
 parser_eco,throughput_gpps,1.47493
 parser_eco,timed_endpoints,37308
 parser_eco,wire_length_um,247581
+parser_spares,bench_cycles,16427
+parser_spares,bench_latency_cycles,43
+parser_spares,bench_packets_per_cycle,1
+parser_spares,bench_workload_end_ns,18711.1
+parser_spares,bench_workload_start_ns,7573.6
+parser_spares,cell_area_um2,2659.03
+parser_spares,core_area_um2,115696
+parser_spares,die_area_um2,118518
+parser_spares,die_aspect,2
+parser_spares,excepted_endpoints,1676
+parser_spares,exceptions,15
+parser_spares,hold_slack_ns,0.004142
+parser_spares,max_delays_ns,16.712
+parser_spares,period_ns,0.678
+parser_spares,power_mw,236.925
+parser_spares,setup_slack_ns,0.0069
+parser_spares,synth_cells,10510
+parser_spares,throughput_gpps,1.47493
+parser_spares,timed_endpoints,37308
+parser_spares,wire_length_um,247668
