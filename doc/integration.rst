@@ -8,17 +8,26 @@ splitter interface and ``clk`` are on the west edge, and the register ring,
 resets, scan and test pins are on the south edge. The block draws its supply
 from bumps over its whole outline, on M8 and M9.
 
-Both levels are signed off, as release 1.1. Tile run 21 is release 1.0's
-tile, unchanged. Top run 19 is an ECO on release 1.0's routed top run 17, in
-which the exception counters saturate instead of wrapping (run record Release
-1.1: saturating counters as an ECO). ``make signoff`` from a clean checkout of
-commit ``8c0bff7`` rebuilt release 1.0, applied the ECO and gave SIGNOFF PASS
-at both levels, and every check of the project's own passed. Every figure
-below names the run, script or file that it comes from. Outside the patch,
-which lies among the counters in the south strip, the floorplan, pins, bumps,
-grid, placement and clock tree of top run 19 are those of top run 17, which
-took them from top run 7, and sign-off's ``frozen`` check confirms it. Where
-the views handed over differ from this note, the views stand.
+Both levels are signed off, as release 1.2. Tile run 22 is release 1.0's
+tile run 21 with 392 spare and tie cells. Top run 20 is release 1.1's top run
+19 with 168 spare and tie cells, and top run 19 is the ECO on release 1.0's
+top run 17 in which the exception counters saturate instead of wrapping (run
+records Release 1.2: spare cells on both levels, and Release 1.1: saturating
+counters as an ECO). ``make signoff`` from a clean checkout of commit
+``06d8420`` rebuilt release 1.0, applied release 1.1's ECO and
+release 1.2's spares, and gave SIGNOFF PASS at both levels, and every check
+of the project's own passed. Every figure below names the run, script or file
+that it comes from. The spares change no function, pin, outline, clock tree
+or start cell, which sign-off's ``frozen`` check confirms at both levels.
+Outside release 1.1's patch among the counters and the spares, the floorplan,
+pins, bumps, grid, placement and clock tree of top run 20 are those of top
+run 17, which took them from top run 7. Where the views handed over differ
+from this note, the views stand.
+
+The spares are for chip integration to know about only when a late fix comes:
+a fix rewires them in the metal layers, with the tie cut from the inputs that
+it uses, and the spare flops' clock pins joined to the nearest clock leaf.
+The plan, section Spare cells, gives their mix and places.
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +40,13 @@ the views handed over differ from this note, the views stand.
      - ``flow/parser/floorplan.tcl``, from the tile outline
    * - tile outline
      - 52.272 um x 202.5 um, eight instances
-     - tile run 21
+     - tile run 22
    * - cells of the top's own netlist
-     - 17,021
-     - level-figures check (``scripts/level_figures.tcl``), top run 19
+     - 17,189, of which 168 are spare and tie cells
+     - level-figures check (``scripts/level_figures.tcl``), top run 20
    * - cells of the whole block, tiles included
-     - 327,101
-     - level-figures check, top run 19
+     - 330,405, of which 3,304 are spare and tie cells
+     - level-figures check, top run 20
    * - signal routing layers
      - up to M7 at the top, up to M6 in a tile
      - ``MAX_ROUTING_LAYER`` of each level's ``config.mk``, ``signoff/*.limits.toml``
@@ -258,21 +267,21 @@ the block's own tree, carry it in their arcs.
    * - slow (SS, 0.63 V, 100 C)
      - 407 ps
      - ``u_aligner.g_delay[3].line[13][0]$_DFF_P_``
-     - top run 19
+     - top run 20
    * - typical (TT)
      - 304 ps
      - ``u_input.packet_window[880]$_DFF_P_``
-     - top run 19
+     - top run 20
    * - fast (FF)
      - 247 ps
      - ``u_input.packet_window[521]$_DFF_P_``
-     - top run 19
+     - top run 20
 
 Sign-off reports the mean of each corner, and the reference register is by
 definition the one nearest it. The port registers (the splitter input register
 and the result register) are clocked within a few picoseconds of the
 reference. The reference registers are those that sign-off's slack check chose
-on the layout of top run 19. At TT and FF they differ from those of top run 17
+on the layout of top run 20, the same as on top run 19. At TT and FF they differ from those of top run 17
 (``u_counters.g_counter[0].count[33]`` and ``u_input.packet_window[523]``),
 while the mean arrivals are the same to the picosecond. Every other port budget counts in the same way from
 the reference register of its own clock.
@@ -310,7 +319,7 @@ within 0.05 ps:
      - +1.3
 
 So the outputs keep +1.3 ps of setup at SS as this note defines the budget
-(+1.2 ps on top run 19),
+(+1.2 ps on top run 19 and top run 20),
 and the splitter must not count on the 55.5 ps that sign-off shows. At FF the
 two readings differ by 32.4 ps. The splitter inputs agree within 0.1 ps,
 because both timers put the reference on the launch side there.
@@ -659,35 +668,35 @@ at its own sign-off run's power.
      - from
    * - tile power
      - 27.72 mW
-     - tile run 21
+     - tile run 22
    * - tile drop
      - 0.321% on each rail (2.25 mV)
-     - tile run 21
+     - tile run 22
    * - block power
-     - 236.9 mW, 338 mA at 0.7 V (236.91 mW, 0.01 mW over top run 17)
-     - top run 19
+     - 236.9 mW, 338 mA at 0.7 V (236.92 mW, 0.01 mW over top run 19)
+     - top run 20
    * - of which the eight tiles
-     - 221.7 mW
-     - top run 19
+     - 221.8 mW
+     - top run 20
    * - average current of a VDD bump
      - 13.5 mA
-     - top run 19, block current over 25 bumps
+     - top run 20, block current over 25 bumps
    * - top drop on VDD
      - 0.849% (5.94 mV)
-     - top run 19
+     - top run 20
    * - top drop on VSS
      - 0.703% (4.92 mV)
-     - top run 19
+     - top run 20
    * - both levels on VDD, at most
      - 1.170% at the workload's power, 1.46% at 1.25 times
-     - top run 19 and tile run 21
+     - top run 20 and tile run 22
    * - both levels on VSS, at most
      - 1.024% at the workload's power, 1.28% at 1.25 times
-     - top run 19 and tile run 21
+     - top run 20 and tile run 22
 
 The sum of the two levels bounds the drop from a bump to any tile cell, since
 the worst points of the two analyses need not lie on one path. The top's worst
-VDD point in top runs 17 and 19 is a clock leaf buffer of the splitter input register in
+VDD point in top runs 17, 19 and 20 is a clock leaf buffer of the splitter input register in
 the west strip, and its worst VSS point is the supply pin of tile 4. The
 drop in the package, the bumps and the chip's layers above M9 is outside this
 budget, and chip integration must budget it separately. The IR maps of both
@@ -745,9 +754,9 @@ placement and timing. The ``parse_stage`` views are needed to read
 ``parser.v``, ``parser.spef`` or ``parser.odb``, because the top's netlist
 holds the eight tiles as instances and its parasitics stop at their pins.
 
-The ``parser`` views are those of release 1.1, the ECO's layout in
-``build/parser/flow/results/asap7/parser/eco`` and its sign-off run
-``parser_eco``. A layout from another variant of the flow is handed off by
+The views are those of release 1.2, the spares' layouts in
+``build/LEVEL/flow/results/asap7/LEVEL/spares`` and their sign-off runs
+``parse_stage_spares`` and ``parser_spares``. A layout from another variant of the flow is handed off by
 naming its results folder, layout stamp and sign-off run on the command line,
 for example ``make handoff HANDOFF_RESULTS_parser=DIR HANDOFF_STAMP_parser=FILE
 HANDOFF_SIGNOFF_parser=NAME HANDOFF_FEED_POINTS=signoff/NAME.toml``.
@@ -780,12 +789,12 @@ need no exception, because sign-off already reads them as the specification
 does.
 
 The table gives the worst slack of each splitter port group in ``func`` on
-the layout of top run 19 with the views of tile run 21, on sign-off's
-parasitics. Sign-off's figures come from its own timing of the committed
-constraints, and the specification's from the flat-timing check. Timed with
-the plain files, the same groups come within 0.07 ps of the specification's
-figures, which is the difference between the two reference arrivals (see
-below).
+the layout of top run 20 with the views of tile run 22 (release 1.2), on
+sign-off's parasitics. Sign-off's figures come from its own timing of the
+committed constraints in that run, and the specification's from the
+flat-timing check of the same ``make signoff`` run. Timed with the plain
+files, the same groups come within 0.07 ps of the specification's figures,
+which is the difference between the two reference arrivals (see below).
 
 .. list-table:: Splitter ports in ``func`` (ps)
    :header-rows: 1
@@ -804,9 +813,9 @@ below).
      - 36.5
    * - ``win_valid``
      - FF
-     - 113.7
-     - 113.7
-     - 6.9
+     - 113.6
+     - 113.6
+     - 6.8
      - 6.9
    * - ``win_data``
      - SS
@@ -818,7 +827,7 @@ below).
      - FF
      - 104.9
      - 104.9
-     - 5.9
+     - 5.8
      - 5.9
    * - ``win_meta``
      - SS
@@ -831,7 +840,7 @@ below).
      - 109.4
      - 109.4
      - 6.0
-     - 6.1
+     - 6.0
    * - ``res_*`` (results)
      - SS
      - 55.5
@@ -960,7 +969,7 @@ cover the following.
   together only by the project's flat-timing check.
 
 Nothing is open in ``signoff/pending``. The margins that stay thin are the
-top's hold at sign-off, 4.0 ps at FF from tile 0's results into the aligner
-(2.6 ps in flat timing), and the splitter inputs' setup, 6.9 ps at SS (top run
-17). Neighbouring tiles are clocked at most 26.3 ps apart at SS, against the
+top's hold at sign-off, 4.1 ps at FF from tile 0's results into the aligner
+(2.7 ps in flat timing), and the splitter inputs' setup, 6.9 ps at SS (top run
+20). Neighbouring tiles are clocked at most 26.3 ps apart at SS, against the
 30 ps that the tile's hold budget credits.
