@@ -117,12 +117,12 @@ layout run by its run record.
      - Writing the top's splitter outputs in the plain constraints by the specification's definition, while the hand-off comparison still holds them to the committed constraints, fails that comparison on every output (54.3 ps of setup at SS), so ``make signoff`` could never pass.
      - serious
      - The splitter port groups of the plain constraints are compared with the flat check's port-group figures. Every other port and the tile keep the comparison with the committed constraints, and the planted fault fits both comparisons.
-     - The hand-off comparisons of ``make signoff`` on the views of release 1.2 (run record Release 1.2: spare cells).
+     - The hand-off comparisons of ``make signoff`` on the views of release 1.2 (run record Release 1.2: spare cells on both levels).
    * - 19
      - Margin bars set at release 1.1's rounded figures fail on the unchanged layout (tile setup 28.3 against 28.296 ps, top hold 4.0 against 4.005 ps), and release 1.1's ECO already moved top hold by 0.004 ps through rerouted neighbours.
      - serious
      - Bars at the full precision of the sign-off record less 0.1 ps for rerouted neighbours, and the splitter port groups held by the specification's definition.
-     - Goals of both levels' release 1.2 sign-off configurations, and the margin check of ``make signoff`` (run record Release 1.2: spare cells).
+     - Goals of both levels' release 1.2 sign-off configurations, and the margin check of ``make signoff`` (run record Release 1.2: spare cells on both levels).
    * - 20
      - A frozen check that keeps only the logic and the placement lets an added buffer through, and no goal counts added cells.
      - moderate
@@ -132,4 +132,4 @@ layout run by its run record.
      - Release 1.2's top would start from an unguarded rebuild of release 1.1, and a changed rebuild still passes the frozen check against itself.
      - moderate
      - Checksums of release 1.1's routed top and patched netlist from two clean rebuilds that agree, checked before the top's stages run. The new make rules stand in an include of their own.
-     - The start guard, which ``make check-spares-fault`` shows refusing a changed start, and the record of the two rebuilds (run record Release 1.2: spare cells).
+     - The start guard, which ``make check-spares-fault`` shows refusing a changed start, and the record of the two rebuilds (run record Release 1.2: spare cells on both levels).

@@ -248,3 +248,23 @@ of the decisive runs are beside this table.
      - 0
      - tile 21 and top 19
      - 011-release-1.1-eco
+   * - tile 22
+     - tile
+     - spare cells on tile run 21: 360 spares and 32 ties added, 0 removed, resized or moved, 118 nets routed again; whole sign-off from a clean checkout of 06d8420
+     - +30.3 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - none over capacity in the congestion map
+     - 0
+     - 39,152 cells; IR 0.321% / 0.321%
+     - 012-release-1.2-spares
+   * - top 20
+     - top
+     - spare cells on top run 19: 156 spares and 12 ties added, 0 removed, resized or moved, 35 nets routed again; whole sign-off from a clean checkout of 06d8420
+     - +6.9 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - none over capacity in the congestion map
+     - 0
+     - 17,189 cells, 330,405 with eight tiles; IR 0.849% / 0.703%
+     - 012-release-1.2-spares
