@@ -289,8 +289,10 @@ clocks are tied off, are not among them. With eleven thousand registers the
 nearest few lie within a small fraction of a picosecond of each other, so the
 extraction changes of the rerouted neighbours can reorder them, and two
 registers so close to the mean by that measure can still differ by 2 ps in
-their late arrival at SS. This is read from the procedure; the ranking
-itself was not printed for either run. The same move costs the input ports hold at FF, where
+their late arrival at SS. The mean itself moved by 0.004 ps at SS (214.087
+to 214.091 ps, from sign-off's ``clocks`` check of each tile run, that of tile
+run 21 run again with ``--only clocks``). The ranking itself was not printed
+for either run. The same move costs the input ports hold at FF, where
 the new reference (``u_table.g_entry[0].mask[6]``, behind a clock gate)
 arrives early at 130.9 ps: ``in_window[349]`` now has +9.0 ps, the worst
 hold after the register path at +8.786 ps, where at release 1.1 no input
@@ -404,6 +406,24 @@ integration notes, section Hand-off, give sign-off's figure and the
 specification's for each group and corner. The constraints that sign-off
 reads are unchanged.
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` ran for each level, tile first,
+in a clean checkout of ``e4dcb9e``, which holds the recorded figures and
+whose layouts, rebuilt there by ``make layout`` (9.5 minutes), are those of
+``06d8420``. The tile's run took 24 minutes on five cores and the top's 67 on
+six, most of it in the deck, which reads a larger sample of windows at a
+release (245 of the top's 1,225)::
+
+    SIGNOFF PASS parse_stage_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS parser_spares: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check passed at both levels, so the release runs' figures lie
+within 2% of those that ``make signoff`` recorded. The top's default draw of
+mutants left the one survivor it leaves at release 1.1 (number 17, a
+constant of a tile's ``end_gaps``).
+
 Not run, and why
 ----------------
 
@@ -417,8 +437,8 @@ Not run, and why
   and the spare flops, outside every chain with their clocks tied off, are
   untestable by design.
 - The tile's constraints took other reference registers after the spares went
-  in (see above); the reason given is read from the procedure, and the
-  ranking of the registers was not printed.
+  in (see above); the mean moved by 0.004 ps, and the ranking of the
+  registers that the procedure reorders was not printed.
 - The congestion maps are drawn by the router's global route of the final
   DEFs; the design review's map of tile run 21 came from OpenROAD's global
   route of the global-route stage, and the two are not the same measure.

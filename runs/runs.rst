@@ -268,3 +268,13 @@ of the decisive runs are beside this table.
      - 0
      - 17,189 cells, 330,405 with eight tiles; IR 0.849% / 0.703%
      - 012-release-1.2-spares
+   * - release 1.2
+     - both
+     - whole sign-off with --release, clean checkout of e4dcb9e
+     - tile +30.3, top +6.9 (sign-off)
+     - 0
+     - tile +8.8, top +4.1 (sign-off)
+     -
+     - 0
+     - tile 22 and top 20
+     - 012-release-1.2-spares
