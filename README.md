@@ -14,80 +14,108 @@ placed eight times in a row, and the top `parser`.
 
 ![Routed top: eight tiles in a row west to east, the west input strip and the south strip, supply straps hidden](doc/figures/parser_layout.png)
 
-The picture is the routed top of release 1.1 (top run 19, the ECO on top run
-17) on the views of tile run 21, drawn by `make pictures` from the clean checkout of commit `8c0bff7` that
-ran `make signoff` for release 1.1;
-`doc/figures/parse_stage_layout.png` shows the routed tile of run 21 and
-`doc/figures/parser_eco_region.png` the ECO's 170 cells among the counters
-(record `runs/011-release-1.1-eco.rst`). The floorplan picture of the first
-routed top is `doc/figures/parser_floorplan.png` (record
-`runs/004-top-first-route.rst`).
+The picture is the routed top of release 1.2 (top run 20: top run 19 of
+release 1.1 with its spare cells) on the views of tile run 22, drawn by
+`make pictures` from the clean checkout of commit `06d8420` that ran
+`make signoff` for release 1.2. `doc/figures/parse_stage_layout.png` shows the
+routed tile of run 22, `doc/figures/parse_stage_spares.png` and
+`doc/figures/parser_spares.png` where the spare clusters went at each level,
+and `doc/figures/parser_eco_region.png` release 1.1's ECO among the counters
+(run records Release 1.2: spare cells on both levels, and Release 1.1:
+saturating counters as an ECO, in `runs/`).
+The floorplan picture of the first routed top is
+`doc/figures/parser_floorplan.png` (run record First routed top).
 
 ## Status
 
-Release 1.1 is the layout of commit `8c0bff7`: tile run 21, unchanged from
-release 1.0, and top run 19, an ECO on release 1.0's routed top run 17 that
-makes the six exception counters saturate at 2^48 - 1 instead of wrapping
-(interface specification, section Exception counters; record
-`runs/011-release-1.1-eco.rst`). `make signoff` from a clean checkout of
-`8c0bff7` rebuilt release 1.0 from its frozen files, applied the ECO and gave
-SIGNOFF PASS for the tile (27 checks) and the ECO top (30 checks, `frozen`
-and `equiv` against the resynthesized RTL included), and every one of the
-project's own checks passed: floorplan and scan targets, scan shift through
-all 77 chains, the four-state check, flat timing of both levels together, and
-the clock and SLVT figures at SS, TT and FF. `runs/signoff.csv` was recorded
-from that run in commit `2a34006`, and `signoff/pending` is empty.
-`signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS for the
-tile (28 checks) and the ECO top (31 checks, the record included) in a clean checkout of
-`2a34006`, with nothing open, so release 1.1 is signed off.
+Release 1.2 is the layout of commit `06d8420`: tile run 22 and top
+run 20. It adds spare cells to both routed levels for later metal-only fixes
+(the plan, section Spare cells): 360 spares in 32 clusters with 32 tie cells
+in the tile, on tile run 21 of release 1.0, and 156 spares in 12 clusters
+with 12 tie cells at the top, on top run 19 of release 1.1. No start cell was
+moved, removed or resized, and only the tie nets were routed. The spares
+serve a fix that rewires gates already in the base layers. Every input is
+tied low and every output open, the spare flops' clock is tied off rather
+than hung on a clock leaf, and they are in no scan chain. The release also
+writes the hand-off's splitter outputs by the interface specification's
+definition and compares them with the flat check, and its benches catch all
+but two survivors of the sign-off command's second draw of mutants (run
+record Release 1.2: spare cells on both levels).
 
-The ECO added 170 cells, removed 6, swapped 2 count flops from RVT to LVT,
-moved no start cell and routed 468 nets again; no floorplan, placement, clock
-tree or full routing stage ran again. Release 1.0 (commit `14833d6`, tag
-`v1.0`, record `runs/010-release-1.0.rst`) stays buildable from its own
-commit. RTL freeze is declared at commit `5d22deb`, and release 1.1's change
-after it is the specification's (the plan, section RTL freeze).
+`make signoff` from a clean checkout of `06d8420` rebuilt release 1.0
+from its frozen files, release 1.1's ECO on it and release 1.2's spares on
+both, and gave SIGNOFF PASS for the tile (`parse_stage_spares`, 28 checks) and
+the top (`parser_spares`, 30 checks), `frozen` and `equiv` included at
+both levels. Every one of the project's own checks passed: floorplan and scan
+targets, scan shift through all 77 chains, the four-state check (now with the
+counters), flat timing of both levels together, the clock and SLVT figures at
+SS, TT and FF, the margins against release 1.1, the spare-cell check, and the
+hand-off comparisons with their planted faults. `runs/signoff.csv` was
+recorded from that run in commit `e4dcb9e`, and `signoff/pending` is
+empty. `signoff run signoff/NAME.toml
+--release` then gave SIGNOFF PASS at both levels (`parse_stage_spares` 29
+checks, `parser_spares` 31) in a clean checkout of `e4dcb9e`, whose layouts
+are those of `06d8420`, and its record check found every figure within 2% of
+the recorded ones.
+
+Release 1.1 is built and signed off from its own commit, `2a34006`, and release
+1.0 from `14833d6` (`git checkout COMMIT && make signoff`). The repository
+carries no tags. RTL freeze is declared at commit `5d22deb`; release 1.1's
+change after it is the specification's, and release 1.2 changes no RTL (the
+plan, section RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 678 ps, 5% OCV, 20 ps setup uncertainty | setup +28.3 ps at SS, hold +8.8 ps at FF, both modes | sign-off, tile 21 |
-| core clock at SS, top | as above | setup +6.9 ps at SS, hold +4.0 ps at FF (4.005, 0.004 ps below 1.0), both modes, on the tile's views | sign-off, top 19 |
-| flat timing, both levels | as above | register to register +11.5 ps setup at SS and +2.6 ps hold at FF | flat-timing check, top 19 |
-| splitter input and output delay | 441 ps outside, from the top register nearest the mean clock arrival at each corner | inputs +6.9 ps setup at SS and +5.9 ps hold at FF; outputs +1.2 ps setup at SS counted from the reference's early arrival as the specification defines it, +55.5 ps as sign-off counts it | flat-timing check and sign-off, top 19 |
-| clock step between neighbouring tiles | at most 30 ps, the tile's hold budget | 26.3 ps at SS, 22.2 ps at TT, 20.0 ps at FF (clock tree of release 1.0, unchanged) | figures check, top 17 |
+| core clock at SS, tile | 678 ps, 5% OCV, 20 ps setup uncertainty | setup +30.3 ps at SS, hold +8.8 ps at FF (8.786, 0.002 ps below 1.1), both modes | sign-off, tile 22 |
+| core clock at SS, top | as above | setup +6.9 ps at SS, hold +4.1 ps at FF, both modes | sign-off, top 20 |
+| flat timing, both levels | as above | register to register setup +11.5 ps at SS, hold +2.7 ps at FF, both modes | flat-timing check, top 20 |
+| splitter input and output delay | 441 ps outside, from the top register nearest the mean clock arrival at each corner | as the interface specification defines the budget: inputs setup +6.9 ps at SS (`win_data`), hold +5.9 ps at FF; result outputs setup +1.2 ps at SS, hold +7.7 ps at FF (sign-off, counting from the other end of the reference's arrival, reads +55.5 and +40.0 ps) | flat-timing check and sign-off, top 20 |
+| clock step between neighbouring tiles | at most 30 ps, the tile's hold budget | 26.3, 22.2 and 20.0 ps at SS, TT and FF | figures check, top 20 |
 | latency, tile input register to next | at most 5 cycles | 5 | sign-off bench, tile |
 | latency, splitter input to result register | at most 45 cycles | 43 | sign-off bench, top |
 | throughput | 1.474 Gpps | 1.0 packet a cycle in the power-virus run, 1.475 Gpps | sign-off bench, top |
-| outline | 2:1 | die 486.864 x 243.432 um (118,518 um2), tile 52.272 x 202.5 um | sign-off goals, top 19 and tile 21 |
+| outline | 2:1 | die 486.864 x 243.432 um (118,518 um2), tile 52.272 x 202.5 um | sign-off goals, top 20 and tile 22 |
 | channels between tiles | at most 12 um, plain | 6.05 um, no cell in them | floorplan check |
-| tile starting utilization | 62% | 61.9% at the floorplan, scan flops counted; 69.1% routed | sign-off placement, tile 21 |
-| SLVT share | at most 32% of cells | tile 18.2%, top 2.2%, whole block 17.3% | figures check, top 19 |
-| table entries | 8 to 48, nearest 300,000 placed cells | 36 entries; 327,101 placed cells (8 x 38,760 in the tiles and 17,021 at the top, fill and tap cells left out) | level figures, tile 21 and top 19 |
-| static IR drop | 3% per rail at 1.25 times power-virus power; split as 0.4% tile and 2.0% top at virus power | tile 0.321% on each rail at 27.7 mW; top 0.849% VDD and 0.703% VSS at 236.9 mW; both levels at 1.25 times 1.46% VDD and 1.28% VSS | sign-off, tile 21 and top 19 |
-| ECO size | its own targets | 170 added, 6 removed, 2 resized, 0 moved, 511 nets rerouted | sign-off frozen and goals, top 19 |
-| bench mutants | 85% of all, 70% of control | tile 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | sign-off mutants |
+| tile starting utilization | 62% | 61.9% at the floorplan, scan flops counted | sign-off placement, tile 22 |
+| SLVT share | at most 32% of cells | 17.2% of the block (56,724 of 330,405 cells), 18.0% of the tile, 2.2% of the top | figures check, top 20 |
+| table entries | 8 to 48, nearest 300,000 placed cells | 36 entries; 330,405 placed cells in all, eight tiles of 39,152 and the top's 17,189 | level figures, tile 22 and top 20 |
+| static IR drop | 3% per rail at 1.25 times power-virus power; split as 0.4% tile and 2.0% top at virus power | tile 0.321% on each rail, top 0.849% on VDD and 0.703% on VSS; both levels 1.46% and 1.28% at 1.25 times | sign-off, tile 22 and top 20 |
+| spare cells | about 1% of each level's logic; every logic cell within 20 um (tile) and 52 um (top) of a cluster | tile 392 cells (360 spares, 32 ties), farthest logic cell 19.1 um; top 168 (156, 12), 48.6 um | spare-cell check, tile 22 and top 20 |
+| size of the spares' ECO | its own targets | tile 392 added, 0 removed, 0 resized, 0 moved, 118 nets rerouted; top 168 added, 0 removed, 0 resized, 0 moved, 35 nets rerouted | sign-off frozen and goals |
+| bench mutants | 85% of all, 70% of control | tile 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20; with `--seed 1` tile 30 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | sign-off mutants |
 | bench coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
-| scan | balanced chains per level and domain | tile 4 x 1,358 + 4 x 1,357 core, 220 ring; top 1,099 + 3 x 1,098 core, 152 ring; all 77 chains shift in release 1.0's order | scan shift check, top 19 |
+| scan | balanced chains per level and domain | tile 4 x 1,358 + 4 x 1,357 core, 220 ring; top 1,099 + 3 x 1,098 core, 152 ring; all 77 chains shift in release 1.0's order, tables equal to release 1.1's | scan shift and margin checks, top 20 |
 
-Figures come from tile run 21 and top run 19 in the `make signoff` run from
-the clean checkout of `8c0bff7`, but the tile step, which comes from release
-1.0's unchanged clock tree (record `runs/009-closure.rst`). The IR maps in
-`doc/figures` (`tile_ir_handover_*.png`, `parser_ir_*.png`) are release 1.0's;
-release 1.1's drop is the same to 0.001% on both rails.
+Figures come from tile run 22 and top run 20 in the `make signoff` run from
+the clean checkout of `06d8420`. The IR maps in `doc/figures`
+(`tile_ir_handover_*.png`, `parser_ir_*.png`) are release 1.0's; the drop of
+release 1.2 is the same to 0.001% on every rail.
 
 Weaknesses that stay, each in its record: the result outputs keep only
 +1.2 ps of setup at SS as the interface specification defines their budget,
-where sign-off, which counts from the reference's late arrival, shows
-+55.5 ps; the top's hold margin is 4.0 ps at sign-off and 2.6 ps in flat
-timing (tile 0's results into the aligner); the splitter inputs have 6.9 ps
-of setup at SS; the 8 ps hold margin of the top's register paths is
-measured, not derived; the sign-off command's mutants drawn with another seed
-(`--seed 1`) leave 7 survivors in tile and ring-node logic at both releases,
-and only the default draw is judged; the four-state check does not touch the
-counters; the plain hand-off SDCs were compared port by port with the
-committed ones on release 1.0's views only, and no pattern generator has read
-the scan tables; and the design review's congestion map comes from OpenROAD's
-global route, not the router's own.
+which the plain hand-off constraints now say, while sign-off, which counts
+from the reference's late arrival, shows +55.5 ps; the top's hold margin is
+4.1 ps at sign-off and 2.7 ps in flat timing (tile 0's results into the
+aligner); the splitter inputs have 6.9 ps of setup at SS; the 8 ps hold margin
+of the top's register paths is measured, not derived; one mutant of the
+second draw survives at the top (the top ring node's acknowledge one edge
+earlier, whose only effect the specification leaves open), and one in the
+tile (the read capture loaded on every cycle), which changes no output that
+the specification defines, both reasoned and not proved; the bench's `stages` run covers each
+tile's entries at a chosen spread of field positions, which includes those of
+three former survivors, and not every entry at every position; the top's
+bench runs take about 38 to 41 s together against sign-off's 40 s guide; no
+pattern generator has read the scan tables, and the spare flops' faults are
+untestable by design; the tile's farthest logic cell is 0.9 um inside the
+plan's 20 um bound; the top's flat register-to-register setup in `shift`
+stands exactly at release 1.1's margin less 0.1 ps; the tile's constraints
+took other reference registers after the spares went in, which reads as
+2.0 ps more setup at SS and costs the tile's input ports hold at FF (now
++9.0 ps), because many registers lie nearly equally close to the mean
+arrival and the rerouted neighbours reordered them; the hand-off manifest names the
+checkout as dirty, because the sign-off runs had written their figures by
+then; and the design review's congestion map comes from OpenROAD's global
+route, the spares' record from the router's.
 
 ## Layout of the repository
 
@@ -98,10 +126,10 @@ global route, not the router's own.
 | `model/` | the Python reference model, the protocol program and the case generators |
 | `tests/cases/` | cases the model writes for the benches |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, clock tree and routing scripts of each level, and in `parser_eco/` the ECO's stages on the routed top |
-| `eco/` | the ECO of release 1.1: the patch of the RTL, model and top bench, and the checksums of release 1.0's databases that it starts from |
+| `flow/` | floorplan, pins, power grid, scan, clock tree and routing scripts of each level, in `parser_eco/` release 1.1's ECO stages on the routed top, and in `spares/` with `LEVEL_spares/` release 1.2's spare-cell stages |
+| `eco/` | release 1.1's patch of the RTL, model and top bench, release 1.2's bench patch and extra bench runs, the checksums of the release 1.0 and 1.1 databases that the ECOs start from, and release 1.1's margins that release 1.2 is held to |
 | `scripts/` | the project's own checks (floorplan and scan targets, flat timing, clock and SLVT figures), the design review figures, layout pictures and IR maps |
-| `signoff/` | sign-off configuration and locked limits of each level (`parser.toml` for release 1.0's top, `parser_eco.toml` for release 1.1's), and `pending` |
+| `signoff/` | sign-off configuration and locked limits of each level (`parse_stage.toml` and `parser.toml` for release 1.0, `parser_eco.toml` for release 1.1's top, `parse_stage_spares.toml` and `parser_spares.toml` for release 1.2), and `pending` |
 | `doc/` | the plan, the interface specification, integration notes and the design review |
 | `runs/` | the table of runs and a record of each decisive run |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
@@ -115,11 +143,12 @@ the project's sign-off.
 
 ```
 make synth         # both levels of release 1.0, and the top's patched RTL of release 1.1
-make layout        # tile and top of release 1.0 to GDS, then the ECO of release 1.1 on the routed top
-make handoff       # the views and IR reports of the tile and the 1.1 top in build/handoff
-make signoff       # every check of the tile and the 1.1 top, then the hand-off
+make layout        # release 1.0 to GDS, release 1.1's ECO on its top, release 1.2's spares on both levels
+make handoff       # the views and IR reports of release 1.2's tile and top in build/handoff
+make signoff       # every check of release 1.2's tile and top, the hand-off and its comparisons
+make check-spares  # both levels' spare cells against the plan
 make review-tile   # per-cycle slack, table and rotator extent, congestion of the tile
-make pictures      # layout pictures of both routed levels and of the ECO's region
+make pictures      # layout pictures of both routed levels, their spares and release 1.1's ECO
 make test          # the CI test command
 ```
 
@@ -129,13 +158,18 @@ The RTL, benches, model and layout scripts of release 1.0 are frozen, so
 a copy of the RTL, benches and model in `build/eco/src`, synthesizes it, checks
 that the start is release 1.0's own databases by their checksums
 (`eco/release-1.0.sha256`), and runs the stages of `flow/parser_eco/` on that
-routed top. Release 1.0 alone is built and signed off from its own commit:
-`git checkout v1.0 && make signoff` (commit `14833d6`, sign-off configuration
-`signoff/parser.toml`).
+routed top. Release 1.2's spares (`make layout-spares`, part of `make layout`)
+start from release 1.0's routed tile and release 1.1's routed top, checked
+against `eco/release-1.0.sha256` and `eco/release-1.1.sha256`, and run the
+stages of `flow/spares/` at each level; its benches are release 1.1's copy
+with `eco/benches-1.2.patch` in `build/spares/src`. An earlier release is built
+and signed off from its own commit, with no tags needed: `git checkout 2a34006
+&& make signoff` for release 1.1, `git checkout 14833d6 && make signoff` for
+release 1.0.
 
 `make handoff` puts the views of each level (`parse_stage` and `parser`) in
 `build/handoff/LEVEL/`. The IR reports are those of the level's last sign-off
-run in `build/signoff/` (`parse_stage`, and `parser_eco` for the top), so the
+run in `build/signoff/` (`parse_stage_spares` and `parser_spares`), so the
 hand-off fails when that run is missing or judged another GDS, and
 `make signoff` writes the hand-off as its last step.
 `build/handoff/MANIFEST.tsv` gives the size and SHA-256 of every file, the
@@ -149,15 +183,17 @@ section Hand-off, describe every file.
 | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` | timing models at SS, TT and FF |
 | `LEVEL.v`, `LEVEL.spef` | the routed netlist with scan, and its parasitics |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | the constraints of each mode, as sign-off reads them |
-| `LEVEL_MODE_CORNER.sdc` | the same as plain commands at each corner, with the reference register named and its arrivals written in |
+| `LEVEL_MODE_CORNER.sdc` | the same as plain commands at each corner, with the reference register named and its arrivals written in; the top's result outputs count as the interface specification defines their budget |
 | `scan/` | the scan chain table, the cells of every chain in order, and a scan DEF |
 | `parser_bumps.csv` | every bump and supply feed point of the top |
 | `signoff/report.json`, `signoff/ir/` | the sign-off report and the voltage at every cell pin of each rail |
 
-`make check-handoff-sdc` times every port of both levels with the committed
-and the plain constraints and compares them, and `make check-handoff-fault`
-shows each hand-off check failing on a planted fault. Neither is part of
-`make signoff`.
+`make check-handoff` compares every port of both levels under the plain and
+the committed constraints, the top's splitter ports (whose plain budgets count
+as the interface specification defines them) with the flat-timing check, and
+shows each hand-off check failing on a planted fault. `make signoff` runs it
+on the views that it hands off, so it judged release 1.2's views in the run
+above.
 
 `build/` may be a link to a cache folder. A stage reruns when the content of
 its inputs changes.
@@ -165,7 +201,10 @@ its inputs changes.
 `make test` runs both models' tests and both levels' function checks (the
 top's on the patched RTL and bench) beside synthesis, equivalence, both
 layouts and the ECO, then the early and layout checks of sign-off with the
-frozen check, routed equivalence and the floorplan check. From a clean clone of
-commit `2a34006` with an empty HOME, `.ci/run` passed in 34 minutes while the
-top's release sign-off ran on five cores of the same machine; it was not
-timed on an idle machine.
+frozen check, routed equivalence and the floorplan check, on release 1.2's
+layouts. From a clean clone of commit `b223fdc` with an empty HOME, `.ci/run`
+passed in 35.5 minutes on an otherwise idle machine, against the
+requirements' aim of 30; the longest lane is the tile's sign-off checks after
+the function checks (15 minutes for the top's, 16 for the tile's layout
+checks). From a clean clone of `e4dcb9e` it passed in 38.5 minutes beside the
+tile's release run.
