@@ -424,6 +424,11 @@ within 2% of those that ``make signoff`` recorded. The top's default draw of
 mutants left the one survivor it leaves at release 1.1 (number 17, a
 constant of a tile's ``end_gaps``).
 
+CI, ``.ci/run`` from a clean clone with an empty HOME, passed in 35.5
+minutes on an otherwise idle machine (clone of ``b223fdc``), and in 38.5
+minutes from a clone of ``e4dcb9e`` beside the tile's release run. Both are
+over the requirements' aim of 30 minutes.
+
 Not run, and why
 ----------------
 
