@@ -455,9 +455,29 @@ packet once, however many stages flag it.
    * - 3
      - with a header beyond the packet in any stage
    * - 4
-     - with a header beyond the window in any stage
+     - with a header beyond the window but within the packet, that is with
+       result bit 2 set and bit 1 clear in the same stage
    * - 5
      - whose parse had not ended after stage 7
+
+From release 1.3 counter 4 counts only the packets that the 128-byte window was
+too short to parse. In a packet of up to 128 bytes a header that ends beyond the
+window ends beyond the packet too, and such a packet is left to counter 3. The
+two flags are paired within one stage, because once a header has left the
+window the next stages parse bytes wrapped round from the window's start.
+Header positions only grow and stay below 512 over eight stages, so the stage
+that counts is the one where the parse of a longer packet first left the
+window. A header of type 0 gives an all-zero result, so where the header that
+leaves the window has type 0, counter 4 counts the packet only if a later stage
+flags a header beyond the window but within the packet. Releases 1.0 to 1.2 counted a header beyond the window in any stage,
+which mixed truncated or malformed packets into counter 4.
+
+Note that counter 3 can count a longer packet on the flags of wrapped bytes.
+Take a 150-byte packet whose fifth header, in stage 4, ends at byte 136. Stage
+4's result has bit 2 set and bit 1 clear, so counter 4 counts the packet. Stage
+5 starts at byte 136, where the rotated window holds the packet from byte 8 on,
+and if stage 6 reads a length there that takes its header past byte 150,
+counter 3 counts the packet as well.
 
 The counters are cleared by ``rst_n`` and can be written through the ring.
 From release 1.1 each counter saturates. Once it holds 2\ :sup:`48` - 1 it
