@@ -57,9 +57,11 @@ $(foreach level,$(SPARES_LEVELS),$(eval $(call spares_level,$(level))))
 
 # Equivalence (eqcheck) of both levels' routed netlists with spares against
 # release 1.2's copy of the RTL
-.PHONY: eqcheck-routed-spares
-eqcheck-routed-spares: build/spares/src/design.json
-	$(PYTHON) tools/eqcheck_routed.py parse_stage $(call spares_results,parse_stage)/6_final.v \
-	  build/spares/src/designs/parse_stage.json spares/routed_eq_tile
+.PHONY: eqcheck-routed-spares eqcheck-routed-spares-tile
+eqcheck-routed-spares: eqcheck-routed-spares-tile
 	$(PYTHON) tools/eqcheck_routed.py parser $(call spares_results,parser)/6_final.v \
 	  build/spares/src/design.json spares/routed_eq_top
+
+eqcheck-routed-spares-tile: build/spares/src/design.json
+	$(PYTHON) tools/eqcheck_routed.py parse_stage $(call spares_results,parse_stage)/6_final.v \
+	  build/spares/src/designs/parse_stage.json spares/routed_eq_tile
