@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of a routed level against the plan: count, mix, ties and distance to the nearest cluster."""
+"""Spare cells of a routed level against the plan: count, mix, ties, the pins of spares that a fix used, and reach."""
 
 import argparse
 import collections
@@ -59,6 +59,13 @@ def read_def(path):
     for match in re.finditer(r"- (\S+) (\S+)\s+.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", section):
         name, master, x, y, orient = match.groups()
         components[name] = (master, int(x) / scale, int(y) / scale)
+    ports = {}
+    if "\nPINS" in text:
+        section = text[text.index("\nPINS"):text.index("END PINS")]
+        for block in section.split(";"):
+            match = re.search(r"- (\S+) .*?\+ DIRECTION (\w+)", block, re.S)
+            if match:
+                ports[match.group(1)] = match.group(2)
     nets = {}
     section = text[text.index("\nNETS"):text.index("END NETS")]
     for block in section.split(";"):
@@ -67,7 +74,7 @@ def read_def(path):
             continue
         head = block.split("+ ROUTED")[0]
         nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", head)
-    return components, nets
+    return components, ports, nets
 
 
 def main():
@@ -83,13 +90,19 @@ def main():
     parser.add_argument("--suffix", required=True, help="threshold-voltage suffix of every spare and tie")
     parser.add_argument("--max-cells", type=int, required=True)
     parser.add_argument("--max-distance", type=float, required=True, help="um, Manhattan")
+    parser.add_argument("--used", type=int, help="spares that the level's fix wires into logic; 0 unless named")
+    parser.add_argument("--used-spare", action="append", default=[], metavar="NAME",
+                        help="a spare that the fix uses; with names given, exactly these are used")
     args = parser.parse_args()
+    if args.used is not None and args.used_spare and args.used != len(set(args.used_spare)):
+        parser.error(f"--used {args.used} but {len(set(args.used_spare))} spares named")
+    expected_used = args.used if args.used is not None else len(set(args.used_spare))
 
     sizes, directions = read_lef([args.lef_dir / name for name in CELL_LEFS] + args.lef)
     if not args.def_file.is_file():
         print(f"FAIL  {args.def_file} is missing")
         sys.exit(1)
-    components, nets = read_def(args.def_file)
+    components, ports, nets = read_def(args.def_file)
     mixes = {}
     for entry in args.mix:
         name, cells = entry.split("=", 1)
@@ -142,32 +155,102 @@ def main():
     if total > args.max_cells:
         fail(f"{total} spare and tie cells, the plan allows {args.max_cells}")
 
-    # Inputs tied, outputs open
+    # Pins of each net
     pins_on = collections.defaultdict(list)
     for net, pins in nets.items():
         for owner, pin in pins:
             pins_on[(owner, pin)].append(net)
+
+    def direction(owner, pin):
+        if owner == "PIN":
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(ports.get(pin), ports.get(pin))
+        master = components.get(owner, (None,))[0]
+        return directions.get(master, {}).get(pin)
+
+    def pins_of(name, wanted):
+        return [pin for pin, kind in directions[components[name][0]].items() if kind == wanted]
+
+    # Tie nets
+    tie_nets = {}
+    for cluster, tie in sorted(ties.items()):
+        driven = [net for pin in pins_of(tie, "OUTPUT") for net in pins_on.get((tie, pin), [])]
+        if len(driven) > 1:
+            fail(f"cluster {cluster}: tie {tie} drives {len(driven)} nets")
+        elif driven:
+            tie_nets[cluster] = driven[0]
+    any_tie = {net: cluster for cluster, net in tie_nets.items()}
+
+    # A spare is used when an output is on a net
+    used = sorted(name for names in clusters.values() for name in names
+                  if any(pins_on.get((name, pin)) for pin in pins_of(name, "OUTPUT")))
+    unused = collections.Counter(components[name][0] for names in clusters.values() for name in names
+                                 if name not in used)
+    print(f"unused  {sum(unused.values())} spares: "
+          + (", ".join(f"{count} {master.removesuffix(args.suffix)}" for master, count in sorted(unused.items()))
+             or "none"))
+    print(f"used    {len(used)} spares" + "".join(
+        f"\n        {name} ({components[name][0].removesuffix(args.suffix)}) drives "
+        + ", ".join(net for pin in pins_of(name, "OUTPUT") for net in pins_on.get((name, pin), []))
+        for name in used))
+    if len(used) != expected_used:
+        fail(f"{len(used)} of the spares used, {expected_used} expected")
+    if args.used_spare:
+        for name in sorted(set(args.used_spare) - set(used)):
+            fail(f"{name}: named as used, but its output is open")
+        for name in sorted(set(used) - set(args.used_spare)):
+            fail(f"{name}: used, but not named as used")
+
+    # Inputs of every spare
+    # An unused spare keeps every input on its own tie net. A used spare's
+    # inputs are on logic, a driven net that is no cluster's tie net, or on its
+    # own tie net, and at least one is on logic, or else its output is a
+    # constant driving logic.
     for cluster, names in sorted(clusters.items()):
-        tie_net = None
-        if cluster in ties:
-            tie = ties[cluster]
-            tie_pins = [pin for pin, direction in directions[components[tie][0]].items() if direction == "OUTPUT"]
-            tie_nets = [net for pin in tie_pins for net in pins_on.get((tie, pin), [])]
-            if len(tie_nets) != 1:
-                fail(f"cluster {cluster}: tie {tie} drives {len(tie_nets)} nets")
-            else:
-                tie_net = tie_nets[0]
+        tie_net = tie_nets.get(cluster)
+        if tie_net is None and any(name not in used for name in names):
+            fail(f"cluster {cluster}: tie {ties.get(cluster, 'missing')} drives no net")
         for name in names:
-            for pin, direction in directions[components[name][0]].items():
+            inputs = pins_of(name, "INPUT")
+            tied = 0
+            for pin in inputs:
                 joined = pins_on.get((name, pin), [])
-                if direction == "INPUT" and joined != [tie_net]:
-                    fail(f"{name}/{pin}: on {joined or 'no net'}, not on its cluster's tie net")
-                elif direction == "OUTPUT" and joined:
-                    fail(f"{name}/{pin}: drives {joined}, a spare's output must be open")
-        if tie_net:
-            others = [owner for owner, pin in nets[tie_net] if owner not in names and owner != ties[cluster]]
-            if others:
-                fail(f"cluster {cluster}: tie net {tie_net} also reaches {others[:3]}")
+                if not joined:
+                    fail(f"{name}/{pin}: floats, on no net")
+                elif len(joined) > 1:
+                    fail(f"{name}/{pin}: on {len(joined)} nets {joined}")
+                elif joined[0] == tie_net:
+                    tied += 1
+                elif name not in used:
+                    fail(f"{name}/{pin}: on {joined[0]}, not on its cluster's tie net")
+                elif joined[0] in any_tie:
+                    fail(f"{name}/{pin}: on the tie net of cluster {any_tie[joined[0]]}, not its own")
+                else:
+                    sources = [(owner, source) for owner, source in nets[joined[0]] if direction(owner, source) == "OUTPUT"]
+                    unknown = [(owner, source) for owner, source in nets[joined[0]] if direction(owner, source) is None]
+                    if not sources and unknown:
+                        fail(f"{name}/{pin}: on {joined[0]}, whose driver is unknown ({unknown[0][0]} is in no LEF read)")
+                    elif not sources:
+                        fail(f"{name}/{pin}: on {joined[0]}, which nothing drives")
+            if name in used and inputs and tied == len(inputs):
+                fail(f"{name}: used with every input tied, so its output is a constant driving logic")
+
+            # Outputs of a used spare
+            for pin in pins_of(name, "OUTPUT"):
+                for net in pins_on.get((name, pin), []):
+                    sources = [owner for owner, source in nets[net] if direction(owner, source) == "OUTPUT"]
+                    loads = [owner for owner, source in nets[net] if direction(owner, source) != "OUTPUT"]
+                    if net in any_tie:
+                        fail(f"{name}/{pin}: drives the tie net of cluster {any_tie[net]}")
+                    elif len(sources) > 1:
+                        fail(f"{name}/{pin}: {net} has {len(sources)} drivers, {sources[:3]}")
+                    elif not loads:
+                        fail(f"{name}/{pin}: drives {net}, which has no load")
+
+    # Nothing but the cluster's spares on a tie net
+    for cluster, tie_net in sorted(tie_nets.items()):
+        others = [owner for owner, pin in nets[tie_net] if owner not in clusters.get(cluster, []) and owner != ties[cluster]]
+        if others:
+            fail(f"cluster {cluster}: tie net {tie_net} also reaches {others[:3]}")
 
     # Distance from each logic cell to the nearest cluster
     def centre(name):

@@ -54,6 +54,15 @@ if {$mode eq "shift"} {
 }
 lappend groups "register to register" [list -from [all_registers] -to [all_registers]]
 
+# Terms of counter 4, from release 1.3's fix on
+set terms {}
+foreach net [get_nets -quiet counter4_term_*] {
+  lappend terms [get_full_name $net]
+}
+foreach term [lsort -dictionary $terms] {
+  lappend groups "counter 4 term [string range $term [string length counter4_term_] end]" [list -through [get_nets $term]]
+}
+
 # Worst path of a group on one side, as {slack startpoint endpoint}
 proc worst_path {options side} {
   set worst {}
@@ -174,7 +183,7 @@ foreach {name options} $groups {
   }
   set setup_slack [lindex $setup 0]
   set hold_slack [lindex $hold 0]
-  dict set figures $name [list $crpr [format %.3f $setup_slack] [format %.3f $hold_slack]]
+  dict set figures $name [list $crpr $setup_slack $hold_slack]
   if {$setup_slack >= 0 && $hold_slack >= 0} {
     set verdict pass
     incr passed
@@ -191,7 +200,8 @@ puts "$passed passed, $failed failed"
 # Figures for other checks
 # Each timed file goes with its size and time of change, so that a reader can
 # tell whether the figures are still those of its own inputs. Port groups are
-# those timed without pessimism removal.
+# those timed without pessimism removal. Slacks and arrivals are written as
+# the timer gives them, unrounded, so that margins compare exactly.
 if {[info exists ::env(FIGURES)] && $::env(FIGURES) ne ""} {
   set stream [open $::env(FIGURES) w]
   puts $stream "# Flat timing of parser, mode $mode, corner $corner"
@@ -205,8 +215,8 @@ if {[info exists ::env(FIGURES)] && $::env(FIGURES) ne ""} {
   puts $stream "run\tcorner\t$corner"
   dict for {clock name} $top_reference {
     set pin [get_pins $name]
-    set early [format %.3f [get_property $pin arrival_min_rise]]
-    set late [format %.3f [get_property $pin arrival_max_rise]]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
     puts $stream "reference\t$clock\t$name\t$early\t$late"
   }
   dict for {name values} $figures {
