@@ -769,6 +769,17 @@ to another copy in ``build/spares/src``. The tile's spares start from release
 1.0's routed tile and the top's from release 1.1's routed top, each checked
 against the checksums of that release's databases.
 
+Release 1.3 changes the specification of counter 4, which now counts a header
+beyond the window only where it also ends within the packet (interface
+specification, section Exception counters). The change is one line of the
+result aligner, made as a metal-only ECO on release 1.2's routed top with that
+release's spare cells (section Spare cells). The RTL line and the model, which
+gives either definition of counter 4, are a third patch under ``eco/``, and the
+bench changes are a fourth. All four are applied in order to a copy in
+``build/metal/src``. The frozen RTL, benches and model stay as they are, as do
+the earlier patches, so that make still rebuilds releases 1.0 to 1.2. The tile
+does not change, and its views and sign-off are release 1.2's.
+
 The outlines that the freeze fixes follow from the tile's 62% starting
 utilization, as derived in the section Sizes.
 
@@ -907,6 +918,80 @@ new cell stands and the gaps filled, and the final report, GDS and views. The
 tile's pins and LEF do not change, so no wire at the top moves.
 ``make check-spares`` holds both routed levels to the counts, mix, ties and
 distances of this section.
+
+Release 1.3's fix
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 redefines counter 4 (section RTL freeze) on release 1.2's routed
+top, and the fix uses eight spares of one cluster. In the netlist the old OR
+of the beyond-window flags is an AND4 of stages 4 to 7 and an AND5 of stages
+0 to 3 and the AND4, both of the inverted flags, and it sits beside the return
+register in the west, at the end of the repeater chains that bring each
+stage's flags from the aligned register 260 um to the east. The counter
+register reads the AND5 through an inverter and the gate that adds the valid
+bit. We keep the AND5 and give its five inputs inverted terms of the new
+function. The AND4 is left without a load, and ``structure`` lists it. Every
+input of the fix is taken beside the tree: the true beyond-window flag at the
+inverter ahead of the return register, and the inverted flags where their
+repeater chains end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare (cluster 0)
+     - computes
+     - drives
+   * - ``nand2_3``
+     - NOT(w0 AND NOT p0)
+     - AND5 input E
+   * - ``nand2_4``
+     - NOT(w1 AND NOT p1)
+     - AND5 input B
+   * - ``aoi22_7``
+     - NOT(w2 AND NOT p2 OR w3 AND NOT p3)
+     - AND5 inputs C and D
+   * - ``ao22_9``
+     - w4 AND NOT p4 OR w5 AND NOT p5
+     - ``nor2_5``
+   * - ``inv_0``, ``inv_1``
+     - p6 and p7 from their inverted flags
+     - ``oai22_8``
+   * - ``oai22_8``
+     - w6 AND NOT p6 OR w7 AND NOT p7, from the inverted window flags
+     - ``nor2_5``
+   * - ``nor2_5``
+     - NOT of the two above
+     - AND5 input A, in place of the AND4
+
+Here ``w`` is a stage's beyond-window flag (result bit 2) and ``p`` its
+beyond-packet flag (bit 1). The fix cuts 20 spare inputs from the cluster's
+tie net and moves the AND5's five inputs, and 30 nets change pins: the tie
+net, the 14 flag nets that the spares read (six true window flags and eight
+inverted packet flags), the two inverted window flags that the OAI22 also
+reads, the four that lose an AND5 input, the AND4's output, and seven new
+nets. ``scripts/metal_fix.py`` finds every one of them by query in the start's
+routed netlist and checks each pin's net before it writes the edits.
+
+The spares were chosen by distance and slack. Cluster 0's tie cell stands
+25 um from the tree, and the next clusters are 55 um and more away. A first
+plan with one gate a stage, all reading the return register's true flags,
+left 41 to 60 ps of setup at SS on stages 0 to 3 but missed by 6 and 112 ps on
+stages 4 to 7, because those go through the AND4 as well, and because a weak
+return-register inverter then drives a 25 um branch. Taking stages 4 to 7 past
+the AND4, and giving the two slowest the inverted packet flag through the
+spare inverters, which the strong repeaters drive, left every term with 35 ps
+or more (flow parasitics) before sign-off.
+
+The new wiring keeps to M2 and M3, with the vias that reach them, and every
+changed net keeps its old wiring but for the branch that the router takes off
+a pin that the net lost. Where a branch joins an old net's wiring on a higher
+layer, that layer gets a via and its wire is split there. The flag nets run from
+stacked vias at their pins on M4 to M7, with almost no wire below M4, so the
+branches join them through V3 to V5, and M4 to M6 change at ten, six and six
+places (vias and a split wire). The masks that change are therefore M1 (the
+enclosures of new V1 vias), V1 to V5 and M2 to M6, and those held are M7 to
+M9 with V6 to V8, and every base layer with every cell and filler in its
+place. The sign-off configuration of release 1.3 holds exactly these.
 
 Verification
 ------------
