@@ -24,15 +24,15 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# The own checks judge release 1.2, both levels with their spares, on release
-# 1.1's patched RTL with release 1.2's benches and each level's sign-off
-# parasitics.
+# The own checks judge release 1.3: the tile of release 1.2 with its spares,
+# and the top with release 1.3's metal-only fix on release 1.3's patched RTL
+# and benches, each level with its sign-off parasitics.
 CHECKS_TILE_RESULTS := build/parse_stage/flow/results/asap7/parse_stage/spares
-CHECKS_TOP_RESULTS := build/parser/flow/results/asap7/parser/spares
+CHECKS_TOP_RESULTS := build/parser/flow/results/asap7/parser/metal
 TILE_SIGNOFF := parse_stage_spares
-TOP_SIGNOFF := parser_spares
-XPROP_TOP_DESIGN := build/spares/src/design.json
-XPROP_TOP_BENCH := build/spares/src/tb/parser_xprop_tb.sv
+TOP_SIGNOFF := parser_metal
+XPROP_TOP_DESIGN := build/metal/src/design.json
+XPROP_TOP_BENCH := build/metal/src/tb/parser_xprop_tb.sv
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -51,22 +51,23 @@ TOP_FLOW_INPUTS := build/parser/synth/parser.v $(wildcard flow/parser/*) constra
   $(TILE_RESULTS)/parse_stage_fast.lib
 
 .PHONY: layout-tile layout-top layout-eco layout
-layout: layout-spares
+layout: layout-metal
 layout-tile: build/parse_stage/layout.done
 layout-top: build/parser/layout.done
 layout-eco: build/parser/eco.done
 
-# Each level's stamp holds the commit that its layout run started from, which
+# Each level's stamp holds the commit that its layout run started from, then
+# every file that differed from it as git status --porcelain lists them, which
 # the hand-off manifest names.
 build/parse_stage/layout.done: $(call content_stamp,layout-parse_stage,$(TILE_FLOW_INPUTS))
-	git describe --always --dirty > $@.commit
+	$(PYTHON) scripts/checkout_state.py > $@.commit
 	$(MAKE) pnr-parse_stage
 	mv $@.commit $@ && touch $@
 
 $(TILE_RESULTS)/parse_stage.lef $(TILE_RESULTS)/parse_stage_slow.lib $(TILE_RESULTS)/parse_stage_fast.lib: build/parse_stage/layout.done
 
 build/parser/layout.done: build/parse_stage/layout.done $(call content_stamp,layout-parser,$(TOP_FLOW_INPUTS))
-	git describe --always --dirty > $@.commit
+	$(PYTHON) scripts/checkout_state.py > $@.commit
 	$(MAKE) pnr-parser
 	mv $@.commit $@ && touch $@
 
@@ -108,7 +109,7 @@ build/eco/patch/patch.tcl: build/eco/synth/parser.v scripts/eco_patch.py eco-sta
 
 build/parser/eco.done: $(call content_stamp,layout-eco,build/eco/patch/patch.tcl $(wildcard flow/parser_eco/*) \
   tools/eco.mk eco/release-1.0.sha256)
-	git describe --always --dirty > $@.commit
+	$(PYTHON) scripts/checkout_state.py > $@.commit
 	$(MAKE) pnr-parser-eco
 	mv $@.commit $@ && touch $@
 
@@ -136,6 +137,25 @@ build/spares/src/design.json: $(call content_stamp,spares-source,$(SPARES_SOURCE
 
 include tools/spares.mk
 
+# Sources of release 1.3
+# Counter 4's new definition and its benches, patched over release 1.2's on a
+# third copy. Only the top's design file points into it: the tile stays as
+# release 1.2 built it.
+METAL_PATCHES := $(SPARES_PATCHES) eco/window-counter.patch eco/benches-1.3.patch
+METAL_RUNS := $(SPARES_RUNS) eco/benches-1.3.json
+METAL_SOURCE_INPUTS := $(wildcard rtl/*/*.sv tb/*.sv model/*.py) design.json $(METAL_PATCHES) $(METAL_RUNS)
+
+build/metal/src/design.json: $(call content_stamp,metal-source,$(METAL_SOURCE_INPUTS))
+	rm -rf build/metal/src
+	mkdir -p build/metal/src
+	cp -a rtl tb model build/metal/src/
+	for patch in $(METAL_PATCHES); do patch -p1 -s -d build/metal/src < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = ["build/metal/src/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = ["build/metal/src/" + name for name in design["bench"]["files"]]; \
+	  [design["bench"]["plusargs"].extend(json.load(open(runs))[design["top"]]) for runs in sys.argv[2:]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(METAL_RUNS)
+
 # Spare cells of release 1.2
 # The tile's spares go on release 1.0's routed tile and the top's on release
 # 1.1's routed top, and each level starts only from that release's exact
@@ -159,7 +179,7 @@ build/parse_stage/spares.done: $(call content_stamp,spares-parse_stage,$(SPARES_
   $(wildcard flow/spares/* flow/parse_stage_spares/*) tools/spares.mk eco/release-1.0.sha256)
 	grep ' build/parse_stage/' eco/release-1.0.sha256 | sha256sum --check --quiet || \
 	  { echo "The tile's spares start from release 1.0's routed tile, and this build is not it."; exit 1; }
-	git describe --always --dirty > $@.commit
+	$(PYTHON) scripts/checkout_state.py > $@.commit
 	$(MAKE) pnr-parse_stage-spares
 	cmp $(TILE_RESULTS)/parse_stage.lef $(SPARES_TILE_RESULTS)/parse_stage.lef || \
 	  { echo "The tile's LEF changed with the spares."; exit 1; }
@@ -171,46 +191,116 @@ build/parser/spares.done: $(call content_stamp,spares-parser,$(SPARES_TOP_START)
   $(wildcard flow/spares/* flow/parser_spares/*) tools/spares.mk eco/release-1.1.sha256)
 	sha256sum --check --quiet eco/release-1.1.sha256 || \
 	  { echo "The top's spares start from release 1.1's routed top, and this build is not it."; exit 1; }
-	git describe --always --dirty > $@.commit
+	$(PYTHON) scripts/checkout_state.py > $@.commit
 	$(MAKE) pnr-parser-spares
 	mv $@.commit $@ && touch $@
 
+# Metal-only fix of release 1.3
+# Counter 4's new definition made with the spares of release 1.2's routed top,
+# which the fix starts from only as release 1.2's own rebuilds made it. The
+# tile stays as release 1.2's. The edits are worked out from the start's
+# routed netlist, and only the nets whose pins change are routed again.
+METAL_START := $(SPARES_TOP_RESULTS)/6_final.def $(SPARES_TOP_RESULTS)/6_final.odb $(SPARES_TOP_RESULTS)/6_final.v
+METAL_PATCH := build/metal/patch/patch.tsv
+
+.PHONY: layout-metal metal-start
+layout-metal: build/parser/metal.done
+
+$(METAL_START): build/parser/spares.done
+
+metal-start: build/parser/spares.done
+	sha256sum --check --quiet eco/release-1.2.sha256 || \
+	  { echo "The fix starts from release 1.2's routed top, and this build is not it."; exit 1; }
+
+$(METAL_PATCH): $(call content_stamp,metal-patch,$(METAL_START) scripts/metal_fix.py eco/release-1.2.sha256)
+	$(MAKE) metal-start
+	mkdir -p $(@D)
+	$(PYTHON) scripts/metal_fix.py --netlist $(SPARES_TOP_RESULTS)/6_final.v --def $(SPARES_TOP_RESULTS)/6_final.def \
+	  --patch $@ --table $(@D)/fix.tsv
+
+build/parser/metal.done: $(call content_stamp,layout-metal,$(METAL_PATCH) $(wildcard flow/metal/* flow/parser_metal/*) \
+  scripts/splice_routes.py tools/metal.mk tools/metal_route.tcl eco/release-1.2.sha256)
+	$(MAKE) metal-start
+	$(PYTHON) scripts/checkout_state.py > $@.commit
+	$(MAKE) pnr-parser-metal
+	mv $@.commit $@ && touch $@
+
+include tools/metal.mk
+
 # Spare cells against the plan, section Spare cells: count, mix, ties, open
-# outputs and the largest distance from a logic cell to a cluster
+# outputs and the largest distance from a logic cell to a cluster. A level
+# with a metal fix is held to the number of spares that the fix wires into
+# logic, each input of a used spare on logic or its own tie, and every unused
+# spare as placed. The top reads the tile's LEF, so that a tile pin counts as
+# a driver.
 SPARES_FULL := INVx2 INVx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1 SDFHx1 SDFHx1
 SPARES_SMALL := INVx2 NAND2x1 NOR2x1 AOI22x1 AO22x1 SDFHx1
 SPARES_TILE_PLAN := --clusters 32 --mix "small=$(SPARES_SMALL)" --max-cells 392 --max-distance 20
-SPARES_TOP_PLAN := --clusters 12 --max-cells 168 --max-distance 52
+SPARES_TOP_PLAN := --clusters 12 --max-cells 168 --max-distance 52 --lef $(SPARES_TILE_RESULTS)/parse_stage.lef
 spares_check = $(PYTHON) scripts/check_spares.py $(1) --lef-dir $(KIT_LEF) --tie TIELOx1_ASAP7_75t_L \
   --suffix _ASAP7_75t_L --mix "full=$(SPARES_FULL)" $(2)
 
-.PHONY: check-spares check-spares-fault
+# Release 1.3's fix uses eight spares of one cluster (plan, section Spare
+# cells).
+SPARES_METAL_DEF := $(METAL_RESULTS)/6_final.def
+SPARES_METAL_USED := 8
+
+.PHONY: check-spares check-spares-metal check-spares-fault
 check-spares:
 	$(call spares_check,$(SPARES_TILE_RESULTS)/6_final.def,$(SPARES_TILE_PLAN))
 	$(call spares_check,$(SPARES_TOP_RESULTS)/6_final.def,$(SPARES_TOP_PLAN))
 
-# Negative tests: a spare NAND2 swapped for a larger one, and the top's start
-# with one coordinate changed, which the start guard must refuse
+check-spares-metal:
+	$(call spares_check,$(SPARES_METAL_DEF),$(SPARES_TOP_PLAN) --used $(SPARES_METAL_USED))
+
+# Negative tests on copies of the tile: a spare NAND2 swapped for a larger
+# one, a spare input taken off its tie, a spare inverter driving logic with
+# its input still tied, and a fix of two spares that lost one spare's output;
+# and the starts of release 1.2's spares and release 1.3's fix with one
+# coordinate changed, which their start guards must refuse. The fix of two
+# spares must pass before its output is cut.
+SPARES_FAULTS := build/checks/spares_fault
+spares_fault = if $(call spares_check,$(SPARES_FAULTS)/$(1).def,$(SPARES_TILE_PLAN) $(2)) > $(SPARES_FAULTS)/$(1).log 2>&1; then \
+  echo "FAIL  the spare check passed $(3)"; exit 1; fi; \
+  grep -m1 '$(4)' $(SPARES_FAULTS)/$(1).log && echo "pass  the spare check failed on $(3)"
 check-spares-fault:
-	mkdir -p build/checks/spares_fault
-	$(PYTHON) scripts/plant_fault.py $(SPARES_TILE_RESULTS)/6_final.def build/checks/spares_fault/6_final.def \
+	mkdir -p $(SPARES_FAULTS)
+	$(PYTHON) scripts/plant_fault.py $(SPARES_TILE_RESULTS)/6_final.def $(SPARES_FAULTS)/6_final.def \
 	  '^( *- spare_\S+_nand2_\S+ )NAND2x1_ASAP7_75t_L' '\g<1>NAND2x2_ASAP7_75t_L'
-	@if $(call spares_check,build/checks/spares_fault/6_final.def,$(SPARES_TILE_PLAN)) \
-	  > build/checks/spares_fault/check.log 2>&1; then echo "FAIL  the spare check passed a changed mix"; exit 1; fi
-	@grep -m1 '^FAIL' build/checks/spares_fault/check.log && echo "pass  the spare check failed on the changed mix"
-	$(PYTHON) scripts/plant_fault.py $(ECO_RESULTS)/6_final.def build/checks/spares_fault/start.def \
+	@$(call spares_fault,6_final,,a changed mix,^FAIL  cluster [0-9]*: content)
+	$(PYTHON) scripts/plant_fault.py $(SPARES_TILE_RESULTS)/6_final.def $(SPARES_FAULTS)/floating.def \
+	  '^(.*?)\( spare_\S+_nand2_\S+ A \) ?' '\g<1>'
+	@$(call spares_fault,floating,,a floating spare input,^FAIL  spare_\S*/A: floats)
+	$(PYTHON) scripts/use_spare.py $(SPARES_TILE_RESULTS)/6_final.def $(SPARES_FAULTS)/tied.def \
+	  --lef-dir $(KIT_LEF) --spare spare_00_inv_0
+	@$(call spares_fault,tied,--used 1,a used spare with every input tied,^FAIL  spare_00_inv_0: used with every input tied)
+	$(PYTHON) scripts/use_spare.py $(SPARES_TILE_RESULTS)/6_final.def $(SPARES_FAULTS)/fix.def \
+	  --lef-dir $(KIT_LEF) --spare spare_00_inv_0:A --spare spare_00_nand2_3:A,B
+	$(call spares_check,$(SPARES_FAULTS)/fix.def,$(SPARES_TILE_PLAN) --used 2)
+	$(PYTHON) scripts/plant_fault.py $(SPARES_FAULTS)/fix.def $(SPARES_FAULTS)/lost.def \
+	  '^( *- spare_00_nand2_3_output )\( spare_00_nand2_3 Y \) ' '\g<1>'
+	@$(call spares_fault,lost,--used 2,a fix that lost a spare's output,^FAIL  1 of the spares used)
+	$(PYTHON) scripts/plant_fault.py $(ECO_RESULTS)/6_final.def $(SPARES_FAULTS)/start.def \
 	  '^(DIEAREA \( 0 0 \) \( )(\d+)' '\g<1>1\2'
-	sed 's| $(ECO_RESULTS)/6_final.def$$| build/checks/spares_fault/start.def|' eco/release-1.1.sha256 \
-	  > build/checks/spares_fault/release-1.1.sha256
-	@if sha256sum --check --quiet build/checks/spares_fault/release-1.1.sha256 2>/dev/null; then \
+	sed 's| $(ECO_RESULTS)/6_final.def$$| $(SPARES_FAULTS)/start.def|' eco/release-1.1.sha256 \
+	  > $(SPARES_FAULTS)/release-1.1.sha256
+	@if sha256sum --check --quiet $(SPARES_FAULTS)/release-1.1.sha256 2>/dev/null; then \
 	  echo "FAIL  the start guard passed a changed start"; exit 1; fi
 	@echo "pass  the start guard refused the changed start"
+	$(PYTHON) scripts/plant_fault.py $(SPARES_TOP_RESULTS)/6_final.def $(SPARES_FAULTS)/metal_start.def \
+	  '^(DIEAREA \( 0 0 \) \( )(\d+)' '\g<1>1\2'
+	sed 's| $(SPARES_TOP_RESULTS)/6_final.def$$| $(SPARES_FAULTS)/metal_start.def|' eco/release-1.2.sha256 \
+	  > $(SPARES_FAULTS)/release-1.2.sha256
+	@if sha256sum --check --quiet $(SPARES_FAULTS)/release-1.2.sha256 2>/dev/null; then \
+	  echo "FAIL  the fix's start guard passed a changed start"; exit 1; fi
+	@echo "pass  the fix's start guard refused the changed start"
 
-# Margins of release 1.2 against release 1.1's: the flat check's splitter port
-# groups and registers in both modes, and the tile clock step, read from the
-# own checks' last results (make check-flat-timing check-level-figures), with
-# the scan chains traced in both releases' netlists
-MARGIN_BARS := eco/release-1.1-margins.tsv
+# Margins of the release against the release before it: the flat check's
+# splitter port groups and registers in both modes, and the tile clock step,
+# read from the own checks' last results (make check-flat-timing
+# check-level-figures), with the scan chains traced in both releases'
+# netlists. Figures are compared as the tables hold them, without rounding.
+MARGIN_BARS := eco/release-1.2-margins.tsv
 margins = $(PYTHON) scripts/check_margins.py $(MARGIN_BARS) --flat $(1) --figures $(CHECKS_DIR)/figures
 .PHONY: check-margins check-margins-fault
 check-margins:
@@ -218,25 +308,33 @@ check-margins:
 	rm -rf $(CHECKS_DIR)/margins && mkdir -p $(CHECKS_DIR)/margins
 	$(PYTHON) scripts/scan_tables.py parse_stage $(TILE_RESULTS) $(CHECKS_DIR)/margins/tile_start --run start
 	$(PYTHON) scripts/scan_tables.py parse_stage $(SPARES_TILE_RESULTS) $(CHECKS_DIR)/margins/tile_spares --run start
-	$(PYTHON) scripts/scan_tables.py parser $(ECO_RESULTS) $(CHECKS_DIR)/margins/top_start \
-	  --tile-results $(TILE_RESULTS) --run start
-	$(PYTHON) scripts/scan_tables.py parser $(SPARES_TOP_RESULTS) $(CHECKS_DIR)/margins/top_spares \
+	$(PYTHON) scripts/scan_tables.py parser $(SPARES_TOP_RESULTS) $(CHECKS_DIR)/margins/top_start \
+	  --tile-results $(SPARES_TILE_RESULTS) --run start
+	$(PYTHON) scripts/scan_tables.py parser $(METAL_RESULTS) $(CHECKS_DIR)/margins/top_spares \
 	  --tile-results $(SPARES_TILE_RESULTS) --run start
 	diff -r $(CHECKS_DIR)/margins/tile_start $(CHECKS_DIR)/margins/tile_spares
 	diff -r $(CHECKS_DIR)/margins/top_start $(CHECKS_DIR)/margins/top_spares
-	@echo "pass  scan chains of both levels as in release 1.1"
+	@echo "pass  scan chains of the tile as in release 1.1 and of the top as in release 1.2"
 
-# Negative test: register-to-register setup at SS 0.2 ps under its bar
+# Negative tests: register-to-register setup at SS planted 0.101 ps under its
+# bar must fail, and 0.099 ps under it must pass. The planted figure is the bar
+# less the step, computed in decimal so that nothing rounds it.
+margin_plant = rm -rf $(2) && mkdir -p $(2) && cp -p $(CHECKS_DIR)/flat_timing/*.tsv $(2)/ && \
+  figure=$$($(PYTHON) -c 'import csv, decimal, sys; \
+    print(next(decimal.Decimal(row[5]) - decimal.Decimal(sys.argv[2]) for row in csv.reader(open(sys.argv[1]), delimiter="\t") \
+      if row[:5] == ["flat", "func", "slow", "register to register", "setup"]))' $(MARGIN_BARS) $(1)) && \
+  $(PYTHON) scripts/plant_fault.py $(CHECKS_DIR)/flat_timing/func_slow.tsv $(2)/func_slow.tsv \
+    '^(path\tregister to register\t)[-+0-9.eE]+' "\g<1>$$figure"
 check-margins-fault:
-	rm -rf $(CHECKS_DIR)/margins_fault && mkdir -p $(CHECKS_DIR)/margins_fault
-	cp -p $(CHECKS_DIR)/flat_timing/*.tsv $(CHECKS_DIR)/margins_fault/
-	bar=$$(awk -F'\t' '$$1 == "flat" && $$2 == "func" && $$3 == "slow" && $$4 == "register to register" {print $$6 - 0.2}' \
-	  $(MARGIN_BARS)); $(PYTHON) scripts/plant_fault.py $(CHECKS_DIR)/flat_timing/func_slow.tsv \
-	  $(CHECKS_DIR)/margins_fault/func_slow.tsv '^(path\tregister to register\t)[-0-9.]+' "\g<1>$$bar"
-	@if $(call margins,$(CHECKS_DIR)/margins_fault) > $(CHECKS_DIR)/margins_fault/check.log 2>&1; then \
-	  echo "FAIL  the margin check passed a thinner margin"; exit 1; fi
-	@grep '^FAIL  register to register  *func  slow' $(CHECKS_DIR)/margins_fault/check.log \
-	  && echo "pass  the margin check failed on the thinner margin"
+	$(call margin_plant,0.101,$(CHECKS_DIR)/margins_fault/under)
+	@if $(call margins,$(CHECKS_DIR)/margins_fault/under) > $(CHECKS_DIR)/margins_fault/under/check.log 2>&1; then \
+	  echo "FAIL  the margin check passed a figure 0.101 ps under its bar"; exit 1; fi
+	@grep '^FAIL  register to register  *func  slow' $(CHECKS_DIR)/margins_fault/under/check.log \
+	  && echo "pass  the margin check failed on the figure 0.101 ps under its bar"
+	$(call margin_plant,0.099,$(CHECKS_DIR)/margins_fault/within)
+	@$(call margins,$(CHECKS_DIR)/margins_fault/within) > $(CHECKS_DIR)/margins_fault/within/check.log 2>&1; \
+	  grep '^pass  register to register  *func  slow' $(CHECKS_DIR)/margins_fault/within/check.log \
+	  && echo "pass  the margin check passed the figure 0.099 ps under its bar"
 
 # Hand-off views
 # The IR reports come from the last sign-off run of each level, and the
@@ -254,7 +352,7 @@ SIGNOFF_RESULTS := build/signoff
 HANDOFF_RESULTS_parse_stage ?= $(CHECKS_TILE_RESULTS)
 HANDOFF_RESULTS_parser ?= $(CHECKS_TOP_RESULTS)
 HANDOFF_STAMP_parse_stage ?= build/parse_stage/spares.done
-HANDOFF_STAMP_parser ?= build/parser/spares.done
+HANDOFF_STAMP_parser ?= build/parser/metal.done
 HANDOFF_SIGNOFF_parse_stage ?= $(TILE_SIGNOFF)
 HANDOFF_SIGNOFF_parser ?= $(TOP_SIGNOFF)
 HANDOFF_FEED_POINTS ?= signoff/$(TOP_SIGNOFF).toml
@@ -266,8 +364,10 @@ handoff: layout
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --levels $(HANDOFF_LEVELS) --nets $(HANDOFF_NETS) \
 	  $(foreach level,$(HANDOFF_LEVELS),--stamp $(level)=$(HANDOFF_STAMP_$(level))) --bumps parser
 
-# The commit in a level's layout stamp, for the headers of the written views
-handoff_run = $$(commit=$$(cat $(HANDOFF_STAMP_$(1))) && echo $${commit:+commit $$commit})
+# The commit in a level's layout stamp, with the count of files that differed
+# from it, for the headers of the written views
+handoff_run = $$(stamp=$(HANDOFF_STAMP_$(1)); commit=$$(head -n 1 $$stamp); changed=$$(tail -n +2 $$stamp | grep -c .); \
+  echo $${commit:+commit $$commit$$(test $$changed -eq 0 || echo " with $$changed changed files")})
 
 # Views of one level
 # Each constraints file is also written plain for every corner, with the
@@ -378,7 +478,9 @@ check-handoff:
 # comparison with the flat check on the same file with the result outputs'
 # budget taken without the reference arrival, the scan tables on a chain
 # whose first scan input is tied low, the bump map on a feed point moved off
-# its strap, and the manifest on a hand-off with a view missing.
+# its strap, the manifest on a hand-off with a view missing, and the manifest
+# written in a clone of the commit with README.md changed after it, which it
+# must list.
 check-handoff-fault:
 	mkdir -p $(HANDOFF_LOGS)/fault
 	@if LEVEL=parse_stage CORNER=slow NETLIST=$(HANDOFF)/parse_stage/parse_stage.v SDC=constraints/parse_stage_func.sdc \
@@ -426,11 +528,25 @@ check-handoff-fault:
 	  > $(HANDOFF_LOGS)/fault/manifest.log 2>&1; then echo "FAIL  the manifest passed a missing view"; exit 1; fi
 	@grep '^missing  $(lastword $(HANDOFF_LEVELS))/scan/$(lastword $(HANDOFF_LEVELS))_scan.def' $(HANDOFF_LOGS)/fault/manifest.log \
 	  && echo "pass  the manifest failed on the missing view"
+	rm -rf $(HANDOFF_LOGS)/fault/checkout $(HANDOFF_LOGS)/fault/changed
+	git clone -q --shared . $(HANDOFF_LOGS)/fault/checkout
+	echo "A line added after the commit" >> $(HANDOFF_LOGS)/fault/checkout/README.md
+	cp -al $(HANDOFF) $(HANDOFF_LOGS)/fault/changed
+	cd $(HANDOFF_LOGS)/fault/checkout && $(PYTHON) $(abspath scripts/handoff_manifest.py) $(abspath $(HANDOFF_LOGS)/fault/changed) \
+	  --levels $(HANDOFF_LEVELS) --nets $(HANDOFF_NETS) \
+	  $(foreach level,$(HANDOFF_LEVELS),--stamp $(level)=$(abspath $(HANDOFF_STAMP_$(level)))) --bumps parser \
+	  > $(abspath $(HANDOFF_LOGS)/fault/changed.log) 2>&1
+	@grep -x '# checkout [0-9a-f]\{40\}, 1 file differs from it' $(HANDOFF_LOGS)/fault/changed/MANIFEST.tsv \
+	  && grep -x '#    M README.md' $(HANDOFF_LOGS)/fault/changed/MANIFEST.tsv \
+	  && echo "pass  the manifest listed the file changed after the commit" \
+	  || { echo "FAIL  the manifest did not list README.md, changed after the commit"; exit 1; }
 
-# Reference model, as frozen for release 1.0 and as patched for release 1.1
-model-test: build/eco/src/design.json
+# Reference model, as frozen for release 1.0 and as patched for releases 1.1
+# and 1.3 (release 1.2 has 1.1's)
+model-test: build/eco/src/design.json build/metal/src/design.json
 	$(PYTHON) -m pytest -q model
 	cd build/eco/src && $(PYTHON) -m pytest -q model
+	cd build/metal/src && $(PYTHON) -m pytest -q model
 
 # Floorplan and scan targets of the placed levels
 check-floorplan-tile:
@@ -453,8 +569,11 @@ review-tile:
 	$(PYTHON) scripts/tile_regions.py $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/5_1_grt.routing.csv
 
 # Layout pictures of both routed levels for the documents, without the
-# supply straps, and of the ECO's region with the patch's cells highlighted,
-# drawn by OpenROAD's GUI from the final DEF and reduced to 64 colours.
+# supply straps, of the ECO's region with the patch's cells highlighted, and
+# of release 1.3's fix with its spares, the AND gates of counter 4's tree and
+# the changed nets, drawn by OpenROAD's GUI from the final DEF and reduced to
+# 64 colours.
+METAL_PICTURE_GATES := u_aligner._08057_ u_aligner._08056_
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_final.def PICTURE_LEFS="$(3)" PICTURE_WIDTH=$(4) \
   PICTURE_PNG=$(2) $(OPENROAD) -exit scripts/layout_picture.tcl > $(2:.png=.log) 2>&1 || { tail $(2:.png=.log); exit 1; }; \
   convert $(2) -colors 64 $(2)
@@ -466,7 +585,14 @@ pictures:
 	$(PYTHON) scripts/spares_picture.py $(CHECKS_TILE_RESULTS)/6_final.def build/pictures/parse_stage_spares.png \
 	  --lef-dir $(KIT_LEF) --small $(SPARES_SMALL) --pixels-per-um 5 --title "Tile spares, release 1.2"
 	$(PYTHON) scripts/spares_picture.py $(CHECKS_TOP_RESULTS)/6_final.def build/pictures/parser_spares.png \
-	  --lef-dir $(KIT_LEF) --lef $(TILE_RESULTS)/parse_stage.lef --pixels-per-um 2.5 --title "Top spares, release 1.2"
+	  --lef-dir $(KIT_LEF) --lef $(TILE_RESULTS)/parse_stage.lef --pixels-per-um 2.5 --title "Top spares, release 1.3"
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_RESULTS)/6_final.def PICTURE_LEFS=$(TILE_RESULTS)/parse_stage.lef \
+	  PICTURE_NETS=$(METAL_RESULTS)/7_changed_nets.txt PICTURE_GATES="$(METAL_PICTURE_GATES)" \
+	  PICTURE_SPARES="$$(grep -v '^#' $(dir $(METAL_PATCH))fix.tsv | tail -n +2 | cut -f1 | tr '\n' ' ')" \
+	  PICTURE_PNG=build/pictures/parser_fix_region.png $(OPENROAD) -exit scripts/fix_picture.tcl \
+	  > build/pictures/parser_fix_region.log 2>&1 || { tail build/pictures/parser_fix_region.log; exit 1; }
+	grep 'cells and' build/pictures/parser_fix_region.log
+	convert build/pictures/parser_fix_region.png -colors 64 build/pictures/parser_fix_region.png
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECKS_TOP_RESULTS)/6_final.def PICTURE_LEFS=$(TILE_RESULTS)/parse_stage.lef \
 	  PICTURE_PREFIX=eco_ PICTURE_PNG=build/pictures/parser_eco_region.png $(OPENROAD) -exit scripts/eco_picture.tcl \
 	  > build/pictures/parser_eco_region.log 2>&1 || { tail build/pictures/parser_eco_region.log; exit 1; }
@@ -482,9 +608,10 @@ SIGNOFF_LEVELS := $(TILE_SIGNOFF) $(TOP_SIGNOFF)
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record
 
-signoff: layout build/spares/src/design.json
+signoff: layout build/spares/src/design.json build/metal/src/design.json build/metal/synth/parser.v
 	$(MAKE) -j1 -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan check-scan-shift check-xprop \
-	  check-flat-timing check-level-figures check-margins check-margins-fault check-spares check-spares-fault; \
+	  check-flat-timing check-level-figures check-margins check-margins-fault check-spares check-spares-metal \
+	  check-spares-fault; \
 	  status=$$?; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
@@ -492,13 +619,13 @@ signoff: layout build/spares/src/design.json
 
 # Continuous integration: the README's test command
 # The function checks need neither synthesis nor layout, so they run beside
-# the flow in a second lane of make -j2. Sign-off takes six cores and the flow
-# four, so two lanes fit the machine. The top's layout and checks follow the
-# tile's layout in one lane, and the tile's checks take the other lane once
-# the function checks are done. Nested makes run -j1 to keep the flow's
-# stages in sequence. Each step writes its own log under build/ci, and a
-# failing step prints its log.
+# the flow in a lane of their own. Once the tile is laid out, its checks take
+# a third lane while the top's layouts and checks go on in the second. Two
+# sign-off runs of five cores and the flow's four fit the machine. Nested
+# makes run -j1 to keep the flow's stages in sequence. Each step writes its
+# own log under build/ci, and a failing step prints its log.
 CI_OUT := build/ci
+CI_CORES := 5
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_TILE_LAYOUT_CHECKS := constrained,sdc,grid,routing,slack,frozen
 CI_TOP_LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack,frozen
@@ -509,34 +636,34 @@ ci_step = @mkdir -p $(CI_OUT); start=$$SECONDS; \
 .PHONY: ci-function ci-flow ci-top ci-tile-checks
 ci:
 	rm -f $(CI_OUT)/*.log
-	$(MAKE) --no-print-directory build/eco/src/design.json build/spares/src/design.json
-	$(MAKE) --no-print-directory -k -j2 ci-function ci-top ci-tile-checks
+	$(MAKE) --no-print-directory build/eco/src/design.json build/spares/src/design.json build/metal/src/design.json
+	$(MAKE) --no-print-directory -k -j3 ci-function ci-top ci-tile-checks
 
 ci-function:
 	$(call ci_step,model_test,$(MAKE) -j1 model-test)
 	$(call ci_step,tile_function,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --only $(CI_FUNCTION_CHECKS) \
-	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_function)
+	  -j $(CI_CORES) --out $(CI_OUT)/tile_function)
 	$(call ci_step,top_function,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_FUNCTION_CHECKS) \
-	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function)
+	  -j $(CI_CORES) --out $(CI_OUT)/top_function)
 
 ci-flow:
-	$(call ci_step,synth,$(MAKE) -j1 synth eqcheck eqcheck-eco)
+	$(call ci_step,synth,$(MAKE) -j1 synth eqcheck eqcheck-eco eqcheck-metal)
 	$(call ci_step,tile_flow,$(MAKE) -j1 layout-spares-tile)
 
 ci-top: ci-flow
-	$(call ci_step,top_flow,$(MAKE) -j1 layout-spares)
-	$(call ci_step,top_early,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --early $(SPARES_TOP_RESULTS)/7_2_ties.def \
-	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_early)
+	$(call ci_step,top_flow,$(MAKE) -j1 layout-metal)
+	$(call ci_step,top_early,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --early $(METAL_RESULTS)/7_1_reconnect.def \
+	  -j $(CI_CORES) --out $(CI_OUT)/top_early)
 	$(call ci_step,top_layout,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_TOP_LAYOUT_CHECKS) \
-	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_layout)
-	$(call ci_step,top_routed,$(MAKE) -j1 eqcheck-routed-spares check-floorplan-top check-spares)
+	  -j $(CI_CORES) --out $(CI_OUT)/top_layout)
+	$(call ci_step,top_routed,$(MAKE) -j1 eqcheck-routed-metal check-floorplan-top check-spares check-spares-metal)
 
 ci-tile-checks: ci-flow
 	$(call ci_step,tile_early,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --early $(SPARES_TILE_RESULTS)/7_2_ties.def \
-	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_early)
+	  -j $(CI_CORES) --out $(CI_OUT)/tile_early)
 	$(call ci_step,tile_layout,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --only $(CI_TILE_LAYOUT_CHECKS) \
-	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_layout)
-	$(call ci_step,tile_routed,$(MAKE) -j1 check-floorplan-tile)
+	  -j $(CI_CORES) --out $(CI_OUT)/tile_layout)
+	$(call ci_step,tile_routed,$(MAKE) -j1 eqcheck-routed-spares-tile check-floorplan-tile)
 
 test: ci
 
@@ -552,12 +679,12 @@ check-floorplan-fault:
 
 # Lost-reset mutants: each clock gate without its reset term, on a copy of
 # the RTL, must fail one of the benches that cover resets behind gates.
-# They run on release 1.2's copy of the RTL and benches unless told otherwise.
-RESET_MUTANTS_RTL ?= build/spares/src/rtl
-RESET_MUTANTS_DESIGN ?= build/spares/src/design.json
+# They run on release 1.3's copy of the RTL and benches unless told otherwise.
+RESET_MUTANTS_RTL ?= build/metal/src/rtl
+RESET_MUTANTS_DESIGN ?= build/metal/src/design.json
 RESET_MUTANTS_OUT ?= build/checks/reset_mutants
 .PHONY: check-reset-mutants
-check-reset-mutants: $(CELL_MODELS) build/spares/src/design.json
+check-reset-mutants: $(CELL_MODELS) build/metal/src/design.json
 	$(PYTHON) scripts/reset_mutants.py --rtl $(RESET_MUTANTS_RTL) --top-design $(RESET_MUTANTS_DESIGN) \
 	  --out $(RESET_MUTANTS_OUT) --make "$(MAKE)"
 

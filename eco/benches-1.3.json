@@ -1,0 +1,4 @@
+{
+  "parse_stage": [],
+  "parser": ["+test=window_counter +seed=11"]
+}
