@@ -133,3 +133,23 @@ layout run by its run record.
      - moderate
      - Checksums of release 1.1's routed top and patched netlist from two clean rebuilds that agree, checked before the top's stages run. The new make rules stand in an include of their own.
      - The start guard, which ``make check-spares-fault`` shows refusing a changed start, and the record of the two rebuilds (run record Release 1.2: spare cells on both levels).
+   * - 22
+     - Counter 4 counted a header beyond the window in any stage. In a packet of up to 128 bytes such a header also ends beyond the packet, and once a header has left the window the later stages parse wrapped bytes, so the flags of different stages cannot be combined.
+     - moderate
+     - From release 1.3 counter 4 counts a stage whose result has bit 2 set and bit 1 clear, the two flags paired within one stage (interface specification, section Exception counters), as a metal-only fix with the top's spares.
+     - Top bench ``window_counter`` (short packets with a header past byte 128, long packets parsed past the window within the packet, the 150-byte case with a later stage flagging wrapped bytes, several stages at once, saturation and reads), which fails on release 1.2's RTL; the model's tests of both definitions; ``equiv`` of the fixed top against the synthesized 1.3 RTL (run record Release 1.3: counter 4 as a metal-only fix).
+   * - 23
+     - The margin check compared figures at the 0.1 ps that the flat check prints, so a 5.851 ps hold passed against a 6.047 ps bar.
+     - moderate
+     - The flat check writes its slacks unrounded, release 1.2's bars hold them as written, and a figure fails when it is below its bar less 0.1 ps, without rounding.
+     - ``make check-margins-fault``: a register figure 0.101 ps under its bar fails and one 0.099 ps under passes; ``make check-margins`` on release 1.3 (run record Release 1.3: counter 4 as a metal-only fix).
+   * - 24
+     - A spare-cell check of counts, mix and ties alone passes a fix that leaves a spare input floating, or a used spare whose inputs are all still tied, whose output is then a constant driving logic.
+     - moderate
+     - The check judges each spare pin: no input floats, a used spare's inputs are on logic or its own tie and never all tied, unused spares keep every input tied and their outputs open, and the level has exactly the fix's number of used spares.
+     - ``make check-spares-fault`` with a floating input, a used spare with every input tied and a fix that lost a spare's output, and ``make check-spares-metal`` on release 1.3's top.
+   * - 25
+     - CI took 35.5 minutes at release 1.2 against the requirements' aim of 30, because the tile's layout checks waited for the function checks in a run of two lanes.
+     - minor
+     - Three lanes: the tile's checks start once the tile is laid out, beside the function checks and the top's layouts.
+     - CI of release 1.3 from a clean clone (run record Release 1.3: counter 4 as a metal-only fix).

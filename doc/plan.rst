@@ -929,8 +929,11 @@ of the beyond-window flags is an AND4 of stages 4 to 7 and an AND5 of stages
 register in the west, at the end of the repeater chains that bring each
 stage's flags from the aligned register 260 um to the east. The counter
 register reads the AND5 through an inverter and the gate that adds the valid
-bit. We keep the AND5 and give its five inputs inverted terms of the new
-function. The AND4 is left without a load, and ``structure`` lists it. Every
+bit. We keep the AND5 (``u_aligner._08057_``) and give its five inputs
+inverted terms of the new function. The AND4 (``u_aligner._08056_``) is left
+on its inputs without a load. ``structure`` does not count an unloaded output,
+so the top's sign-off configuration names it in a comment rather than an
+entry. Every
 input of the fix is taken beside the tree: the true beyond-window flag at the
 inverter ahead of the return register, and the inverted flags where their
 repeater chains end.
