@@ -33,7 +33,7 @@ def main():
     args = parser.parse_args()
 
     sizes, _ = read_lef([args.lef_dir / name for name in CELL_LEFS] + args.lef)
-    components, _ = read_def(args.def_file)
+    components, _, _ = read_def(args.def_file)
     die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", args.def_file.read_text())
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", args.def_file.read_text()).group(1))
     width_um = int(die.group(3)) / scale
