@@ -75,6 +75,26 @@ parser_eco,synth_cells,10510
 parser_eco,throughput_gpps,1.47493
 parser_eco,timed_endpoints,37308
 parser_eco,wire_length_um,247581
+parser_metal,bench_cycles,16427
+parser_metal,bench_latency_cycles,43
+parser_metal,bench_packets_per_cycle,1
+parser_metal,bench_workload_end_ns,18711.1
+parser_metal,bench_workload_start_ns,7573.6
+parser_metal,cell_area_um2,2659.03
+parser_metal,core_area_um2,115696
+parser_metal,die_area_um2,118518
+parser_metal,die_aspect,2
+parser_metal,excepted_endpoints,1676
+parser_metal,exceptions,15
+parser_metal,hold_slack_ns,0.004142
+parser_metal,max_delays_ns,16.712
+parser_metal,period_ns,0.678
+parser_metal,power_mw,236.783
+parser_metal,setup_slack_ns,0.0069
+parser_metal,synth_cells,10520
+parser_metal,throughput_gpps,1.47493
+parser_metal,timed_endpoints,37308
+parser_metal,wire_length_um,248100
 parser_spares,bench_cycles,16427
 parser_spares,bench_latency_cycles,43
 parser_spares,bench_packets_per_cycle,1
