@@ -152,4 +152,4 @@ layout run by its run record.
      - CI took 35.5 minutes at release 1.2 against the requirements' aim of 30, because the tile's layout checks waited for the function checks in a run of two lanes.
      - minor
      - Three lanes: the tile's checks start once the tile is laid out, beside the function checks and the top's layouts.
-     - CI of release 1.3 from a clean clone (run record Release 1.3: counter 4 as a metal-only fix).
+     - CI of release 1.3 from a clean clone with an empty HOME: 22.8 minutes, the function checks' lane the longest (run record Release 1.3: counter 4 as a metal-only fix).

@@ -8,26 +8,38 @@ splitter interface and ``clk`` are on the west edge, and the register ring,
 resets, scan and test pins are on the south edge. The block draws its supply
 from bumps over its whole outline, on M8 and M9.
 
-Both levels are signed off, as release 1.2. Tile run 22 is release 1.0's
-tile run 21 with 392 spare and tie cells. Top run 20 is release 1.1's top run
-19 with 168 spare and tie cells, and top run 19 is the ECO on release 1.0's
+Both levels are signed off, as release 1.3. Tile run 22 is release 1.2's
+tile: release 1.0's tile run 21 with 392 spare and tie cells, and its views
+are those of release 1.2. Top run 21 is release 1.2's top run 20 with counter
+4's new definition made in the metal layers alone: eight of its spare gates
+wired into the counter's logic, every cell, filler and tile where it stood,
+and M7 to M9 with their vias unchanged. Top run 20 holds 168 spare and tie
+cells on release 1.1's top run 19, and top run 19 is the ECO on release 1.0's
 top run 17 in which the exception counters saturate instead of wrapping (run
-records Release 1.2: spare cells on both levels, and Release 1.1: saturating
-counters as an ECO). ``make signoff`` from a clean checkout of commit
-``06d8420`` rebuilt release 1.0, applied release 1.1's ECO and
-release 1.2's spares, and gave SIGNOFF PASS at both levels, and every check
-of the project's own passed. Every figure below names the run, script or file
-that it comes from. The spares change no function, pin, outline, clock tree
-or start cell, which sign-off's ``frozen`` check confirms at both levels.
-Outside release 1.1's patch among the counters and the spares, the floorplan,
-pins, bumps, grid, placement and clock tree of top run 20 are those of top
-run 17, which took them from top run 7. Where the views handed over differ
-from this note, the views stand.
+records Release 1.3: counter 4 as a metal-only fix, Release 1.2: spare cells
+on both levels, and Release 1.1: saturating counters as an ECO).
+``make signoff`` from a clean checkout of commit ``512d6c4`` rebuilt
+release 1.0, applied release 1.1's ECO, release 1.2's spares and release 1.3's
+fix, and gave SIGNOFF PASS at both levels, and every check of the project's
+own passed. Every figure below names the run, script or file that it comes
+from. The fix changes no pin, outline, clock tree or cell placement, which
+sign-off's ``frozen`` check confirms. Outside release 1.1's patch among the
+counters, the spares and release 1.3's fix, the floorplan, pins, bumps, grid,
+placement and clock tree of top run 21 are those of top run 17, which took
+them from top run 7. Where the views handed over differ from this note, the
+views stand.
+
+What changes for the host in release 1.3 is the meaning of counter 4 (section
+Reading a counter). The top's views are new: ``parser.gds``, ``parser.odb``,
+``parser.v``, ``parser.spef`` and the timing models carry the fix, and
+``parser.lef`` and the pins are as in release 1.2. The tile's views are
+release 1.2's, unchanged.
 
 The spares are for chip integration to know about only when a late fix comes:
 a fix rewires them in the metal layers, with the tie cut from the inputs that
 it uses, and the spare flops' clock pins joined to the nearest clock leaf.
-The plan, section Spare cells, gives their mix and places.
+Release 1.3's fix used eight spare gates of the top's cluster 0; the plan,
+section Spare cells, gives their mix and places and the fix as carried out.
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +55,10 @@ The plan, section Spare cells, gives their mix and places.
      - tile run 22
    * - cells of the top's own netlist
      - 17,189, of which 168 are spare and tie cells
-     - level-figures check (``scripts/level_figures.tcl``), top run 20
+     - level-figures check (``scripts/level_figures.tcl``), top run 21
    * - cells of the whole block, tiles included
      - 330,405, of which 3,304 are spare and tie cells
-     - level-figures check, top run 20
+     - level-figures check, top run 21
    * - signal routing layers
      - up to M7 at the top, up to M6 in a tile
      - ``MAX_ROUTING_LAYER`` of each level's ``config.mk``, ``signoff/*.limits.toml``
@@ -267,23 +279,27 @@ the block's own tree, carry it in their arcs.
    * - slow (SS, 0.63 V, 100 C)
      - 407 ps
      - ``u_aligner.g_delay[3].line[13][0]$_DFF_P_``
-     - top run 20
+     - top run 21
    * - typical (TT)
      - 304 ps
-     - ``u_input.packet_window[880]$_DFF_P_``
-     - top run 20
+     - ``u_input.packet_window[878]$_DFF_P_``
+     - top run 21
    * - fast (FF)
      - 247 ps
-     - ``u_input.packet_window[521]$_DFF_P_``
-     - top run 20
+     - ``u_input.packet_window[625]$_DFF_P_``
+     - top run 21
 
 Sign-off reports the mean of each corner, and the reference register is by
 definition the one nearest it. The port registers (the splitter input register
 and the result register) are clocked within a few picoseconds of the
 reference. The reference registers are those that sign-off's slack check chose
-on the layout of top run 20, the same as on top run 19. At TT and FF they differ from those of top run 17
+on the layout of top run 21. At TT and FF they differ from those of top runs
+19 and 20 (``u_input.packet_window[880]`` and ``[521]``) and of top run 17
 (``u_counters.g_counter[0].count[33]`` and ``u_input.packet_window[523]``),
-while the mean arrivals are the same to the picosecond. Every other port budget counts in the same way from
+while the mean arrivals are the same to the picosecond: many registers lie
+within a fraction of a picosecond of the mean, and the nets that each release
+routed again change the extraction by that much. The handed-off plain
+constraints name the reference of their own run. Every other port budget counts in the same way from
 the reference register of its own clock.
 
 Sign-off and the flat-timing check read the result outputs differently.
@@ -319,7 +335,7 @@ within 0.05 ps:
      - +1.3
 
 So the outputs keep +1.3 ps of setup at SS as this note defines the budget
-(+1.2 ps on top run 19 and top run 20),
+(+1.2 ps on top runs 19, 20 and 21),
 and the splitter must not count on the 55.5 ps that sign-off shows. At FF the
 two readings differ by 32.4 ps. The splitter inputs agree within 0.1 ps,
 because both timers put the reference on the launch side there.
@@ -475,6 +491,22 @@ core reset or a write, so software that reads all ones in both words knows
 that the count has overflowed. A counter of release 1.0 wraps to 0 instead,
 and a read cannot tell a wrapped counter from a small count. At 1.475 Gpps
 the packet counter reaches the top after about 2.2 days.
+
+From release 1.3 counter 4 counts a packet only where some stage's header
+ends beyond the 128-byte window but within the packet: result bit 2 set and
+bit 1 clear in the same stage (interface specification, section Exception
+counters). It then counts the packets whose parse the window was too short to
+finish. Releases 1.0 to 1.2 count a packet with a header beyond the window in
+any stage, which takes in every packet of up to 128 bytes whose header runs
+past its end, and flags of stages that parse wrapped bytes. Software that
+reads counter 4 as the packets that the window truncated gets only those from
+release 1.3 on; a packet whose header runs past its own end is counted by
+counter 3, and by counter 4 as well only where some stage's header ended
+beyond the window but within the packet, which takes a packet longer than 128
+bytes. Counters 0 to 3 and 5, saturation,
+snapshot, writes and resets are as in release 1.2. The block has no register
+that gives its release, so software that serves both definitions learns the
+release from the chip's own records.
 
 Scan and test
 -------------
@@ -673,31 +705,32 @@ at its own sign-off run's power.
      - 0.321% on each rail (2.25 mV)
      - tile run 22
    * - block power
-     - 236.9 mW, 338 mA at 0.7 V (236.92 mW, 0.01 mW over top run 19)
-     - top run 20
+     - 236.8 mW, 338 mA at 0.7 V (236.78 mW, 0.14 mW under top run 20, whose counter 4 counted every workload packet)
+     - top run 21
    * - of which the eight tiles
      - 221.8 mW
-     - top run 20
+     - top run 21
    * - average current of a VDD bump
      - 13.5 mA
-     - top run 20, block current over 25 bumps
+     - top run 21, block current over 25 bumps
    * - top drop on VDD
      - 0.849% (5.94 mV)
-     - top run 20
+     - top run 21
    * - top drop on VSS
      - 0.703% (4.92 mV)
-     - top run 20
+     - top run 21
    * - both levels on VDD, at most
      - 1.170% at the workload's power, 1.46% at 1.25 times
-     - top run 20 and tile run 22
+     - top run 21 and tile run 22
    * - both levels on VSS, at most
      - 1.024% at the workload's power, 1.28% at 1.25 times
-     - top run 20 and tile run 22
+     - top run 21 and tile run 22
 
 The sum of the two levels bounds the drop from a bump to any tile cell, since
 the worst points of the two analyses need not lie on one path. The top's worst
-VDD point in top runs 17, 19 and 20 is a clock leaf buffer of the splitter input register in
-the west strip, and its worst VSS point is the supply pin of tile 4. The
+VDD point in top runs 17, 19, 20 and 21 is a clock leaf buffer of the splitter input register in
+the west strip (``clkbuf_leaf_22_clk`` in top run 21), and its worst VSS point
+in top run 21 is the supply pin of ``g_stage[5].u_stage``. The
 drop in the package, the bumps and the chip's layers above M9 is outside this
 budget, and chip integration must budget it separately. The IR maps of both
 levels are in ``doc/figures`` (``tile_ir_handover_after_*.png``,
@@ -754,9 +787,11 @@ placement and timing. The ``parse_stage`` views are needed to read
 ``parser.v``, ``parser.spef`` or ``parser.odb``, because the top's netlist
 holds the eight tiles as instances and its parasitics stop at their pins.
 
-The views are those of release 1.2, the spares' layouts in
-``build/LEVEL/flow/results/asap7/LEVEL/spares`` and their sign-off runs
-``parse_stage_spares`` and ``parser_spares``. A layout from another variant of the flow is handed off by
+The views are those of release 1.3: the tile's spares layout of release 1.2
+in ``build/parse_stage/flow/results/asap7/parse_stage/spares`` with its
+sign-off run ``parse_stage_spares``, and the top's fixed layout in
+``build/parser/flow/results/asap7/parser/metal`` with its sign-off run
+``parser_metal``. A layout from another variant of the flow is handed off by
 naming its results folder, layout stamp and sign-off run on the command line,
 for example ``make handoff HANDOFF_RESULTS_parser=DIR HANDOFF_STAMP_parser=FILE
 HANDOFF_SIGNOFF_parser=NAME HANDOFF_FEED_POINTS=signoff/NAME.toml``.
@@ -789,7 +824,7 @@ need no exception, because sign-off already reads them as the specification
 does.
 
 The table gives the worst slack of each splitter port group in ``func`` on
-the layout of top run 20 with the views of tile run 22 (release 1.2), on
+the layout of top run 21 with the views of tile run 22 (release 1.3), on
 sign-off's parasitics. Sign-off's figures come from its own timing of the
 committed constraints in that run, and the specification's from the
 flat-timing check of the same ``make signoff`` run. Timed with the plain
@@ -971,5 +1006,5 @@ cover the following.
 Nothing is open in ``signoff/pending``. The margins that stay thin are the
 top's hold at sign-off, 4.1 ps at FF from tile 0's results into the aligner
 (2.7 ps in flat timing), and the splitter inputs' setup, 6.9 ps at SS (top run
-20). Neighbouring tiles are clocked at most 26.3 ps apart at SS, against the
+21). Neighbouring tiles are clocked at most 26.3 ps apart at SS, against the
 30 ps that the tile's hold budget credits.

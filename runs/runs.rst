@@ -278,3 +278,13 @@ of the decisive runs are beside this table.
      - 0
      - tile 22 and top 20
      - 012-release-1.2-spares
+   * - top 21
+     - top
+     - metal-only fix of counter 4 on top run 20: 8 spares wired, 20 ties cut, 0 cells added, removed, resized or moved, 30 nets routed again, M7 to M9 held; whole sign-off from a clean checkout of 512d6c4
+     - +6.9 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - the 30 nets routed alone; global route reported no overflow
+     - 0
+     - 17,189 cells, 330,405 with eight tiles; IR 0.849% / 0.703%
+     - 013-release-1.3-metal-fix
