@@ -971,8 +971,8 @@ beyond-packet flag (bit 1). The fix cuts 20 spare inputs from the cluster's
 tie net and moves the AND5's five inputs, and 30 nets change pins: the tie
 net, the 14 flag nets that the spares read (six true window flags and eight
 inverted packet flags), the two inverted window flags that the OAI22 also
-reads, the four that lose an AND5 input, the AND4's output, and seven new
-nets. ``scripts/metal_fix.py`` finds every one of them by query in the start's
+reads, the four that lose an AND5 input, the AND4's output, and eight new
+nets, one for each spare's output. ``scripts/metal_fix.py`` finds every one of them by query in the start's
 routed netlist and checks each pin's net before it writes the edits.
 
 The spares were chosen by distance and slack. Cluster 0's tie cell stands
@@ -985,7 +985,9 @@ the AND4, and giving the two slowest the inverted packet flag through the
 spare inverters, which the strong repeaters drive, left every term with 35 ps
 or more (flow parasitics) before sign-off.
 
-The new wiring keeps to M2 and M3, with the vias that reach them, and every
+The new wiring keeps to M2 and M3, with the vias that reach them (the
+changed nets gained 122 um on M2 and 309 um on M3, and lost 0.3 um on M4 and
+0.1 um on M5, in ``scripts/net_layer_lengths.py`` on top runs 20 and 21), and every
 changed net keeps its old wiring but for the branch that the router takes off
 a pin that the net lost. Where a branch joins an old net's wiring on a higher
 layer, that layer gets a via and its wire is split there. The flag nets run from

@@ -203,6 +203,21 @@ counts as taken away, and its pieces as added)::
     M5 via       0 taken away     6 added
     M6           6 taken away    12 added
 
+By length, the new wiring is all on M2 and M3. ``scripts/net_layer_lengths.py``
+on the final DEFs of top runs 20 and 21, over the 30 changed nets (eight of
+them new, one for each spare's output)::
+
+    M2   before    61.785  after   184.041  change  +122.256
+    M3   before    15.597  after   325.029  change  +309.432
+    M4   before   333.381  after   333.102  change    -0.279
+    M5   before    20.360  after    20.224  change    -0.136
+    M6   before   996.000  after   996.000  change    +0.000
+    M7   before    39.616  after    39.616  change    +0.000
+
+The 431.7 um added is the whole of the top's growth in signal wire
+(247,668 to 248,100 um at sign-off). On M4 to M6 the fix adds vias and splits
+wires where branches join, and trims 0.4 um where nets lost a pin.
+
 Keeping every old wire below M4 was tried as well. With the router's layer
 range of the changed nets set to M2 to M3 for the whole route, it routed the
 flag nets anew on M2 and M3 (1,619 um of M2) and left M4 to M7 changed. With
