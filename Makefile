@@ -253,6 +253,24 @@ check-spares:
 check-spares-metal:
 	$(call spares_check,$(SPARES_METAL_DEF),$(SPARES_TOP_PLAN) --used $(SPARES_METAL_USED))
 
+# Outputs that the fix leaves without a load, which sign-off's structure check
+# does not judge: exactly the old OR's AND4 beyond those of the start, which
+# are all pins of the tiles. The planted fault runs without the AND4 named.
+UNLOADED_EXPECTED := u_aligner._08056_/Y
+unloaded_check = $(PYTHON) scripts/check_unloaded.py $(SPARES_TOP_RESULTS)/6_final.def $(SPARES_METAL_DEF) \
+  --lef-dir $(KIT_LEF) --lef $(SPARES_TILE_RESULTS)/parse_stage.lef
+
+.PHONY: check-unloaded check-unloaded-fault
+check-unloaded:
+	$(unloaded_check) $(addprefix --expect ,$(UNLOADED_EXPECTED))
+
+check-unloaded-fault:
+	mkdir -p build/checks/unloaded_fault
+	if $(unloaded_check) > build/checks/unloaded_fault/check.log 2>&1; then \
+	  cat build/checks/unloaded_fault/check.log; echo "an unplanned unloaded gate passed"; exit 1; fi
+	grep '^FAIL' build/checks/unloaded_fault/check.log
+	echo "pass  the unloaded-output check failed on a gate that no entry names"
+
 # Negative tests on copies of the tile: a spare NAND2 swapped for a larger
 # one, a spare input taken off its tie, a spare inverter driving logic with
 # its input still tied, and a fix of two spares that lost one spare's output;
@@ -611,7 +629,7 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 signoff: layout build/spares/src/design.json build/metal/src/design.json build/metal/synth/parser.v
 	$(MAKE) -j1 -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan check-scan-shift check-xprop \
 	  check-flat-timing check-level-figures check-margins check-margins-fault check-spares check-spares-metal \
-	  check-spares-fault; \
+	  check-spares-fault check-unloaded check-unloaded-fault; \
 	  status=$$?; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
@@ -656,7 +674,8 @@ ci-top: ci-flow
 	  -j $(CI_CORES) --out $(CI_OUT)/top_early)
 	$(call ci_step,top_layout,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_TOP_LAYOUT_CHECKS) \
 	  -j $(CI_CORES) --out $(CI_OUT)/top_layout)
-	$(call ci_step,top_routed,$(MAKE) -j1 eqcheck-routed-metal check-floorplan-top check-spares check-spares-metal)
+	$(call ci_step,top_routed,$(MAKE) -j1 eqcheck-routed-metal check-floorplan-top check-spares check-spares-metal \
+	  check-unloaded check-unloaded-fault)
 
 ci-tile-checks: ci-flow
 	$(call ci_step,tile_early,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --early $(SPARES_TILE_RESULTS)/7_2_ties.def \

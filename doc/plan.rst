@@ -931,9 +931,11 @@ stage's flags from the aligned register 260 um to the east. The counter
 register reads the AND5 through an inverter and the gate that adds the valid
 bit. We keep the AND5 (``u_aligner._08057_``) and give its five inputs
 inverted terms of the new function. The AND4 (``u_aligner._08056_``) is left
-on its inputs without a load. ``structure`` does not count an unloaded output,
-so the top's sign-off configuration names it in a comment rather than an
-entry. Every
+on its inputs without a load. ``structure`` has no kind of entry for an
+output without a load, so the top's sign-off configuration names it in a
+comment, and the project's unloaded-output check (``make check-unloaded``)
+passes only if it is the one output of a logic cell that the fix leaves
+without a load. Every
 input of the fix is taken beside the tree: the true beyond-window flag at the
 inverter ahead of the return register, and the inverted flags where their
 repeater chains end.

@@ -358,7 +358,7 @@ in ``runs/signoff.csv`` did not change.
    * - hold at FF, both modes, sign-off
      - +4.142 ps
      - +4.142 ps
-   * - flat, register to register: setup at SS, hold at FF
+   * - flat, register to register: setup at SS, hold at FF (hold the same in ``shift``)
      - +11.497558 ps, +2.745910 ps
      - +11.497680 ps, +2.745910 ps
    * - flat, register to register in ``shift``: setup at SS
