@@ -248,8 +248,11 @@ found 0 changes in ports, pins, pin order, outline, clock tree, placement and
 base layers, and 0 in each of M7, M8, M9, V6, V7 and V8, with no ``except``.
 ``equiv`` proved the routed top equal to the synthesized netlist of release
 1.3's RTL (``build/metal/synth/parser.v``, 10,520 cells), and ``rtl`` that
-netlist equal to the 1.3 RTL. ``structure`` passed with no new entry; the
-unloaded AND4 is named in the configuration's comment. The goals, from the
+netlist equal to the 1.3 RTL. ``structure`` passed with no new entry. It
+judges latches, loops, constant outputs, unread inputs, undriven nets and nets
+with several drivers, and has no kind of entry for an output without a load,
+so the unloaded AND4 is named in the configuration's comment, and an own
+check stands in (below). The goals, from the
 sign-off report::
 
     top   cells_added 0   cells_removed 0   cells_resized 0   cells_moved 0   nets_rerouted 30 (at most 30)
@@ -311,6 +314,22 @@ and its planted faults::
 
 The scan chain check found the tile's chains as in release 1.1 and the top's
 as in release 1.2, and the scan shift check flushed all 77 chains.
+
+The unloaded-output check (``scripts/check_unloaded.py``, ``make
+check-unloaded``) was written after this run, for the AND4 that ``structure``
+cannot list, and ran with its planted fault on the run's layouts, in the same
+checkout, with the Makefile of the commit that adds it::
+
+    start   1054 outputs without a load, spares aside: 0 of standard cells, 1054 of hardened blocks' pins
+    fix     1055 outputs without a load, spares aside: 1 of standard cells, 1054 of hardened blocks' pins
+    open  u_aligner._08056_/Y drives nothing after the fix
+    pass  unloaded outputs as planned
+    FAIL  u_aligner._08056_/Y drives nothing after the fix, and no --expect names it
+    pass  the unloaded-output check failed on a gate that no entry names
+
+The start's 1,054 are tile pins that the top does not read: the last tile's
+``out_window`` (1,024), ``out_pos`` (9), ``out_state`` (8) and ``out_offset``
+(5), and ``result_valid`` of all eight tiles.
 
 Before and after
 ----------------
@@ -502,8 +521,10 @@ Not run, and why
 - The masks M1 to M6 and V1 to V5 change, not M2 and M3 alone (see Layout
   stages): the flag nets run from stacked vias at their pins, so the fix's
   branches join their wiring on M4 to M6.
-- ``structure`` does not flag the AND4 that the fix leaves without a load; the
-  top's sign-off configuration names it in a comment, and no check holds it.
+- ``structure`` has no entry for the AND4 that the fix leaves without a load;
+  the top's sign-off configuration names it in a comment, and the project's
+  unloaded-output check, which stands in, ran after ``make signoff`` on its
+  layouts rather than within it.
 - The top bench's twelve runs take about 41 s together, over the 40 s that
   sign-off suggests.
 - No tool that generates test patterns read the scan tables, and the spare

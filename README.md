@@ -112,8 +112,9 @@ headers of at most 63 bytes end by byte 126, so only `equiv` covers them; no
 bench case ends a header exactly on byte 128; the power-virus workload's
 64-byte frames no longer make counter 4 count, so the sign-off power leaves
 its counting out (about 0.14 mW, 236.78 against 1.2's 236.92 mW); `structure`
-does not flag the AND4 that the fix leaves without a load, which the top's
-configuration names only in a comment; and the top bench's twelve runs take
+has no entry for the AND4 that the fix leaves without a load, so the top's
+configuration names it in a comment and the project's unloaded-output check
+(`make check-unloaded`) stands in; and the top bench's twelve runs take
 about 41 s together against sign-off's 40 s guide. Standing from earlier
 releases: the result outputs keep only +1.2 ps of setup at SS as the
 interface specification defines their budget, while sign-off, which counts
