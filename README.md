@@ -167,6 +167,7 @@ make layout        # release 1.0 to GDS, release 1.1's ECO on its top, release 1
 make handoff       # the views and IR reports of release 1.2's tile and release 1.3's top in build/handoff
 make signoff       # every check of the tile and the fixed top of release 1.3, the hand-off and its comparisons
 make check-spares  # both levels' spare cells of release 1.2 against the plan; check-spares-metal the fixed top with its eight used spares
+make check-unloaded  # the outputs that release 1.3's fix leaves without a load, against release 1.2's top
 make review-tile   # per-cycle slack, table and rotator extent, congestion of the tile
 make pictures      # layout pictures of both routed levels, their spares, release 1.1's ECO and release 1.3's fix
 make test          # the CI test command
