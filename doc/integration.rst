@@ -21,7 +21,7 @@ on both levels, and Release 1.1: saturating counters as an ECO).
 ``make signoff`` from a clean checkout of commit ``512d6c4`` rebuilt
 release 1.0, applied release 1.1's ECO, release 1.2's spares and release 1.3's
 fix, and gave SIGNOFF PASS at both levels, and every check of the project's
-own passed. Every figure below names the run, script or file that it comes
+own passed; ``signoff run --release`` passed at both levels as well. Every figure below names the run, script or file that it comes
 from. The fix changes no pin, outline, clock tree or cell placement, which
 sign-off's ``frozen`` check confirms. Outside release 1.1's patch among the
 counters, the spares and release 1.3's fix, the floorplan, pins, bumps, grid,

@@ -468,10 +468,20 @@ setup figure in the table above.
 Release runs
 ------------
 
-``signoff run signoff/NAME.toml --release`` for each level, tile first, was
-started in the clean checkout of ``b2addb2`` that CI had built (below), whose
-layouts are those of the ``make signoff`` run; it had not ended when this
-record was written, and no release verdict is claimed here.
+``signoff run signoff/NAME.toml --release`` ran for each level, tile first,
+with ten cores, in the clean checkout of ``b2addb2`` right after its CI run
+(below). That checkout holds the recorded figures, and CI had rebuilt its
+layouts there from committed files, byte for byte those of the ``make
+signoff`` run (top DEF, database and netlist, the 1.3 synthesis and the tile
+DEF compared by checksum). The tile's run took 15 minutes and the top's 44::
+
+    SIGNOFF PASS parse_stage_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS parser_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check, which compares the release runs' figures with those that
+``make signoff`` recorded in ``runs/signoff.csv``, passed at both levels (20
+and 22 items). The top's mutant draw left survivor 17 as before, and its deck ran
+on 245 of the 1,225 windows with 0 violations.
 
 CI
 --
@@ -495,6 +505,12 @@ about 19 and the top's after about 14. What brought CI in is the third lane:
 at release 1.2 the tile's layout checks waited for the function checks in a
 run of two lanes. The top's function checks now bound it; to shorten CI
 further they would need more cores, or the mutant draw split across lanes.
+
+CI ran again from a clean clone of ``060a311``, which adds the unloaded-output
+check to the top's routed lane, and passed in 28.7 minutes (1,722 s), beside
+the top's release run on ten cores: the top's function checks took 23 minutes
+and the tile's layout checks 21. That time is not a measure of CI on its own
+machine; the 22.8 minutes above is.
 
 Not run, and why
 ----------------

@@ -288,3 +288,13 @@ of the decisive runs are beside this table.
      - 0
      - 17,189 cells, 330,405 with eight tiles; IR 0.849% / 0.703%
      - 013-release-1.3-metal-fix
+   * - release 1.3
+     - both
+     - whole sign-off with --release, clean checkout of b2addb2
+     - tile +30.3, top +6.9 (sign-off)
+     - 0
+     - tile +8.8, top +4.1 (sign-off)
+     -
+     - 0
+     - tile 22 and top 21
+     - 013-release-1.3-metal-fix

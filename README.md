@@ -58,8 +58,11 @@ fix's own terms, the clock and SLVT figures at SS, TT and FF, the margins
 against release 1.2's at full precision, the spare-cell check per pin with
 the fix's eight spares, and the hand-off comparisons; the planted faults of
 the margin, spare-cell, start-guard and hand-off checks failed as they should. `runs/signoff.csv` was recorded from that run, and `signoff/pending`
-is empty. The release runs (`signoff run signoff/NAME.toml --release`)
-of release 1.3 have not yet ended, and no release verdict is claimed.
+is empty. `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS at
+both levels (`parse_stage_spares` 29 checks, `parser_metal` 31) in a clean
+checkout of `b2addb2`, which holds the recorded figures and whose layouts,
+rebuilt there by CI, are those of `512d6c4`; its record check against the
+recorded figures passed at both levels.
 
 Release 1.2 is built and signed off from its own commit, `06d8420`, release 1.1
 from `2a34006` and release 1.0 from `14833d6` (`git checkout COMMIT && make
@@ -237,4 +240,6 @@ release 1.3's layouts. From a clean clone of commit `b2addb2` with an empty
 HOME, `.ci/run` passed in 22.8 minutes on an otherwise idle machine, within
 the requirements' aim of 30; the longest lane is the function checks' (21
 minutes for the top's bench, coverage and mutants), the tile's ends after
-about 19 and the top's layouts after about 14.
+about 19 and the top's layouts after about 14. From a clean clone of `060a311`,
+which adds the unloaded-output check, it passed in 28.7 minutes beside the
+top's release run.
