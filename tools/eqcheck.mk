@@ -21,3 +21,11 @@ eqcheck-routed-fault:
 tools-present:
 	for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Names of the equivalence steps for the project's own Makefile, which names
+# no tool: the proofs after synthesis of each release's RTL, and the routed
+# proofs of release 1.3's top and release 1.2's tile that CI runs
+.PHONY: equivalence equivalence-routed-metal equivalence-routed-spares-tile
+equivalence: eqcheck eqcheck-eco eqcheck-metal
+equivalence-routed-metal: eqcheck-routed-metal
+equivalence-routed-spares-tile: eqcheck-routed-spares-tile
