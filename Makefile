@@ -665,7 +665,7 @@ ci-function:
 	  -j $(CI_CORES) --out $(CI_OUT)/top_function)
 
 ci-flow:
-	$(call ci_step,synth,$(MAKE) -j1 synth eqcheck eqcheck-eco eqcheck-metal)
+	$(call ci_step,synth,$(MAKE) -j1 synth equivalence)
 	$(call ci_step,tile_flow,$(MAKE) -j1 layout-spares-tile)
 
 ci-top: ci-flow
@@ -674,7 +674,7 @@ ci-top: ci-flow
 	  -j $(CI_CORES) --out $(CI_OUT)/top_early)
 	$(call ci_step,top_layout,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_TOP_LAYOUT_CHECKS) \
 	  -j $(CI_CORES) --out $(CI_OUT)/top_layout)
-	$(call ci_step,top_routed,$(MAKE) -j1 eqcheck-routed-metal check-floorplan-top check-spares check-spares-metal \
+	$(call ci_step,top_routed,$(MAKE) -j1 equivalence-routed-metal check-floorplan-top check-spares check-spares-metal \
 	  check-unloaded check-unloaded-fault)
 
 ci-tile-checks: ci-flow
@@ -682,7 +682,7 @@ ci-tile-checks: ci-flow
 	  -j $(CI_CORES) --out $(CI_OUT)/tile_early)
 	$(call ci_step,tile_layout,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --only $(CI_TILE_LAYOUT_CHECKS) \
 	  -j $(CI_CORES) --out $(CI_OUT)/tile_layout)
-	$(call ci_step,tile_routed,$(MAKE) -j1 eqcheck-routed-spares-tile check-floorplan-tile)
+	$(call ci_step,tile_routed,$(MAKE) -j1 equivalence-routed-spares-tile check-floorplan-tile)
 
 test: ci
 
