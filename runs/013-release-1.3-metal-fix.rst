@@ -510,7 +510,10 @@ CI ran again from a clean clone of ``060a311``, which adds the unloaded-output
 check to the top's routed lane, and passed in 28.7 minutes (1,722 s), beside
 the top's release run on ten cores: the top's function checks took 23 minutes
 and the tile's layout checks 21. That time is not a measure of CI on its own
-machine; the 22.8 minutes above is.
+machine. From a clean clone of ``798ca3a``, whose CI lanes call the
+equivalence steps by neutral names, it passed again on an otherwise idle
+machine in 24.0 minutes (1,438 s), the top's function checks 22 minutes of
+it and the tile's layout checks 15.
 
 Not run, and why
 ----------------

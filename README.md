@@ -240,6 +240,6 @@ release 1.3's layouts. From a clean clone of commit `b2addb2` with an empty
 HOME, `.ci/run` passed in 22.8 minutes on an otherwise idle machine, within
 the requirements' aim of 30; the longest lane is the function checks' (21
 minutes for the top's bench, coverage and mutants), the tile's ends after
-about 19 and the top's layouts after about 14. From a clean clone of `060a311`,
-which adds the unloaded-output check, it passed in 28.7 minutes beside the
-top's release run.
+about 19 and the top's layouts after about 14. From a clean clone of `798ca3a`,
+with the unloaded-output check in the top's lane, it passed in 24.0 minutes on
+an idle machine (22 minutes for the top's function checks).
