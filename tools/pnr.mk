@@ -6,7 +6,10 @@
 
 PNR_EXE := /usr/local/bin/laypnr
 PNR_THREADS := 4
-PNR_LEVELS := parse_stage parser
+# A level of the 1.55 GHz speed grade (LEVEL_g155) has its own configuration
+# and work folder and keeps the design's name in its results.
+PNR_LEVELS := parse_stage parser parse_stage_g155 parser_g155
+pnr_design = $(patsubst %_g155,%,$(1))
 
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
@@ -14,7 +17,7 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
   CTS_ARGS='$(PNR_CTS_ARGS)'
 
-pnr_results = build/$(1)/flow/results/asap7/$(1)/base
+pnr_results = build/$(1)/flow/results/asap7/$(call pnr_design,$(1))/base
 
 # The tree builder spends skew on timing unless it is bounded. The buffers
 # are the level's own CTS_BUF_LIST and CTS_ROOT_BUF, read inside the flow.

@@ -1,15 +1,18 @@
 # Spare cells of release 1.2 (laypnr), included by the Makefile after release
 # 1.1's ECO: the layout stages on the routed tile of release 1.0 and the routed
-# top of release 1.1, each level in the flow variant spares.
+# top of release 1.1, each level in the flow variant spares. Release 2.0 runs
+# the same stages on each of its routed levels (LEVEL_g155).
 # make pnr-LEVEL-spares-STAGE, with STAGE one of place ties route fill final
 # abstract, runs that stage alone from the last one's database.
 
 SPARES_STAGES := place ties route fill final abstract
-SPARES_LEVELS := parse_stage parser
+SPARES_LEVELS := parse_stage parser parse_stage_g155 parser_g155
 SPARES_START_parse_stage := base
 SPARES_START_parser := eco
+SPARES_START_parse_stage_g155 := base
+SPARES_START_parser_g155 := base
 
-spares_results = build/$(1)/flow/results/asap7/$(1)/spares
+spares_results = build/$(1)/flow/results/asap7/$(call pnr_design,$(1))/spares
 spares_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)_spares/config.mk) WORK_HOME=build/$(1)/flow FLOW_VARIANT=spares \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)

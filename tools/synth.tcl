@@ -114,7 +114,12 @@ if {$level eq "parser"} {
 # Port budgets count from the registers' mean clock arrival at sign-off, so the
 # clocks are ideal here. gatesyn would otherwise charge its estimate of the tree
 # to every port path.
-read_sdc -read_dir /opt/signoff $root/constraints/${level}_func.sdc
+# SYNTH_SDC names the functional constraints of another speed grade.
+set sdc $root/constraints/${level}_func.sdc
+if {[info exists env(SYNTH_SDC)]} {
+  set sdc [file normalize $env(SYNTH_SDC)]
+}
+read_sdc -read_dir /opt/signoff $sdc
 set_clock_latency 0 [all_clocks]
 
 # Build

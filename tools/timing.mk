@@ -9,6 +9,9 @@ TIMING_EXE := laypnr
 TIMING_THREADS := 3
 
 CHECKS_DIR ?= build/checks
+# Functional constraints of the speed grade under check: constraints/LEVEL$(SDC_FUNC_SUFFIX)_func.sdc
+SDC_FUNC_SUFFIX ?=
+checks_sdc = constraints/$(1)$$(test $(2) = func && echo '$(SDC_FUNC_SUFFIX)')_$(2).sdc
 CHECKS_TILE_RESULTS ?= build/parse_stage/flow/results/asap7/parse_stage/base
 CHECKS_TOP_RESULTS ?= build/parser/flow/results/asap7/parser/base
 
@@ -42,7 +45,7 @@ check-flat-timing:
 	@failed=0; \
 	for run in $(FLAT_TIMING_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; tag=$$(test $$corner = slow && echo SS || echo FF); \
-	  ( $(call timing_run,LEVEL=parser MODE=$$mode CORNER=$$corner TIMING_SDC=constraints/parser_$$mode.sdc \
+	  ( $(call timing_run,LEVEL=parser MODE=$$mode CORNER=$$corner TIMING_SDC=$(call checks_sdc,parser,$$mode) \
 	    $(TIMING_TOP_FILES) $(call flat_parasitics,$$tag) FIGURES=$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.tsv,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log); \
 	    exit $$status ) || failed=$$((failed + 1)); \
 	done; \
@@ -55,7 +58,7 @@ check-flat-timing-fault:
 	@mkdir -p $(CHECKS_DIR)/flat_timing_fault
 	$(PYTHON) scripts/plant_fault.py $(CHECKS_TOP_RESULTS)/6_final.spef $(CHECKS_DIR)/flat_timing_fault/6_final.spef \
 	  '^[0-9]+ \S+( \S+)? [0-9.eE+-]+$$' '' --count 0 --scale 100 --section '^\*D_NET ' --holding '^\*I \S+:in_window\['
-	@if ( $(call timing_run,LEVEL=parser MODE=func CORNER=slow TIMING_SDC=constraints/parser_func.sdc \
+	@if ( $(call timing_run,LEVEL=parser MODE=func CORNER=slow TIMING_SDC=$(call checks_sdc,parser,func) \
 	  $(TIMING_TOP_FILES) TOP_SPEF=$(CHECKS_DIR)/flat_timing_fault/6_final.spef,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_fault/func_slow.log); \
 	  exit $$status ); then echo "FAIL  flat timing passed with the faulty parasitics"; exit 1; fi
 	@grep -qE '^FAIL  tile [0-7] to tile [1-7] ' $(CHECKS_DIR)/flat_timing_fault/func_slow.log \
@@ -64,7 +67,7 @@ check-flat-timing-fault:
 # SLVT share and clock figures of each level at SS, TT and FF
 level_figures = failed=0; \
   for corner in slow typical fast; do \
-    ( $(call timing_run,LEVEL=$(1) CORNER=$$corner TIMING_SDC=constraints/$(1)_func.sdc $(2),scripts/level_figures.tcl,$(3)_$$corner.log); \
+    ( $(call timing_run,LEVEL=$(1) CORNER=$$corner TIMING_SDC=$(call checks_sdc,$(1),func) $(2),scripts/level_figures.tcl,$(3)_$$corner.log); \
       exit $$status ) || failed=$$((failed + 1)); \
   done; test $$failed -eq 0
 
@@ -83,7 +86,7 @@ check-level-figures-fault:
 	@mkdir -p $(CHECKS_DIR)/figures_fault
 	$(PYTHON) scripts/plant_fault.py $(CHECKS_TILE_RESULTS)/6_final.v $(CHECKS_DIR)/figures_fault/6_final.v \
 	  '^ INVx1_ASAP7_75t_L ' ' INVx1_ASAP7_75t_SL ' --count 0
-	@if ( $(call timing_run,LEVEL=parse_stage CORNER=slow TIMING_SDC=constraints/parse_stage_func.sdc \
+	@if ( $(call timing_run,LEVEL=parse_stage CORNER=slow TIMING_SDC=$(call checks_sdc,parse_stage,func) \
 	  $(TIMING_TILE_FILES) TILE_NETLIST=$(CHECKS_DIR)/figures_fault/6_final.v,scripts/level_figures.tcl,$(CHECKS_DIR)/figures_fault/slow.log); \
 	  exit $$status ); then echo "FAIL  the figures passed an SLVT share over the limit"; exit 1; fi
 	@grep -q '^FAIL  SLVT share' $(CHECKS_DIR)/figures_fault/slow.log && echo "pass  the figures failed on the SLVT share"
