@@ -64,10 +64,15 @@ check-flat-timing-fault:
 	@grep -qE '^FAIL  tile [0-7] to tile [1-7] ' $(CHECKS_DIR)/flat_timing_fault/func_slow.log \
 	  && echo "pass  flat timing failed on the tile-to-tile paths"
 
-# SLVT share and clock figures of each level at SS, TT and FF
+# SLVT share and clock figures of each level at SS, TT and FF, on the
+# parasitics that sign-off extracted at that corner, as the flat check reads
+# them; the check fails without them.
+figures_parasitics = TILE_SPEF=$(SIGNOFF_DIR)/$(TILE_SIGNOFF)/parasitics/$$tag.spef \
+  $(if $(filter parser,$(1)),TOP_SPEF=$(SIGNOFF_DIR)/$(TOP_SIGNOFF)/parasitics/$$tag.spef)
 level_figures = failed=0; \
   for corner in slow typical fast; do \
-    ( $(call timing_run,LEVEL=$(1) CORNER=$$corner TIMING_SDC=$(call checks_sdc,$(1),func) $(2),scripts/level_figures.tcl,$(3)_$$corner.log); \
+    tag=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
+    ( $(call timing_run,LEVEL=$(1) CORNER=$$corner TIMING_SDC=$(call checks_sdc,$(1),func) $(2) $(call figures_parasitics,$(1)),scripts/level_figures.tcl,$(3)_$$corner.log); \
       exit $$status ) || failed=$$((failed + 1)); \
   done; test $$failed -eq 0
 
