@@ -24,15 +24,17 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# The own checks judge release 1.3: the tile of release 1.2 with its spares,
-# and the top with release 1.3's metal-only fix on release 1.3's patched RTL
-# and benches, each level with its sign-off parasitics.
-CHECKS_TILE_RESULTS := build/parse_stage/flow/results/asap7/parse_stage/spares
-CHECKS_TOP_RESULTS := build/parser/flow/results/asap7/parser/metal
-TILE_SIGNOFF := parse_stage_spares
-TOP_SIGNOFF := parser_metal
-XPROP_TOP_DESIGN := build/metal/src/design.json
-XPROP_TOP_BENCH := build/metal/src/tb/parser_xprop_tb.sv
+# The own checks judge release 2.0, the 1.55 GHz speed grade: both levels laid
+# out anew at 645 ps from release 1.3's patched sources, with their spares,
+# each level with its sign-off parasitics and the speed grade's functional
+# constraints. Release 1.3 is checked from its own commit.
+CHECKS_TILE_RESULTS := build/parse_stage_g155/flow/results/asap7/parse_stage/spares
+CHECKS_TOP_RESULTS := build/parser_g155/flow/results/asap7/parser/spares
+TILE_SIGNOFF := parse_stage_g155
+TOP_SIGNOFF := parser_g155
+SDC_FUNC_SUFFIX := _g155
+XPROP_TOP_DESIGN := build/g155/src/design.json
+XPROP_TOP_BENCH := build/g155/src/tb/parser_xprop_tb.sv
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -227,6 +229,80 @@ build/parser/metal.done: $(call content_stamp,layout-metal,$(METAL_PATCH) $(wild
 
 include tools/metal.mk
 
+# Release 2.0: the 1.55 GHz speed grade
+# Release 1.3's function on a new layout of both levels with the core clock at
+# 645 ps. The sources are a fourth copy with every patch of eco/ applied, and
+# both levels' design files point into it, with every bench run of the bench
+# lists, the core clock's period, the speed grade's flow and constraints, and
+# the top's claimed throughput at 645 ps. Each level is laid out from its
+# synthesized netlist to GDS, then gets the spare cells of release 1.2's
+# stages; the top is placed round the tile's views with spares.
+G155_PERIOD_NS := 0.645
+G155_THROUGHPUT_GPPS := 1.5503
+G155_PATCHES := $(METAL_PATCHES)
+G155_RUNS := $(METAL_RUNS)
+G155_SOURCE_INPUTS := $(wildcard rtl/*/*.sv tb/*.sv model/*.py) design.json designs/parse_stage.json $(G155_PATCHES) \
+  $(G155_RUNS) scripts/speed_grade_design.py
+
+build/g155/src/design.json: $(call content_stamp,g155-source,$(G155_SOURCE_INPUTS))
+	rm -rf build/g155/src
+	mkdir -p build/g155/src/designs
+	cp -a rtl tb model build/g155/src/
+	for patch in $(G155_PATCHES); do patch -p1 -s -d build/g155/src < $$patch || exit 1; done
+	$(PYTHON) scripts/speed_grade_design.py designs/parse_stage.json build/g155/src/designs/parse_stage.json \
+	  --src build/g155/src --period $(G155_PERIOD_NS) $(addprefix --runs ,$(G155_RUNS)) \
+	  --config flow/parse_stage_g155/config.mk --sdc constraints/parse_stage_g155_func.sdc
+	$(PYTHON) scripts/speed_grade_design.py design.json $@ \
+	  --src build/g155/src --period $(G155_PERIOD_NS) $(addprefix --runs ,$(G155_RUNS)) \
+	  --config flow/parser_g155/config.mk --sdc constraints/parser_g155_func.sdc --claimed $(G155_THROUGHPUT_GPPS)
+
+include tools/g155.mk
+
+G155_TILE_RESULTS := $(call pnr_results,parse_stage_g155)
+G155_TOP_RESULTS := $(call pnr_results,parser_g155)
+G155_TILE_FINAL := $(call spares_results,parse_stage_g155)
+G155_TOP_FINAL := $(call spares_results,parser_g155)
+G155_TILE_VIEWS := $(addprefix $(G155_TILE_FINAL)/,parse_stage.lef parse_stage_slow.lib parse_stage_typ.lib \
+  parse_stage_fast.lib 6_final.gds)
+G155_TILE_FLOW_INPUTS := build/g155/parse_stage/synth/parse_stage.v \
+  $(wildcard flow/parse_stage_g155/* flow/parse_stage/* flow/common/*) constraints/parse_stage_g155_func.sdc tools/pnr.mk
+G155_TOP_FLOW_INPUTS := build/g155/parser/synth/parser.v $(wildcard flow/parser_g155/* flow/parser/* flow/common/*) \
+  constraints/parser_g155_func.sdc tools/pnr.mk $(G155_TILE_VIEWS)
+
+.PHONY: layout-g155 layout-g155-tile
+layout-g155: build/parser_g155/spares.done
+layout-g155-tile: build/parse_stage_g155/spares.done
+
+build/parse_stage_g155/layout.done: $(call content_stamp,layout-parse_stage_g155,$(G155_TILE_FLOW_INPUTS))
+	mkdir -p $(@D)
+	$(PYTHON) scripts/checkout_state.py > $@.commit
+	$(MAKE) pnr-parse_stage_g155
+	mv $@.commit $@ && touch $@
+
+$(G155_TILE_RESULTS)/6_final.odb $(G155_TILE_RESULTS)/6_final.def: build/parse_stage_g155/layout.done
+
+build/parse_stage_g155/spares.done: $(call content_stamp,spares-parse_stage_g155,$(G155_TILE_RESULTS)/6_final.odb \
+  $(G155_TILE_RESULTS)/6_final.def $(wildcard flow/spares/* flow/parse_stage_g155_spares/*) tools/spares.mk)
+	$(PYTHON) scripts/checkout_state.py > $@.commit
+	$(MAKE) pnr-parse_stage_g155-spares
+	mv $@.commit $@ && touch $@
+
+$(G155_TILE_VIEWS): build/parse_stage_g155/spares.done
+
+build/parser_g155/layout.done: build/parse_stage_g155/spares.done $(call content_stamp,layout-parser_g155,$(G155_TOP_FLOW_INPUTS))
+	mkdir -p $(@D)
+	$(PYTHON) scripts/checkout_state.py > $@.commit
+	$(MAKE) pnr-parser_g155
+	mv $@.commit $@ && touch $@
+
+$(G155_TOP_RESULTS)/6_final.odb $(G155_TOP_RESULTS)/6_final.def: build/parser_g155/layout.done
+
+build/parser_g155/spares.done: $(call content_stamp,spares-parser_g155,$(G155_TOP_RESULTS)/6_final.odb \
+  $(G155_TOP_RESULTS)/6_final.def $(G155_TILE_VIEWS) $(wildcard flow/spares/* flow/parser_g155_spares/*) tools/spares.mk)
+	$(PYTHON) scripts/checkout_state.py > $@.commit
+	$(MAKE) pnr-parser_g155-spares
+	mv $@.commit $@ && touch $@
+
 # Spare cells against the plan, section Spare cells: count, mix, ties, open
 # outputs and the largest distance from a logic cell to a cluster. A level
 # with a metal fix is held to the number of spares that the fix wires into
@@ -271,30 +347,30 @@ check-unloaded-fault:
 	grep '^FAIL' build/checks/unloaded_fault/check.log
 	echo "pass  the unloaded-output check failed on a gate that no entry names"
 
-# Negative tests on copies of the tile: a spare NAND2 swapped for a larger
+# Negative tests on copies of release 2.0's tile: a spare NAND2 swapped for a larger
 # one, a spare input taken off its tie, a spare inverter driving logic with
 # its input still tied, and a fix of two spares that lost one spare's output;
 # and the starts of release 1.2's spares and release 1.3's fix with one
 # coordinate changed, which their start guards must refuse. The fix of two
 # spares must pass before its output is cut.
 SPARES_FAULTS := build/checks/spares_fault
-spares_fault = if $(call spares_check,$(SPARES_FAULTS)/$(1).def,$(SPARES_TILE_PLAN) $(2)) > $(SPARES_FAULTS)/$(1).log 2>&1; then \
+spares_fault = if $(call spares_check,$(SPARES_FAULTS)/$(1).def,$(SPARES_TILE_PLAN_G155) $(2)) > $(SPARES_FAULTS)/$(1).log 2>&1; then \
   echo "FAIL  the spare check passed $(3)"; exit 1; fi; \
   grep -m1 '$(4)' $(SPARES_FAULTS)/$(1).log && echo "pass  the spare check failed on $(3)"
 check-spares-fault:
 	mkdir -p $(SPARES_FAULTS)
-	$(PYTHON) scripts/plant_fault.py $(SPARES_TILE_RESULTS)/6_final.def $(SPARES_FAULTS)/6_final.def \
+	$(PYTHON) scripts/plant_fault.py $(G155_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/6_final.def \
 	  '^( *- spare_\S+_nand2_\S+ )NAND2x1_ASAP7_75t_L' '\g<1>NAND2x2_ASAP7_75t_L'
 	@$(call spares_fault,6_final,,a changed mix,^FAIL  cluster [0-9]*: content)
-	$(PYTHON) scripts/plant_fault.py $(SPARES_TILE_RESULTS)/6_final.def $(SPARES_FAULTS)/floating.def \
+	$(PYTHON) scripts/plant_fault.py $(G155_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/floating.def \
 	  '^(.*?)\( spare_\S+_nand2_\S+ A \) ?' '\g<1>'
 	@$(call spares_fault,floating,,a floating spare input,^FAIL  spare_\S*/A: floats)
-	$(PYTHON) scripts/use_spare.py $(SPARES_TILE_RESULTS)/6_final.def $(SPARES_FAULTS)/tied.def \
+	$(PYTHON) scripts/use_spare.py $(G155_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/tied.def \
 	  --lef-dir $(KIT_LEF) --spare spare_00_inv_0
 	@$(call spares_fault,tied,--used 1,a used spare with every input tied,^FAIL  spare_00_inv_0: used with every input tied)
-	$(PYTHON) scripts/use_spare.py $(SPARES_TILE_RESULTS)/6_final.def $(SPARES_FAULTS)/fix.def \
+	$(PYTHON) scripts/use_spare.py $(G155_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/fix.def \
 	  --lef-dir $(KIT_LEF) --spare spare_00_inv_0:A --spare spare_00_nand2_3:A,B
-	$(call spares_check,$(SPARES_FAULTS)/fix.def,$(SPARES_TILE_PLAN) --used 2)
+	$(call spares_check,$(SPARES_FAULTS)/fix.def,$(SPARES_TILE_PLAN_G155) --used 2)
 	$(PYTHON) scripts/plant_fault.py $(SPARES_FAULTS)/fix.def $(SPARES_FAULTS)/lost.def \
 	  '^( *- spare_00_nand2_3_output )\( spare_00_nand2_3 Y \) ' '\g<1>'
 	@$(call spares_fault,lost,--used 2,a fix that lost a spare's output,^FAIL  1 of the spares used)
@@ -312,6 +388,42 @@ check-spares-fault:
 	@if sha256sum --check --quiet $(SPARES_FAULTS)/release-1.2.sha256 2>/dev/null; then \
 	  echo "FAIL  the fix's start guard passed a changed start"; exit 1; fi
 	@echo "pass  the fix's start guard refused the changed start"
+
+# Spare cells of release 2.0's levels, by release 1.2's stages and plan. The
+# tile's clusters inside the rotator are small, and how many lie there follows
+# from the new placement, so its count is held to 1.02% of its logic cells,
+# the share of release 1.2's 392 (plan, section Speed grade).
+SPARES_TILE_PLAN_G155 := --clusters 32 --mix "small=$(SPARES_SMALL)" --max-cells 401 --max-distance 20
+SPARES_TOP_PLAN_G155 := --clusters 12 --max-cells 168 --max-distance 52 --lef $(G155_TILE_FINAL)/parse_stage.lef
+.PHONY: check-spares-g155
+check-spares-g155:
+	$(call spares_check,$(G155_TILE_FINAL)/6_final.def,$(SPARES_TILE_PLAN_G155))
+	$(call spares_check,$(G155_TOP_FINAL)/6_final.def,$(SPARES_TOP_PLAN_G155))
+
+# Insertion delay of the 1.55 GHz speed grade: the figures that the
+# integration notes give the chip, against the mean clk arrival over the top's
+# registers in the last clock figures (make check-level-figures) at SS, TT and
+# FF. The planted fault is a copy of the notes with the SS figure 1 ps off.
+INSERTION_CAPTION := Insertion delay of ``clk``, 1.55 GHz speed grade
+insertion_check = $(PYTHON) scripts/check_insertion_delay.py $(1) $(CHECKS_DIR)/figures --caption '$(INSERTION_CAPTION)'
+.PHONY: check-insertion-delay check-insertion-delay-fault
+check-insertion-delay:
+	$(call insertion_check,doc/integration.rst)
+
+check-insertion-delay-fault:
+	mkdir -p $(CHECKS_DIR)/insertion_fault
+	figure=$$(grep -A12 -F '.. list-table:: $(INSERTION_CAPTION)' doc/integration.rst | grep -A1 -- '- slow' \
+	  | sed -n 's/^ *- \([0-9]*\) ps$$/\1/p'); test -n "$$figure" || { echo "FAIL  no SS figure in the notes"; exit 1; }; \
+	$(PYTHON) scripts/plant_fault.py doc/integration.rst $(CHECKS_DIR)/insertion_fault/integration.rst \
+	  "^(     - )$$figure ps$$" "\g<1>$$((figure + 1)) ps" --section '^\.\. list-table:: ' \
+	  --holding '$(INSERTION_CAPTION)'
+	@if $(call insertion_check,$(CHECKS_DIR)/insertion_fault/integration.rst) > $(CHECKS_DIR)/insertion_fault/check.log 2>&1; then \
+	  echo "FAIL  the insertion delay check passed a figure 1 ps off"; exit 1; fi
+	@grep '^FAIL  slow' $(CHECKS_DIR)/insertion_fault/check.log && echo "pass  the insertion delay check failed on the figure 1 ps off"
+
+# Release 1.3's own checks (margins, unloaded outputs, check-spares and
+# check-spares-metal) stay for its layouts; make signoff of release 1.3 runs
+# them from its own commit, since here the flat figures are release 2.0's.
 
 # Margins of the release against the release before it: the flat check's
 # splitter port groups and registers in both modes, and the tile clock step,
@@ -355,6 +467,10 @@ check-margins-fault:
 	  && echo "pass  the margin check passed the figure 0.099 ps under its bar"
 
 # Hand-off views
+# The committed constraints of a level and mode, in a recipe's shell:
+# release 2.0's functional constraints and the shift constraints that both
+# speed grades share. The hand-off names them LEVEL_MODE.sdc.
+level_sdc = constraints/$(1)$$(test $(2) = func && echo '$(SDC_FUNC_SUFFIX)')_$(2).sdc
 # The IR reports come from the last sign-off run of each level, and the
 # manifest script refuses them unless that run read the GDS handed over. The
 # results folder, layout stamp and sign-off run of a level can be named on the
@@ -369,14 +485,14 @@ HANDOFF_THREADS := 4
 SIGNOFF_RESULTS := build/signoff
 HANDOFF_RESULTS_parse_stage ?= $(CHECKS_TILE_RESULTS)
 HANDOFF_RESULTS_parser ?= $(CHECKS_TOP_RESULTS)
-HANDOFF_STAMP_parse_stage ?= build/parse_stage/spares.done
-HANDOFF_STAMP_parser ?= build/parser/metal.done
+HANDOFF_STAMP_parse_stage ?= build/parse_stage_g155/spares.done
+HANDOFF_STAMP_parser ?= build/parser_g155/spares.done
 HANDOFF_SIGNOFF_parse_stage ?= $(TILE_SIGNOFF)
 HANDOFF_SIGNOFF_parser ?= $(TOP_SIGNOFF)
 HANDOFF_FEED_POINTS ?= signoff/$(TOP_SIGNOFF).toml
 
 .PHONY: $(addprefix handoff-views-,$(HANDOFF_LEVELS)) $(addprefix handoff-reports-,$(HANDOFF_LEVELS))
-handoff: layout
+handoff: layout-g155
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	$(MAKE) -j1 $(addprefix handoff-views-,$(HANDOFF_LEVELS)) $(addprefix handoff-reports-,$(HANDOFF_LEVELS))
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --levels $(HANDOFF_LEVELS) --nets $(HANDOFF_NETS) \
@@ -400,13 +516,13 @@ $(addprefix handoff-views-,$(HANDOFF_LEVELS)): handoff-views-%:
 	cp -p $(addprefix $(HANDOFF_RESULTS_$*)/$*,.lef _slow.lib _typ.lib _fast.lib) $(HANDOFF)/$*/
 	cp -p $(HANDOFF_RESULTS_$*)/6_final.v $(HANDOFF)/$*/$*.v
 	cp -p $(HANDOFF_RESULTS_$*)/6_final.spef $(HANDOFF)/$*/$*.spef
-	cp -p $(foreach mode,$(HANDOFF_MODES),constraints/$*_$(mode).sdc) $(HANDOFF)/$*/
+	for mode in $(HANDOFF_MODES); do cp -p $(call level_sdc,$*,$$mode) $(HANDOFF)/$*/$*_$$mode.sdc || exit 1; done
 	set -e; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  plain=$*_$${mode}_$${corner/typical/typ}; \
 	  tag=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
 	  LEVEL=$* CORNER=$$corner RESULTS=$(HANDOFF_RESULTS_$*) TILE_RESULTS=$(HANDOFF_RESULTS_parse_stage) \
 	    SPEF=$(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_$*)/parasitics/$$tag.spef \
-	    SDC=constraints/$*_$$mode.sdc OUT=$(HANDOFF)/$*/$$plain.sdc RUN="$(call handoff_run,$*)" \
+	    SDC=$(call level_sdc,$*,$$mode) OUT=$(HANDOFF)/$*/$$plain.sdc RUN="$(call handoff_run,$*)" \
 	    $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_LOGS)/$$plain.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$$plain.log; exit 1; }; \
 	  grep '^wrote' $(HANDOFF_LOGS)/$$plain.log; \
@@ -444,7 +560,7 @@ check-handoff-sdc:
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_COMPARE_CORNERS); do \
 	  case=$${level}_$${mode}_$${corner}; \
 	  exclude=(); test $$level != parser || exclude=($(foreach port,$(HANDOFF_LEFT_OUT),--exclude '$(port)')); \
-	  for source in committed:constraints/$${level}_$$mode.sdc handoff:$(HANDOFF)/$$level/$$case.sdc; do \
+	  for source in committed:$(call level_sdc,$$level,$$mode) handoff:$(HANDOFF)/$$level/$$case.sdc; do \
 	    log=$(HANDOFF_LOGS)/compare/$$case.$${source%%:*}; \
 	    LEVEL=$$level CORNER=$$corner RESULTS=$(HANDOFF)/$$level TILE_RESULTS=$(HANDOFF)/parse_stage \
 	      NETLIST=$(HANDOFF)/$$level/$$level.v TIMING_SDC=$${source#*:} \
@@ -475,7 +591,7 @@ handoff_splitter_slacks = rm -f $(3).tsv; LEVEL=parser CORNER=$(1) $(call handof
   || { echo "FAIL  splitter slacks under $(2), log $(3).log"; tail -3 $(3).log; }
 handoff_splitter_compare = $(PYTHON) scripts/compare_splitter_slacks.py $(3).tsv $(HANDOFF_FLAT_FIGURES)/$(1)_$(2).tsv \
   --plain-sdc $(4) --mode $(1) --corner $(2) --label "parser $(1) $(2)" \
-  $(call handoff_flat_files,$(2),--same=) --same=TIMING_SDC=constraints/parser_$(1).sdc
+  $(call handoff_flat_files,$(2),--same=) --same=TIMING_SDC=$(call level_sdc,parser,$(1))
 check-handoff-splitter:
 	@mkdir -p $(HANDOFF_LOGS)/splitter
 	@failed=0; \
@@ -501,13 +617,13 @@ check-handoff:
 # must list.
 check-handoff-fault:
 	mkdir -p $(HANDOFF_LOGS)/fault
-	@if LEVEL=parse_stage CORNER=slow NETLIST=$(HANDOFF)/parse_stage/parse_stage.v SDC=constraints/parse_stage_func.sdc \
+	@if LEVEL=parse_stage CORNER=slow NETLIST=$(HANDOFF)/parse_stage/parse_stage.v SDC=$(call level_sdc,parse_stage,func) \
 	  sta -no_init -no_splash -exit scripts/check_plain_sdc.tcl > $(HANDOFF_LOGS)/fault/sdc.log 2>&1; then \
 	  echo "FAIL  the reading check passed the committed constraints"; exit 1; fi
 	@grep -A1 '^FAIL' $(HANDOFF_LOGS)/fault/sdc.log && echo "pass  the reading check failed on sign-off's procedures"
 	$(PYTHON) scripts/plant_fault.py $(HANDOFF)/parser/parser_func_slow.sdc $(HANDOFF_LOGS)/fault/parser_func_slow.sdc \
 	  '^(set_output_delay -clock ring_clk -max )\S+( \[get_ports \{ring_out_ctl)' '\g<1>0\2'
-	set -e; for source in committed:constraints/parser_func.sdc handoff:$(HANDOFF_LOGS)/fault/parser_func_slow.sdc; do \
+	set -e; for source in committed:$(call level_sdc,parser,func) handoff:$(HANDOFF_LOGS)/fault/parser_func_slow.sdc; do \
 	  LEVEL=parser CORNER=slow RESULTS=$(HANDOFF)/parser TILE_RESULTS=$(HANDOFF)/parse_stage \
 	    NETLIST=$(HANDOFF)/parser/parser.v SPEF=$(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_parser)/parasitics/SS.spef \
 	    TIMING_SDC=$${source#*:} OUT=$(HANDOFF_LOGS)/fault/$${source%%:*}.tsv $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) \
@@ -567,11 +683,15 @@ model-test: build/eco/src/design.json build/metal/src/design.json
 	cd build/metal/src && $(PYTHON) -m pytest -q model
 
 # Floorplan and scan targets of the placed levels
+# Release 2.0's levels. The tile's outline is release 1.3's, set explicitly,
+# and its starting utilization is measured on the floorplan against the
+# plan's 61% to 63%.
 check-floorplan-tile:
-	set -o pipefail; CHECK_ARGS="parse_stage $(TILE_RESULTS)/3_place.def flow/parse_stage/config.mk --chains" \
+	set -o pipefail; CHECK_ARGS="parse_stage $(G155_TILE_RESULTS)/3_place.def flow/parse_stage_g155/config.mk --chains \
+	  --utilization 61:63 --floorplan-def=$(G155_TILE_RESULTS)/2_floorplan.def" \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
 check-floorplan-top:
-	set -o pipefail; CHECK_ARGS="parser $(TOP_RESULTS)/3_place.def flow/parser/config.mk --lef $(TILE_RESULTS)/parse_stage.lef" \
+	set -o pipefail; CHECK_ARGS="parser $(G155_TOP_RESULTS)/3_place.def flow/parser_g155/config.mk --lef $(G155_TILE_FINAL)/parse_stage.lef" \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -595,14 +715,35 @@ METAL_PICTURE_GATES := u_aligner._08057_ u_aligner._08056_
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_final.def PICTURE_LEFS="$(3)" PICTURE_WIDTH=$(4) \
   PICTURE_PNG=$(2) $(OPENROAD) -exit scripts/layout_picture.tcl > $(2:.png=.log) 2>&1 || { tail $(2:.png=.log); exit 1; }; \
   convert $(2) -colors 64 $(2)
+# Pictures of release 2.0: both routed levels, their spares, and the static
+# drop of each rail at sign-off (make signoff first), each map from 0 to a
+# common top of the colour scale so that rails and levels compare
+IR_MAP_TOP_MV := 4.3
+ir_map = $(PYTHON) scripts/ir_map.py $(SIGNOFF_RESULTS)/$(1)/ir/$(2).voltage.csv build/pictures/$(3)_ir_$(2).png \
+  --net $(2) $(if $(filter VSS,$(2)),--ground) --top-mv $(IR_MAP_TOP_MV) --title "$(4), $(2), 1.55 GHz speed grade"
 .PHONY: pictures
 pictures:
 	mkdir -p build/pictures
-	$(call picture,$(CHECKS_TILE_RESULTS),build/pictures/parse_stage_layout.png,,400)
-	$(call picture,$(CHECKS_TOP_RESULTS),build/pictures/parser_layout.png,$(TILE_RESULTS)/parse_stage.lef,1600)
-	$(PYTHON) scripts/spares_picture.py $(CHECKS_TILE_RESULTS)/6_final.def build/pictures/parse_stage_spares.png \
+	$(call picture,$(CHECKS_TILE_RESULTS),build/pictures/parse_stage_g155_layout.png,,400)
+	$(call picture,$(CHECKS_TOP_RESULTS),build/pictures/parser_g155_layout.png,$(G155_TILE_FINAL)/parse_stage.lef,1600)
+	$(PYTHON) scripts/spares_picture.py $(CHECKS_TILE_RESULTS)/6_final.def build/pictures/parse_stage_g155_spares.png \
+	  --lef-dir $(KIT_LEF) --small $(SPARES_SMALL) --pixels-per-um 5 --title "Tile spares, release 2.0"
+	$(PYTHON) scripts/spares_picture.py $(CHECKS_TOP_RESULTS)/6_final.def build/pictures/parser_g155_spares.png \
+	  --lef-dir $(KIT_LEF) --lef $(G155_TILE_FINAL)/parse_stage.lef --pixels-per-um 2.5 --title "Top spares, release 2.0"
+	$(call ir_map,$(TILE_SIGNOFF),VDD,parse_stage_g155,Tile)
+	$(call ir_map,$(TILE_SIGNOFF),VSS,parse_stage_g155,Tile)
+	$(call ir_map,$(TOP_SIGNOFF),VDD,parser_g155,Top)
+	$(call ir_map,$(TOP_SIGNOFF),VSS,parser_g155,Top)
+
+# Pictures of release 1.3's layouts, as its record shows them
+.PHONY: pictures-1.3
+pictures-1.3:
+	mkdir -p build/pictures
+	$(call picture,$(SPARES_TILE_RESULTS),build/pictures/parse_stage_layout.png,,400)
+	$(call picture,$(METAL_RESULTS),build/pictures/parser_layout.png,$(TILE_RESULTS)/parse_stage.lef,1600)
+	$(PYTHON) scripts/spares_picture.py $(SPARES_TILE_RESULTS)/6_final.def build/pictures/parse_stage_spares.png \
 	  --lef-dir $(KIT_LEF) --small $(SPARES_SMALL) --pixels-per-um 5 --title "Tile spares, release 1.2"
-	$(PYTHON) scripts/spares_picture.py $(CHECKS_TOP_RESULTS)/6_final.def build/pictures/parser_spares.png \
+	$(PYTHON) scripts/spares_picture.py $(METAL_RESULTS)/6_final.def build/pictures/parser_spares.png \
 	  --lef-dir $(KIT_LEF) --lef $(TILE_RESULTS)/parse_stage.lef --pixels-per-um 2.5 --title "Top spares, release 1.3"
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_RESULTS)/6_final.def PICTURE_LEFS=$(TILE_RESULTS)/parse_stage.lef \
 	  PICTURE_NETS=$(METAL_RESULTS)/7_changed_nets.txt PICTURE_GATES="$(METAL_PICTURE_GATES)" \
@@ -611,7 +752,7 @@ pictures:
 	  > build/pictures/parser_fix_region.log 2>&1 || { tail build/pictures/parser_fix_region.log; exit 1; }
 	grep 'cells and' build/pictures/parser_fix_region.log
 	convert build/pictures/parser_fix_region.png -colors 64 build/pictures/parser_fix_region.png
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECKS_TOP_RESULTS)/6_final.def PICTURE_LEFS=$(TILE_RESULTS)/parse_stage.lef \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_RESULTS)/6_final.def PICTURE_LEFS=$(TILE_RESULTS)/parse_stage.lef \
 	  PICTURE_PREFIX=eco_ PICTURE_PNG=build/pictures/parser_eco_region.png $(OPENROAD) -exit scripts/eco_picture.tcl \
 	  > build/pictures/parser_eco_region.log 2>&1 || { tail build/pictures/parser_eco_region.log; exit 1; }
 	grep 'cells in' build/pictures/parser_eco_region.log
@@ -626,10 +767,13 @@ SIGNOFF_LEVELS := $(TILE_SIGNOFF) $(TOP_SIGNOFF)
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record
 
-signoff: layout build/spares/src/design.json build/metal/src/design.json build/metal/synth/parser.v
-	$(MAKE) -j1 -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan check-scan-shift check-xprop \
-	  check-flat-timing check-level-figures check-margins check-margins-fault check-spares check-spares-metal \
-	  check-spares-fault check-unloaded check-unloaded-fault; \
+# Release 2.0 is judged against release 1.3's outline and pins, so release
+# 1.3's layouts are rebuilt first (make layout, from release 1.0's frozen
+# files). Release 1.3's own checks run from its commit.
+signoff: layout layout-g155 build/g155/src/design.json synth-g155
+	$(MAKE) -j1 -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan check-floorplan-fault check-scan-shift \
+	  check-xprop check-flat-timing check-level-figures check-insertion-delay check-insertion-delay-fault \
+	  check-spares-g155 check-spares-fault check-feed-points; \
 	  status=$$?; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
@@ -654,7 +798,8 @@ ci_step = @mkdir -p $(CI_OUT); start=$$SECONDS; \
 .PHONY: ci-function ci-flow ci-top ci-tile-checks
 ci:
 	rm -f $(CI_OUT)/*.log
-	$(MAKE) --no-print-directory build/eco/src/design.json build/spares/src/design.json build/metal/src/design.json
+	$(MAKE) --no-print-directory build/eco/src/design.json build/spares/src/design.json build/metal/src/design.json \
+	  build/g155/src/design.json
 	$(MAKE) --no-print-directory -k -j3 ci-function ci-top ci-tile-checks
 
 ci-function:
@@ -664,37 +809,50 @@ ci-function:
 	$(call ci_step,top_function,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_FUNCTION_CHECKS) \
 	  -j $(CI_CORES) --out $(CI_OUT)/top_function)
 
+# Release 2.0's tile is held to release 1.3's tile outline and pins, so the
+# tile of releases 1.0 and 1.2 is laid out before it; the top's lane lays out
+# the rest of releases 1.0 to 1.3 for the top's frozen check.
 ci-flow:
-	$(call ci_step,synth,$(MAKE) -j1 synth equivalence)
-	$(call ci_step,tile_flow,$(MAKE) -j1 layout-spares-tile)
+	$(call ci_step,synth,$(MAKE) -j1 synth synth-g155 equivalence equivalence-g155)
+	$(call ci_step,tile_flow,$(MAKE) -j1 layout-spares-tile layout-g155-tile)
 
 ci-top: ci-flow
-	$(call ci_step,top_flow,$(MAKE) -j1 layout-metal)
-	$(call ci_step,top_early,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --early $(METAL_RESULTS)/7_1_reconnect.def \
+	$(call ci_step,top_flow,$(MAKE) -j1 layout layout-g155)
+	$(call ci_step,top_early,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --early $(G155_TOP_FINAL)/7_2_ties.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/top_early)
 	$(call ci_step,top_layout,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_TOP_LAYOUT_CHECKS) \
 	  -j $(CI_CORES) --out $(CI_OUT)/top_layout)
-	$(call ci_step,top_routed,$(MAKE) -j1 equivalence-routed-metal check-floorplan-top check-spares check-spares-metal \
-	  check-unloaded check-unloaded-fault)
+	$(call ci_step,top_routed,$(MAKE) -j1 equivalence-routed-g155-top check-floorplan-top check-spares-g155)
 
 ci-tile-checks: ci-flow
-	$(call ci_step,tile_early,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --early $(SPARES_TILE_RESULTS)/7_2_ties.def \
+	$(call ci_step,tile_early,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --early $(G155_TILE_FINAL)/7_2_ties.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/tile_early)
 	$(call ci_step,tile_layout,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --only $(CI_TILE_LAYOUT_CHECKS) \
 	  -j $(CI_CORES) --out $(CI_OUT)/tile_layout)
-	$(call ci_step,tile_routed,$(MAKE) -j1 equivalence-routed-spares-tile check-floorplan-tile)
+	$(call ci_step,tile_routed,$(MAKE) -j1 equivalence-routed-g155-tile check-floorplan-tile check-floorplan-fault)
 
 test: ci
 
-# A planted fault: out_valid's pin moved 0.5 um off in_valid's height must fail.
+# Planted faults on release 2.0's tile: out_valid's pin moved 0.5 um off
+# in_valid's height, and the floorplan with every second row removed, which
+# doubles its utilization. Each must fail.
 check-floorplan-fault:
 	mkdir -p build/checks/floorplan_fault
-	$(PYTHON) scripts/plant_fault.py $(TILE_RESULTS)/3_place.def build/checks/floorplan_fault/3_place.def \
+	$(PYTHON) scripts/plant_fault.py $(G155_TILE_RESULTS)/3_place.def build/checks/floorplan_fault/3_place.def \
 	  '\+ FIXED \( 52230 94812 \)' '+ FIXED ( 52230 95312 )' --section '^    - out_valid ' --holding 'out_valid'
-	if CHECK_ARGS="parse_stage build/checks/floorplan_fault/3_place.def flow/parse_stage/config.mk" \
+	if CHECK_ARGS="parse_stage build/checks/floorplan_fault/3_place.def flow/parse_stage_g155/config.mk \
+	  --utilization 61:63 --floorplan-def=$(G155_TILE_RESULTS)/2_floorplan.def" \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py > build/checks/floorplan_fault/check.log 2>&1; then \
-	  echo "the moved pin passed the floorplan check"; exit 1; fi
-	grep 'FAIL' build/checks/floorplan_fault/check.log
+	  echo "FAIL  the moved pin passed the floorplan check"; exit 1; fi
+	grep 'FAIL  in/out pin heights' build/checks/floorplan_fault/check.log && echo "pass  the floorplan check failed on the moved pin"
+	$(PYTHON) scripts/plant_fault.py $(G155_TILE_RESULTS)/2_floorplan.def build/checks/floorplan_fault/2_floorplan.def \
+	  '^ROW ROW_[0-9]*[13579] .*$$' '' --count 0
+	if CHECK_ARGS="parse_stage $(G155_TILE_RESULTS)/3_place.def flow/parse_stage_g155/config.mk \
+	  --utilization 61:63 --floorplan-def=build/checks/floorplan_fault/2_floorplan.def" \
+	  $(OPENROAD) -python -exit scripts/check_floorplan.py > build/checks/floorplan_fault/rows.log 2>&1; then \
+	  echo "FAIL  half the rows passed the utilization check"; exit 1; fi
+	grep 'FAIL  starting utilization' build/checks/floorplan_fault/rows.log \
+	  && echo "pass  the floorplan check failed on the doubled utilization"
 
 # Lost-reset mutants: each clock gate without its reset term, on a copy of
 # the RTL, must fail one of the benches that cover resets behind gates.
@@ -707,15 +865,19 @@ check-reset-mutants: $(CELL_MODELS) build/metal/src/design.json
 	$(PYTHON) scripts/reset_mutants.py --rtl $(RESET_MUTANTS_RTL) --top-design $(RESET_MUTANTS_DESIGN) \
 	  --out $(RESET_MUTANTS_OUT) --make "$(MAKE)"
 
-# Feed points of the top's supply sources in its sign-off configuration
+# Feed points of the top's supply sources in its sign-off configuration:
+# release 2.0's top by default; FEED_POINTS_TOML and FEED_POINTS_DEF name
+# another configuration and floorplan (signoff/parser.toml with release 1.0's
+# build/parser/flow/results/asap7/parser/base/2_floorplan.def).
+FEED_POINTS_TOML ?= signoff/$(TOP_SIGNOFF).toml
+FEED_POINTS_DEF ?= $(G155_TOP_RESULTS)/2_floorplan.def
 .PHONY: feed-points check-feed-points
 feed-points:
-	$(PYTHON) scripts/feed_points.py $(TOP_RESULTS)/2_floorplan.def --toml signoff/parser.toml
+	$(PYTHON) scripts/feed_points.py $(FEED_POINTS_DEF) --toml $(FEED_POINTS_TOML)
 
-# The block regenerated into a copy must equal the committed one; FEED_POINTS_TOML
-# names another configuration to compare.
+# The block regenerated into a copy must equal the committed one.
 check-feed-points:
 	mkdir -p build/checks/feed_points
-	$(PYTHON) scripts/feed_points.py $(TOP_RESULTS)/2_floorplan.def --toml $(or $(FEED_POINTS_TOML),signoff/parser.toml) \
-	  --out build/checks/feed_points/parser.toml
-	diff -u $(or $(FEED_POINTS_TOML),signoff/parser.toml) build/checks/feed_points/parser.toml
+	$(PYTHON) scripts/feed_points.py $(FEED_POINTS_DEF) --toml $(FEED_POINTS_TOML) \
+	  --out build/checks/feed_points/$(notdir $(FEED_POINTS_TOML))
+	diff -u $(FEED_POINTS_TOML) build/checks/feed_points/$(notdir $(FEED_POINTS_TOML))

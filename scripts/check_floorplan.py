@@ -203,11 +203,45 @@ def check_chains(block, core_chains, ring_chain):
     record("chain ends", not bad_ends, "; ".join(bad_ends) or "no chain ends on a synchronizer's first stage")
 
 
+def check_utilization(arguments):
+    """The starting utilization measured on the floorplan's DEF: the area of
+    every cell but taps over the rows' area, with the flops already swapped
+    for their scan twins there."""
+    low, high = (float(value) for value in arguments[arguments.index("--utilization") + 1].split(":"))
+    words = [word for word in arguments if word.startswith("--floorplan-def=")]
+    if not words or not os.path.exists(words[0].split("=", 1)[1]):
+        record("starting utilization", False, "no floorplan DEF given (--floorplan-def=PATH) or it is missing")
+        return
+    _, block = load(words[0].split("=", 1)[1], [])
+    cell_area = 0
+    kinds = set()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() != "CORE" or master.getName().startswith("TAPCELL"):
+            kinds.add(master.getType())
+            continue
+        cell_area += master.getWidth() * master.getHeight()
+    row_area = 0
+    for row in block.getRows():
+        box = row.getBBox()
+        row_area += box.dx() * box.dy()
+    if not row_area or not cell_area:
+        record("starting utilization", False, "no rows or no cells in the floorplan DEF")
+        return
+    share = 100.0 * cell_area / row_area
+    record("starting utilization", low <= share <= high,
+           f"{share:.2f}% of the rows at the floorplan ({microns(block, microns(block, cell_area)):.1f} um2 of cells, taps left out), "
+           f"target {low:g}% to {high:g}%")
+
+
 def check_tile(block, config, arguments):
     die = block.getDieArea()
     width, height = microns(block, die.dx()), microns(block, die.dy())
     record("tile outline", 3.5 <= height / width <= 4.5, f"{width:.2f} x {height:.2f} um, height/width {height / width:.2f}")
-    record("utilization setting", config.get("CORE_UTILIZATION") == "62", f"CORE_UTILIZATION = {config.get('CORE_UTILIZATION')}")
+    if "--utilization" in arguments:
+        check_utilization(arguments)
+    else:
+        record("utilization setting", config.get("CORE_UTILIZATION") == "62", f"CORE_UTILIZATION = {config.get('CORE_UTILIZATION')}")
     check_pins(block, [r"in_\w+"], [r"out_\w+"], pairs=True)
     if "--routed" in arguments:
         check_layers(block, config, "M6", arguments[1])
@@ -260,7 +294,7 @@ def check_top(block, config, arguments):
 def main():
     arguments = shlex.split(os.environ.get("CHECK_ARGS", "")) or sys.argv[1:]
     if len(arguments) < 3:
-        print("usage: CHECK_ARGS='LEVEL DEF CONFIG [--lef TILE.lef] [--routed] [--chains]'")
+        print("usage: CHECK_ARGS='LEVEL DEF CONFIG [--lef TILE.lef] [--routed] [--chains] [--utilization LOW:HIGH --floorplan-def=DEF]'")
         sys.exit(2)
     level, def_path, config_path = arguments[:3]
     extra = [arguments[index + 1] for index, word in enumerate(arguments) if word == "--lef"]

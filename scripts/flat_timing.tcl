@@ -52,6 +52,34 @@ if {$mode eq "shift"} {
   lappend groups "scan input, ring chains" [list -from [get_ports $ring_scan_in]]
   lappend groups "scan output, ring chains" [list -to [get_ports $ring_scan_out]]
 }
+# Register paths by kind: each tile cycle that ends inside a tile, over all
+# eight tiles, and the top's own aligner, return and counter registers
+proc data_pins_matching {patterns} {
+  set found {}
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $pin
+        break
+      }
+    }
+  }
+  return $found
+}
+for {set cycle 1} {$cycle <= 4} {incr cycle} {
+  # Tile names hold brackets, which string match would take as a set.
+  set ends [data_pins_matching [lmap tile $tiles {format {%s/r%d_*} [string map {[ \\[ ] \\]} $tile] $cycle}]]
+  lappend groups "tile cycle R[expr {$cycle - 1}] to R$cycle" [list -to $ends]
+}
+set aligner_registers {}
+foreach cell [all_registers -cells] {
+  if {[string match u_aligner.* [get_full_name $cell]]} {
+    lappend aligner_registers $cell
+  }
+}
+lappend groups "aligner and return registers" [list -from $aligner_registers -to [data_pins_matching {u_aligner.*}]]
+lappend groups "into the counters" [list -to [data_pins_matching {u_counters.*}]]
 lappend groups "register to register" [list -from [all_registers] -to [all_registers]]
 
 # Terms of counter 4, from release 1.3's fix on
