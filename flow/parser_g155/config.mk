@@ -20,6 +20,16 @@ export SDC_FILE = $(PARSER_FLOW_SDC)
 export TOP_DIE_AREA = 0 0 486.864 243.432
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT_G155)/flow/parser_g155/floorplan.tcl
 
+# Pins
+# Every signal pin as in release 1.3's top, from pins.tsv (scripts/pin_table.py
+# on top run 21's DEF). The same script serves as the footprint, which the
+# flow reads at the floorplan and which keeps its I/O placer from moving the
+# pins after global placement.
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT_G155)/flow/parser_g155/pins.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT_G155)/flow/parser_g155/pins.tcl
+# The top's chains are stitched as in release 1.3, and their ports put back.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT_G155)/flow/parser_g155/scan_stitch.tcl
+
 # Register tree delay
 # At 645 ps the 5% derates on the top's insertion delay bind the splitter
 # ports: the reference's early and late arrivals lie 10% of it apart, which
