@@ -602,9 +602,12 @@ check-handoff-splitter:
 	done; done; \
 	echo "splitter ports: $$failed comparisons failed"; test $$failed -eq 0
 
-# Both comparisons and the negative tests on the views that make handoff wrote
+# Both comparisons and the negative tests on the views that make handoff
+# wrote, and the insertion delay that the integration notes state against the
+# layout's
 check-handoff:
-	$(MAKE) -j1 -k check-handoff-sdc check-handoff-splitter check-handoff-fault
+	$(MAKE) -j1 -k check-handoff-sdc check-handoff-splitter check-handoff-fault check-insertion-delay \
+	  check-insertion-delay-fault
 
 # Negative tests: the reading check must fail on the committed constraints,
 # which source sign-off's procedures, the comparison with the committed files
@@ -772,7 +775,7 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 # files). Release 1.3's own checks run from its commit.
 signoff: layout layout-g155 build/g155/src/design.json synth-g155
 	$(MAKE) -j1 -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan check-floorplan-fault check-scan-shift \
-	  check-xprop check-flat-timing check-level-figures check-insertion-delay check-insertion-delay-fault \
+	  check-xprop check-flat-timing check-level-figures \
 	  check-spares-g155 check-spares-fault check-feed-points; \
 	  status=$$?; \
 	$(MAKE) handoff || status=1; \
