@@ -13,7 +13,9 @@ and the tile's outputs. Rows 18 to 21 come from the review of the plan for
 release 1.2, the spare cells and the hand-off's port budgets. The same review
 found that the plan's first target for that release, a cut in power by cell
 swaps, could not be met, because leakage at the typical corner is about 0.35%
-of the tile's power, so that job was dropped for the spare cells.
+of the tile's power, so that job was dropped for the spare cells. Rows 26 to
+31 come from the review of the plan for release 2.0, the 1.55 GHz speed
+grade.
 
 The last column names the bench runs, the model tests and the layout runs that
 cover each row. A bench run is named by its test (seeds in brackets), and a
@@ -153,3 +155,33 @@ layout run by its run record.
      - minor
      - Three lanes: the tile's checks start once the tile is laid out, beside the function checks and the top's layouts.
      - CI of release 1.3 from a clean clone with an empty HOME: 22.8 minutes, the function checks' lane the longest (run record Release 1.3: counter 4 as a metal-only fix).
+   * - 26
+     - The splitter's share kept as 441 ps at 645 ps would leave the block 204 ps inside, 21.75 ps less than the 65% split of the requirements gives it, and a chip told only the 1.475 GHz grade's figures would budget its splitter 21.75 ps too long.
+     - major
+     - The speed grade's limits and constraints set the splitter ports at 65% of the period (419.25 ps outside, 225.75 ps inside), and the interface specification and the integration notes state both grades' figures.
+     - ``sdc`` and ``slack`` of the top's 2.0 sign-off, the flat check's splitter port groups at 645 ps, and the hand-off's plain constraints compared with the flat check (``make check-handoff``).
+   * - 27
+     - A new layout gives a new insertion delay, and a chip that matched release 1.3's (407 ps at SS) would clock its splitter registers tens of picoseconds away from the reference that the splitter budgets count from.
+     - major
+     - The integration notes give the speed grade's insertion delay at SS, TT and FF beside release 1.3's, and a check holds the notes to the layout's figures.
+     - ``make check-insertion-delay`` on release 2.0's layouts, and ``make check-insertion-delay-fault``, where a figure 1 ps off fails.
+   * - 28
+     - An outline derived from the netlist's area at a 62% utilization moves with every resynthesis, and with it the pins and the top's tile row, which the chip has placed.
+     - moderate
+     - Both levels' outlines are set in their configurations as release 1.3's, the top's floorplan stops if its derived die differs, the tile's starting utilization is measured against 61% to 63%, and ``frozen`` holds ports, pins, pin order and outline to release 1.3's DEFs.
+     - ``frozen`` and the die-area goals of both levels' 2.0 sign-off, ``make check-floorplan`` (starting utilization) and ``make check-floorplan-fault``, which fails on half the rows.
+   * - 29
+     - Design files taken from the committed sources would sign off release 1.0's RTL and benches, without the saturating counters, counter 4's definition and the later bench runs.
+     - major
+     - The speed grade's design files are written from a copy of the sources with every patch of ``eco/`` applied and every bench run of the bench lists, with only the clock's period, the flow's files and the claimed throughput changed.
+     - The ``bench``, ``equiv`` and ``rtl`` checks of both levels' 2.0 sign-off on ``build/g155/src``, whose top bench includes ``window_counter``.
+   * - 30
+     - A timing fix that moves logic across registers would pass ``equiv`` against its own synthesized RTL while the ports' cycle-for-cycle behaviour is no longer release 1.3's.
+     - moderate
+     - No class needed an RTL change (plan, section Speed grade), so release 2.0's RTL is release 1.3's; any later change must come as a patch with a sequential equivalence run against release 1.3's RTL.
+     - ``equiv`` and ``rtl`` of both levels' 2.0 sign-off against release 1.3's sources, and the locked benches unchanged.
+   * - 31
+     - The tile's configuration held its 678 ps port budgets (508.5 and 203.4 ps), so a tile constrained at 645 ps could have kept 1.475 GHz figures in its SDC and still passed the port check.
+     - moderate
+     - The tile's budgets are derived again for 645 ps (plan, section Speed grade): 483.75 ps outside ``in_*`` and 193.5 ps outside ``out_*``, with the same minimums, and the 2.0 configuration states them.
+     - ``sdc`` of the tile's 2.0 sign-off, and the flat check's tile-to-tile groups at 645 ps.

@@ -8,6 +8,11 @@ splitter interface and ``clk`` are on the west edge, and the register ring,
 resets, scan and test pins are on the south edge. The block draws its supply
 from bumps over its whole outline, on M8 and M9.
 
+Two speed grades stand. The 1.55 GHz grade, release 2.0, has its own
+section below, The 1.55 GHz speed grade, with everything that differs from
+the 1.475 GHz grade; the rest of these notes describe release 1.3, which the
+1.55 GHz grade follows in everything else.
+
 Both levels are signed off, as release 1.3. Tile run 22 is release 1.2's
 tile: release 1.0's tile run 21 with 392 spare and tie cells, and its views
 are those of release 1.2. Top run 21 is release 1.2's top run 20 with counter
@@ -62,6 +67,143 @@ section Spare cells, gives their mix and places and the fix as carried out.
    * - signal routing layers
      - up to M7 at the top, up to M6 in a tile
      - ``MAX_ROUTING_LAYER`` of each level's ``config.mk``, ``signoff/*.limits.toml``
+
+The 1.55 GHz speed grade
+------------------------
+
+Release 2.0 is the block at 1.55 GHz: ``clk`` at 645 ps at SS (0.63 V,
+100 C), with release 1.3's function, ports, pins, pin order, outline, bumps,
+register map and latency (43 cycles from splitter input to result register, 5
+in a tile). Both levels are laid out anew from release 1.3's sources (tile run
+24 with its spares, and top run 33 round it; run record Release 2.0: the 1.55
+GHz speed grade). A chip that takes the speed grade takes its views whole:
+the tile's and the top's GDS, netlists, parasitics, timing models and scan
+tables are new, while ``parser.lef`` has release 1.3's outline, pins and pin
+order, which sign-off's ``frozen`` check holds at both levels to release
+1.3's DEFs. Release 1.3 stays built and signed off from its commit, and
+everything in these notes outside this section is release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.475 GHz grade, release 1.3
+     - 1.55 GHz grade, release 2.0
+   * - ``clk`` period at SS
+     - 678 ps
+     - 645 ps
+   * - splitter budget outside the block, inputs and outputs
+     - 441 ps (65%)
+     - 419.25 ps (65%)
+   * - left inside the block
+     - 237 ps
+     - 225.75 ps
+   * - minimum delay of the splitter ports
+     - 0 ps
+     - 0 ps
+   * - ``ring_clk``, scan shift
+     - 4 ns, 10 ns
+     - 4 ns, 10 ns
+   * - throughput
+     - 1.475 Gpps
+     - 1.550 Gpps
+   * - what the host sees
+     - counters, ring and register map of release 1.3
+     - the same
+   * - scan chains
+     - 77, tables of release 1.2
+     - 77, tables of release 2.0 (the same chains and ports, new cells in each)
+
+The splitter budgets count from the reference register exactly as section
+Splitter interface says. The new layout's top tree is shorter than release
+1.3's (the register tree no longer waits behind two buffers), so the
+reference arrival that the chip's clock must deliver to the splitter's
+registers is earlier:
+
+.. list-table:: Insertion delay of ``clk``, 1.55 GHz speed grade
+   :header-rows: 1
+
+   * - corner
+     - mean arrival over the top's registers
+     - release 1.3
+     - from
+   * - slow (SS, 0.63 V, 100 C)
+     - 378 ps
+     - 407 ps
+     - top run 33
+   * - typical (TT)
+     - 282 ps
+     - 304 ps
+     - top run 33
+   * - fast (FF)
+     - 228 ps
+     - 247 ps
+     - top run 33
+
+
+Sign-off reports the same means (``clock_arrival_clk_func_SS_ns`` and the
+others) as the project's clock figures, and a check holds this table to them
+(``make check-insertion-delay``, run by ``make signoff``). The port registers
+are clocked within 19.8 ps of the mean at SS, inside sign-off's bound of 5% of
+the period (32.25 ps). As in release 1.3, the result outputs keep less setup
+by the specification's definition than sign-off shows: +22.6 ps at SS in the
+flat check, where sign-off, which counts from the reference's late arrival,
+shows more; the splitter inputs keep +10.3 ps of setup at SS and +5.5 ps of
+hold at FF.
+
+Power and drop of the speed grade, at the typical corner on the power-virus
+workload run at 645 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 at 678 ps
+     - release 2.0 at 645 ps
+     - from
+   * - tile power
+     - 27.72 mW
+     - 29.66 mW
+     - tile runs 22 and 24
+   * - tile drop, VDD and VSS
+     - 0.321% and 0.321%
+     - 0.291% and 0.274% (2.04 and 1.92 mV)
+     - tile runs 22 and 24
+   * - block power
+     - 236.8 mW
+     - 252.7 mW, 361 mA at 0.7 V
+     - top runs 21 and 33
+   * - top drop on VDD
+     - 0.849%
+     - 0.907% (6.35 mV, at the register tree's root buffer)
+     - top runs 21 and 33
+   * - top drop on VSS
+     - 0.703%
+     - 0.753% (5.27 mV, at the supply pin of ``g_stage[5].u_stage``)
+     - top runs 21 and 33
+   * - both levels, at most, at the workload's power
+     - 1.170% and 1.024%
+     - 1.198% and 1.027%
+     - the sums of the rows above
+   * - both levels at 1.25 times the power (limit 3%)
+     - 1.46% and 1.28%
+     - 1.50% and 1.28%
+     - the same, scaled
+
+The block's power rises by 6.7%, a little more than the clock's 5.1%: the clock
+runs faster, and synthesis at 645 ps chose more SLVT cells (24.7% of the tile's cells against
+18.0%); the tile's leakage at TT is 0.19 mW of its 29.66 mW. The drop stays within the split of section Power and
+drop at both levels with the same grid, bumps and feed points; the new
+layout needed no hot-spot work beyond release 1.0's measures, which it keeps
+(the tile's clock buffers moved onto the strap columns, and the M5 straps at
+half pitch). The IR maps of the speed grade are
+``doc/figures/parse_stage_g155_ir_VDD.png`` and the others named alike.
+
+The hand-off of the speed grade is ``make handoff`` at this commit: the same
+files as section Hand-off describes, of tile run 24 and top run 33, with the
+plain constraints at 645 ps and the splitter ports as the interface
+specification defines their budget. The hand-off of release 1.3 is made from
+its own commit (README, section Status).
 
 Pins
 ----

@@ -29,7 +29,7 @@ Clocks, resets and modes
      - scan shift (``shift``)
    * - ``clk``
      - core clock, every packet path and the core side of each ring node
-     - 0.678 ns (1.475 GHz)
+     - 0.678 ns (1.475 GHz); 0.645 ns (1.55 GHz) in the 1.55 GHz speed grade
      - 10 ns
    * - ``ring_clk``
      - register ring, asynchronous to ``clk``
@@ -151,8 +151,10 @@ chains exist only in the netlist after scan insertion, and the RTL drives
 Splitter interface timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Input and output budgets are 441 ps outside the block, 65% of the period. They
-count from the arrival of ``clk`` at one register of the top level, chosen at
+Input and output budgets are 441 ps outside the block, 65% of the period. In
+the 1.55 GHz speed grade (release 2.0, core clock 645 ps at SS) they are
+419.25 ps outside, again 65% of the period, and 225.75 ps inside. They count
+from the arrival of ``clk`` at one register of the top level, chosen at
 each corner on its own. At that corner, each register of the top (the splitter
 input register, the aligner and result registers and the top's other core
 registers, but no register inside a tile) has an arrival midway between its
@@ -163,12 +165,12 @@ hold of the outputs. For example, if the top's registers arrive between 233 and
 253 ps at FF with a mean of 249 ps, the minimum input delay of 0 ps is counted
 from the early arrival of the register nearest 249 ps. The port registers are
 clocked within a few picoseconds of the reference. The block meets the
-remaining 237 ps at each end between those registers and their pins, so both
+remaining 237 ps (225.75 ps at 645 ps) at each end between those registers and their pins, so both
 registers sit next to their pins. The chip's clock tree must therefore deliver
 ``clk`` to the splitter's registers at the reference arrival, which is the
 ``clk`` pin's arrival plus the block's insertion delay. The integration notes
-give that insertion delay for each corner, and the block's Liberty views carry
-it. A splitter clocked in step with the ``clk`` pin instead would see the
+give that insertion delay for each corner and each speed grade, whose layouts
+differ, and the block's Liberty views carry it. A splitter clocked in step with the ``clk`` pin instead would see the
 outputs late and the inputs early by that delay.
 
 Parse stage tile ports

@@ -1000,6 +1000,229 @@ enclosures of new V1 vias), V1 to V5 and M2 to M6, and those held are M7 to
 M9 with V6 to V8, and every base layer with every cell and filler in its
 place. The sign-off configuration of release 1.3 holds exactly these.
 
+Speed grade
+-----------
+
+Release 2.0 is the block at 1.55 GHz: a core clock of 645 ps at SS (0.63 V,
+100 C) with release 1.3's function, ports, pins, outline and latency, laid out
+anew at both levels from release 1.3's sources (the copy with every patch of
+``eco/`` applied). The splitter keeps 65% of each cycle outside the block,
+419.25 ps, which leaves 225.75 ps inside, 11.25 ps less than at 678 ps.
+
+Where 645 ps stands
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layouts (tile run 22, top run 21) were timed first with
+the speed grade's constraints and limits: sign-off's slack check on each
+level, the flat check of both levels together, which counts the splitter ports
+as the interface specification defines them, and the clock figures, all on
+sign-off's parasitics. Slack in ps, setup at SS and hold at FF, mode ``func``
+(mode ``shift`` differs only on the scan ports, whose worst hold is +4.6 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS
+     - hold at FF
+     - gain needed
+   * - tile alone, sign-off
+     - +22.1
+     - +8.8
+     - none
+   * - top, sign-off
+     - -21.2 (137 endpoints, the counters)
+     - +4.1
+     - 21.2 ps
+   * - tile cycle 1, R0 to R1, flat
+     - +72.0
+     - +9.9
+     - none
+   * - tile cycle 2, R1 to R2, flat
+     - +46.6
+     - +9.8
+     - none
+   * - tile cycle 3, R2 to R3, flat
+     - -5.8
+     - +9.2
+     - 5.8 ps
+   * - tile cycle 4, R3 to R4, flat
+     - +33.5
+     - +10.3
+     - none
+   * - tile cycle 5, R4 to ``out_*`` and the next tile's R0, flat
+     - +109.5
+     - +31.8
+     - none
+   * - tile cycle 5, R4 to ``result`` and the aligner, flat
+     - +194.8
+     - +2.7
+     - none
+   * - input stage to tile 0, flat
+     - +167.0
+     - +37.0
+     - none
+   * - tile 7 to the top's registers, flat
+     - +8.9
+     - +126.4
+     - none, thin
+   * - aligner and return hops, flat
+     - +7.0
+     - +5.8
+     - none, thin
+   * - into the counters, flat
+     - -21.5
+     - +12.0
+     - 21.5 ps
+   * - splitter inputs, by the specification (``win_data``)
+     - -4.3
+     - +5.9
+     - 4.3 ps
+   * - result outputs, by the specification
+     - -10.0
+     - +7.7
+     - 10.0 ps
+   * - tile clock step at SS, TT and FF (limit 30)
+     - 27.0, 22.7, 20.5
+     -
+     - none
+
+The top's registers arrive at 406.6, 304.3 and 246.5 ps on the mean at SS, TT
+and FF. The run record Release 2.0: the 1.55 GHz speed grade keeps the
+reports.
+
+The gain each class needs, and its lever
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counters (21.5 ps). The worst path is the 48-bit count's carry from bit 0 to
+bit 39 of counter 4, mapped by synthesis for 678 ps. The lever is synthesis at
+645 ps, which maps the adders for the new period; no RTL change is needed.
+
+Tile cycle 3 (5.8 ps). R2 to R3 is the length unit's sum and compare, inside
+the tile. Synthesis at 645 ps is the first lever. The second is the repairs'
+aim: the flow's own extraction reads the tile's inner cycles about 24 ps
+better than sign-off's parasitics in the flat check (cycle 3 at +24 ps in the
+flow and +0.1 ps flat with an aim of 20 ps on the first layout at 645 ps), so
+the tile's repairs aim 35 ps past zero.
+
+Splitter inputs (4.3 ps of setup, with the hold padding that goes with it).
+Each input runs from its pin through the input buffer and two or three hold
+cells to the input register in the west strip, which already stands next to
+its pins. The 5% derates charge the reference's late arrival against the
+input register's early one, 10% of the insertion delay, and at FF the same
+spread sets the hold padding, each picosecond of which costs about two of
+setup at SS. The lever is the top's insertion delay. Release 1.3 holds the
+register tree back behind the tiles with two buffers between the clock port
+and the tree's root; at 645 ps the tiles' outputs into the top do not need
+them (tile 7 to the top +8.9 ps and the results into the aligner +194.8 ps at
+SS with them), while every splitter path pays for them. Without them, on the
+first layout at 645 ps, the top's sign-off setup rose from +2.2 to +5.9 ps
+and its hold from -3.0 to +5.6 ps, both at once.
+
+Result outputs (10.0 ps). The flow repaired them by sign-off's reading,
+which counts their setup from the reference's late arrival and shows tens of
+picoseconds more than the specification's definition, so the repairs never
+worked on them. The lever is to time them in the flow as the specification
+defines their budget: the flow's constraints add the reference's spread
+between early and late arrival (about 47 ps at SS and 25 ps at FF) to their
+maximum delay and take it off their minimum. With the shorter tree this took
+them from -1.9 to +21.0 ps on the same netlist.
+
+Scan ports. The flat check counts them from the top's own reference register,
+which reads up to 14 ps less hold than the flow does; they are repaired to
+20 ps in place of 10.
+
+Levers weighed and not taken. The west strip's input registers and the south
+strip's return and result registers already stand next to their pins and
+their sources: the worst splitter input path is pin, buffer, hold cells and
+register within a few microns, and the result outputs' worst path is the
+register's clock-to-output and the output buffer. Moving them gains nothing.
+Leading the port registers further ahead of the reference trades setup
+against hold on the inputs at about one to one, and sign-off's clock check
+bounds the lead. Sizing is the repairs' own work at every stage. SLVT: the
+tile's synthesis at 645 ps chose 14% SLVT cells against 3.4% at 678 ps, and
+the block stays far under the specification's 32% (run record), at the cost
+of leakage that the power table shows. The power grid's tracks over the
+rotator stay release 1.3's, since congestion there did not bind.
+
+No class needed an RTL change, so no logic moves across registers, and
+``equiv`` holds each routed netlist to release 1.3's RTL as synthesized at
+645 ps.
+
+Port budgets of the tile at 645 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile keeps the shares of section Timing budgets; the figures follow the
+period, and the hold minimums, which do not, stay. The tile's configuration
+now states these figures, not the 678 ps ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the tile
+     - minimum delay
+     - inside the tile
+   * - ``in_*``
+     - 75% (483.75 ps)
+     - 30 ps
+     - 25% (161.25 ps)
+   * - ``out_*``
+     - 30% (193.5 ps)
+     - -60 ps
+     - 70% (451.5 ps)
+   * - ``result_valid``, ``result``, ``result_miss``
+     - 50% (322.5 ps)
+     - 0 ps
+     - 50% (322.5 ps)
+   * - ring, scan and test pins
+     - 45% of their clock's period
+     - 0 ps, -60 ps on ``ring_out_*``
+     - 55%
+
+Cycle 5 across the channel: with T = 645 ps the sending tile has 0.70T - 20 =
+431.5 ps from R4 to its ``out_*`` pin, and the receiving tile 0.25T - 20 =
+141.25 ps from its pin to R0; the 5% left over (32.25 ps) is the channel's
+wire and the skew between the two tiles' clocks. The flat check times the
+whole path.
+
+Hold margins
+~~~~~~~~~~~~
+
+The flow pads hold against its own reading of sign-off's reference, so each
+margin is this layout's correlation between the flow's last reading and
+sign-off's, plus what is to be left at sign-off. On top run 30, the first on
+the final tile, the splitter inputs padded to release 1.3's 4 ps read +0.7 ps
+at sign-off (``win_meta``): 3.3 ps of correlation, so they are padded to 7 ps,
+and on the release layout (top run 33) they read +5.5 ps at sign-off and in
+the flat check. The top's register paths keep release 1.0's 8 ps: on top run
+33 the flat check reads the tiles' results into the aligner and the aligner's
+own hops at +8.6 ps of hold at FF and the counters at +15.3 ps, so the flow's
+reading and sign-off's agree there within a picosecond, where release 1.0
+measured up to 5.4 ps between branches of the register tree. The tile keeps
+its 10 ps (``HOLD_SLACK_MARGIN``), which left +7.6 ps at the tile's sign-off
+and +7.6 ps for the flat check's register paths at FF, against release 1.3's
++8.8 ps at the tile's sign-off and +2.7 ps flat (tile 0's results into the
+aligner).
+
+Outlines, pins and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's die and core are release 1.3's (52.272 x 202.5 um, core 1.08 um
+inside), set in its configuration; its cells at the floorplan, scan flops
+counted, fill 62.1% of the rows, inside the plan's 61% to 63%. The top's die
+(486.864 x 243.432 um) is set too, and its floorplan stops if the tile row,
+strips and channels that it derives from the tile's outline would give
+another. Both are held to release 1.3's DEFs by ``frozen``: ports, pins, pin
+order and outline.
+
+The spare cells come from release 1.2's stages with release 1.2's cluster
+mix and siting. In the tile, a cluster within 6 um of the rotator's output
+pins is small, and on the new placement seven of the 32 clusters are small
+where release 1.2 had eight: 367 spares and 32 tie cells, 399 cells, 1.01% of
+39,354 logic cells, the share of release 1.2's 392 (1.01% of 38,760). The
+check holds the tile to 1.02% of its logic cells (401 cells) and the top to
+release 1.2's 168.
 Verification
 ------------
 
