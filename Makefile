@@ -719,11 +719,13 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_final.def PICTURE_LEFS="$
   PICTURE_PNG=$(2) $(OPENROAD) -exit scripts/layout_picture.tcl > $(2:.png=.log) 2>&1 || { tail $(2:.png=.log); exit 1; }; \
   convert $(2) -colors 64 $(2)
 # Pictures of release 2.0: both routed levels, their spares, and the static
-# drop of each rail at sign-off (make signoff first), each map from 0 to a
-# common top of the colour scale so that rails and levels compare
-IR_MAP_TOP_MV := 4.3
+# drop of each rail at sign-off (make signoff first), each level's maps on the
+# colour scale of release 1.0's (0 to 4.3 mV in the tile, 0 to 6 mV at the
+# top; points above it take its top colour), so that releases and rails compare
+IR_MAP_TOP_MV_parse_stage_g155 := 4.3
+IR_MAP_TOP_MV_parser_g155 := 6
 ir_map = $(PYTHON) scripts/ir_map.py $(SIGNOFF_RESULTS)/$(1)/ir/$(2).voltage.csv build/pictures/$(3)_ir_$(2).png \
-  --net $(2) $(if $(filter VSS,$(2)),--ground) --top-mv $(IR_MAP_TOP_MV) --title "$(4), $(2), 1.55 GHz speed grade"
+  --net $(2) $(if $(filter VSS,$(2)),--ground) --top-mv $(IR_MAP_TOP_MV_$(3)) --title "$(4), $(2), 1.55 GHz speed grade"
 .PHONY: pictures
 pictures:
 	mkdir -p build/pictures

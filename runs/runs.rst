@@ -298,3 +298,73 @@ of the decisive runs are beside this table.
      - 0
      - tile 22 and top 21
      - 013-release-1.3-metal-fix
+   * - release 1.3 at 645 ps
+     - both
+     - tile run 22 and top run 21 timed with the speed grade's constraints (sign-off slack and clocks, flat check, clock figures)
+     - tile +22.1, top -21.2 (sign-off; counters); flat -21.5
+     -
+     - tile +8.8, top +4.1 (sign-off)
+     -
+     -
+     - tile 22 and top 21
+     - 014-release-2.0-speed-grade
+   * - tile 23
+     - tile
+     - 1.55 GHz grade: release 1.3's tile flow on the speed grade's netlist and constraints in release 1.3's outline
+     - +22.1 (sign-off); flat cycle 3 +0.1
+     -
+     - +8.8 (sign-off)
+     -
+     - 0
+     - 62.1% at the floorplan
+     - 014-release-2.0-speed-grade
+   * - top 22
+     - top
+     - 1.55 GHz grade: release 1.3's top flow round tile run 23
+     - +2.2 (sign-off)
+     -
+     - -3.0 (sign-off, 37 splitter inputs)
+     -
+     - 0
+     -
+     - 014-release-2.0-speed-grade
+   * - top 23 to 29
+     - top
+     - register tree delay buffers (2, 1, 0), splitter input hold margin (4, 6, 8 ps), result outputs timed in the flow by the specification, scan port margin (10, 20 ps); the record lists each
+     - -3.2 to +12.1 (sign-off)
+     -
+     - -0.3 to +6.6 (sign-off)
+     -
+     - 0
+     - top run 28: every flat group passing
+     - 014-release-2.0-speed-grade
+   * - tile 24
+     - tile
+     - repairs aimed 35 ps past zero
+     - +31.1 (sign-off); flat cycle 3 +6.3
+     - 0
+     - +7.6 (sign-off)
+     - 150 edges over adjusted capacity by 162 tracks, all with free tracks
+     - 0
+     - 39,753 cells, 7,003 um2 of cells; IR 0.291% / 0.274%
+     - 014-release-2.0-speed-grade
+   * - top 30 to 32
+     - top
+     - top run 28's settings round tile run 24; splitter inputs padded to 7 ps; every pin from release 1.3's pin table
+     - +12.0 to +17.4 (sign-off)
+     -
+     - +0.7 to +4.1 (sign-off)
+     -
+     - 0
+     - frozen failed on 245, then 10 pins
+     - 014-release-2.0-speed-grade
+   * - top 33
+     - top
+     - the top's scan ports put back after stitching: the release layout of the 1.55 GHz grade
+     - +10.3 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 6 edges over adjusted capacity by 7 tracks at global route, all with free tracks
+     - 0
+     - 16,573 cells, 334,597 with eight tiles; IR 0.907% / 0.753%
+     - 014-release-2.0-speed-grade
