@@ -401,7 +401,7 @@ check-spares-g155:
 	$(call spares_check,$(G155_TOP_FINAL)/6_final.def,$(SPARES_TOP_PLAN_G155))
 
 # Insertion delay of the 1.55 GHz speed grade: the figures that the
-# integration notes give the chip, against the mean clk arrival over the top's
+# integration notes and the interface specification give the chip, against the mean clk arrival over the top's
 # registers in the last clock figures (make check-level-figures) at SS, TT and
 # FF. The planted fault is a copy of the notes with the SS figure 1 ps off.
 INSERTION_CAPTION := Insertion delay of ``clk``, 1.55 GHz speed grade
@@ -409,6 +409,7 @@ insertion_check = $(PYTHON) scripts/check_insertion_delay.py $(1) $(CHECKS_DIR)/
 .PHONY: check-insertion-delay check-insertion-delay-fault
 check-insertion-delay:
 	$(call insertion_check,doc/integration.rst)
+	$(call insertion_check,doc/interface.rst)
 
 check-insertion-delay-fault:
 	mkdir -p $(CHECKS_DIR)/insertion_fault

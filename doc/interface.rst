@@ -170,7 +170,22 @@ registers sit next to their pins. The chip's clock tree must therefore deliver
 ``clk`` to the splitter's registers at the reference arrival, which is the
 ``clk`` pin's arrival plus the block's insertion delay. The integration notes
 give that insertion delay for each corner and each speed grade, whose layouts
-differ, and the block's Liberty views carry it. A splitter clocked in step with the ``clk`` pin instead would see the
+differ, and the block's Liberty views carry it. Those of the 1.55 GHz speed
+grade, as the mean arrival over the top's registers, are:
+
+.. list-table:: Insertion delay of ``clk``, 1.55 GHz speed grade
+   :header-rows: 1
+
+   * - corner
+     - insertion delay
+   * - slow (SS, 0.63 V, 100 C)
+     - 378 ps
+   * - typical (TT)
+     - 282 ps
+   * - fast (FF)
+     - 228 ps
+
+A splitter clocked in step with the ``clk`` pin instead would see the
 outputs late and the inputs early by that delay.
 
 Parse stage tile ports

@@ -1141,8 +1141,10 @@ Leading the port registers further ahead of the reference trades setup
 against hold on the inputs at about one to one, and sign-off's clock check
 bounds the lead. Sizing is the repairs' own work at every stage. SLVT: the
 tile's synthesis at 645 ps chose 14% SLVT cells against 3.4% at 678 ps, and
-the block stays far under the specification's 32% (run record), at the cost
-of leakage that the power table shows. The power grid's tracks over the
+the block's share rose to 23.6% against 17.2%, under the specification's
+32%; the tile's leakage at TT is 0.19 mW of its 29.66 mW, and the block's
+power rose 6.7% for a clock 5.1% faster (integration notes, section The 1.55
+GHz speed grade). The power grid's tracks over the
 rotator stay release 1.3's, since congestion there did not bind.
 
 No class needed an RTL change, so no logic moves across registers, and
