@@ -125,6 +125,20 @@ worst of both modes.
      - +10.3, +5.5
      - ``frozen`` passes; the release.
 
+Every run went through routing, since the whole flow of a level took about a
+minute and sign-off's slack check two: the ideas were judged by sign-off after
+routing, not at placement or global route. The release layouts' placed timing
+in the flow's reading was -17.7 ps at SS for the tile (2.7% of 645 ps) and
+-51.2 ps for the top (7.9%, the result outputs before the repairs after the
+tree, which the flow then times as the specification defines them), beyond
+the guide of about 5% that the top should have met before routing; global
+route left 162 tracks over the adjusted capacity in the tile and 7 at the top,
+every one with free tracks. The top's last violations are fixed by the
+flow's scripted repair on the routed database (``flow/parser/post_route.tcl``:
+the extracted parasitics, the routed repairs at the flow's margins, then the
+scan ports at theirs); the tile had none after routing, and neither level had
+a violation left at sign-off for a further ECO stage.
+
 Top runs 23 to 29 are the ideas tried at routing on the first tile: three
 about the register tree's delay and the splitter inputs' hold margin, read
 from top run 22's paths, and two about the result outputs and scan ports,
@@ -329,6 +343,10 @@ Open items and weaknesses
 - The flow's extraction reads the tile's inner cycles about 24 ps better
   than sign-off's parasitics do in the flat check, and the tile's repairs aim
   35 ps past zero to cover it; the cause of the difference was not traced.
+- The runs were judged after routing, and the release top's placed timing
+  in the flow's reading (-51.2 ps, 7.9% of the period) was beyond the guide
+  of about 5% for routing; no scripted ECO stage beyond the flow's routed
+  repair was needed, so none ran.
 - Standing from release 1.3 and not changed here: no ATPG, the spare flops'
   faults are untestable by design, no current density or electromigration
   check, the mutant survivors are reasoned and not proved, and the top

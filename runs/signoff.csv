@@ -17,6 +17,24 @@ parse_stage,setup_slack_ns,0.028296
 parse_stage,synth_cells,32991
 parse_stage,timed_endpoints,46814
 parse_stage,wire_length_um,315810
+parse_stage_g155,bench_stage_latency_cycles,5
+parse_stage_g155,bench_workload_cycles,18009
+parse_stage_g155,bench_workload_end_ns,16891
+parse_stage_g155,bench_workload_packets,18000
+parse_stage_g155,bench_workload_start_ns,5257
+parse_stage_g155,cell_area_um2,7002.8
+parse_stage_g155,core_area_um2,10039.4
+parse_stage_g155,die_area_um2,10585.1
+parse_stage_g155,excepted_endpoints,18480
+parse_stage_g155,exceptions,15
+parse_stage_g155,hold_slack_ns,0.00757
+parse_stage_g155,max_delays_ns,16.58
+parse_stage_g155,period_ns,0.645
+parse_stage_g155,power_mw,29.6607
+parse_stage_g155,setup_slack_ns,0.031088
+parse_stage_g155,synth_cells,33209
+parse_stage_g155,timed_endpoints,46814
+parse_stage_g155,wire_length_um,320933
 parse_stage_spares,bench_stage_latency_cycles,5
 parse_stage_spares,bench_workload_cycles,18009
 parse_stage_spares,bench_workload_end_ns,17484
@@ -75,6 +93,26 @@ parser_eco,synth_cells,10510
 parser_eco,throughput_gpps,1.47493
 parser_eco,timed_endpoints,37308
 parser_eco,wire_length_um,247581
+parser_g155,bench_cycles,16427
+parser_g155,bench_latency_cycles,43
+parser_g155,bench_packets_per_cycle,1
+parser_g155,bench_workload_end_ns,18185.2
+parser_g155,bench_workload_start_ns,7573.38
+parser_g155,cell_area_um2,2577.88
+parser_g155,core_area_um2,115696
+parser_g155,die_area_um2,118518
+parser_g155,die_aspect,2
+parser_g155,excepted_endpoints,1676
+parser_g155,exceptions,15
+parser_g155,hold_slack_ns,0.005499
+parser_g155,max_delays_ns,16.58
+parser_g155,period_ns,0.645
+parser_g155,power_mw,252.731
+parser_g155,setup_slack_ns,0.010285
+parser_g155,synth_cells,10514
+parser_g155,throughput_gpps,1.55039
+parser_g155,timed_endpoints,37308
+parser_g155,wire_length_um,245460
 parser_metal,bench_cycles,16427
 parser_metal,bench_latency_cycles,43
 parser_metal,bench_packets_per_cycle,1
