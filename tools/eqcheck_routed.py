@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Proves a level's last routed netlist equal to its RTL with eqcheck.
 
-Usage: tools/eqcheck_routed.py LEVEL NETLIST [DESIGN FOLDER]
+Usage: tools/eqcheck_routed.py LEVEL NETLIST [DESIGN FOLDER [HINTS]]
 
 DESIGN and FOLDER name another design file, such as an ECO's patched copy of
-the RTL, and the folder under build/ that the check then runs in.
+the RTL, and the folder under build/ that the check then runs in. HINTS names
+the stages that gatesyn wrote when it synthesized that RTL (its --stages
+folder), which eqcheck takes as hints; without them it could not relate the
+registers of release 2.0's routed tile to the RTL within its budget.
 
 The reference is the RTL as gatesyn reads it, without the scan outputs, which
 the RTL ties low and the layout drives from the chains. The netlist is copied
@@ -18,6 +21,7 @@ import glob
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -55,12 +59,17 @@ def strip_scan_outputs(text, top):
 
 
 def main():
-    if len(sys.argv) not in (3, 5) or sys.argv[1] not in DESIGNS:
+    if len(sys.argv) not in (3, 5, 6) or sys.argv[1] not in DESIGNS:
         sys.exit(__doc__)
     level, netlist = sys.argv[1], os.path.abspath(sys.argv[2])
     design_file, folder = DESIGNS[level], os.path.join("build", level, "routed_eq")
-    if len(sys.argv) == 5:
+    hints = None
+    if len(sys.argv) >= 5:
         design_file, folder = sys.argv[3], os.path.join("build", sys.argv[4])
+    if len(sys.argv) == 6:
+        hints = os.path.abspath(sys.argv[5])
+        if not os.path.isdir(hints):
+            sys.exit(f"{hints} is missing")
     for path in (netlist, os.path.join(ROOT, design_file)):
         if not os.path.exists(path):
             sys.exit(f"{path} is missing")
@@ -79,6 +88,12 @@ def main():
     if level == "parser":
         command += ["--blackbox", "parse_stage"]
     subprocess.run(command + sources, check=True)
+
+    # Hints, copied below the working folder, since eqcheck reads no path
+    # through a symbolic link
+    if hints:
+        shutil.rmtree(os.path.join(inputs, "stages"), ignore_errors=True)
+        shutil.copytree(hints, os.path.join(inputs, "stages"))
 
     # Netlist copy
     text = open(netlist).read()
@@ -99,6 +114,8 @@ def main():
         out.write("control_rule: off\n")
         out.write("constants: {scan_en: 0}\n")
         out.write("ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']\n")
+        if hints:
+            out.write("hints: ['inputs/stages']\n")
         out.write("threads: 4\n")
         out.write("budget_wall_s: 1800\n")
         out.write("report_json: 'inputs/eqcheck.json'\n")
