@@ -148,9 +148,11 @@ the delay buffers and margins act at the tree and at the routed repairs.
 The release layouts
 -------------------
 
-``make signoff`` in the working checkout of commit ``0fced99`` (with the
-documents of this release not yet committed) rebuilt release 1.3's layouts,
-used tile run 24 and top run 33, and gave::
+``make signoff`` ran twice on these layouts: in the working checkout of
+commit ``0fced99``, and from a clean checkout of commit ``e193529`` (113
+minutes, with CI beside it for part of the time), which rebuilt releases 1.0
+to 1.3, laid out release 2.0 again with routed DEFs equal byte for byte to the
+first run's, and gave the same figures::
 
     SIGNOFF PASS parse_stage_g155: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
     figures: synth_cells=33209 die_area_um2=10585 core_area_um2=10039 cell_area_um2=7002.8 wire_length_um=3.2093e+05
@@ -192,8 +194,56 @@ they should:
      - tile 399 cells in 32 clusters (25 full, 7 small) with 32 ties, farthest logic cell 18.5 um (limit 20); top as planned; every planted fault fails
    * - feed points of the top's configuration
      - the block regenerated from top run 33's floorplan equals the committed one
-   * - hand-off comparisons (``make check-handoff``) and the insertion delay in the integration notes
-     - see the README for the run that holds the final figures
+   * - hand-off comparisons (``make check-handoff``)
+     - every port of both levels, both modes, SS and FF, equal within 0.001 ps under the plain and the committed constraints (the top's splitter ports and ``clk`` left out); the splitter port groups under the plain constraints equal to the flat check within 0.001 ps; every planted fault failed
+   * - insertion delay stated to the chip (``make check-insertion-delay``)
+     - the integration notes' 378, 282 and 228 ps against 377.8, 282.1 and 228.3 ps; a figure 1 ps off fails. The same table in the interface specification (commit ``a81f4b3``) was checked in the working checkout on the same layouts
+   * - routed equivalence with the RTL (``make equivalence-routed-g155-tile`` and ``-top``)
+     - equivalent at both levels in seconds with synthesis's stages as hints (commit ``702a017``); without them the tile's proof was inconclusive after 7 minutes in the first CI run (the top's passed). A planted fault in the routed tile fails (inconclusive, exit 2, after 8.5 minutes); sign-off's ``rtl`` and ``equiv`` checks proved every output and register of both levels in every run
+
+Release runs and CI
+-------------------
+
+``signoff run signoff/NAME.toml --release`` ran in the clean checkout of
+``e193529`` brought forward to ``702a017`` (later commits change no input of
+the layouts or of sign-off), on the layouts that its ``make signoff`` built,
+both levels at once and beside CI, which was a mistake for the top::
+
+    SIGNOFF PASS parse_stage_g155: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+      record  20 of 20 items passed (27 minutes on four cores, beside the top's run and CI)
+    SIGNOFF FAIL parser_g155 (not signed off): 29 passed; failed: levels, record
+      fail parse_stage: no run of its own has judged this GDS
+      fail power_mw: 15.446, recorded as 252.73 (within 5.05)
+
+The top's release run failed on two checks because it was started together
+with the tile's, whose first step empties the tile's sign-off folder: the top
+found no passing run of the tile (``levels``), and counted no tile power, so
+its power read 15.4 mW, the top's own cells alone, against the recorded 252.7
+mW (``record``). Every other check of the top passed (29), among them
+``slack``, ``frozen``, ``drc``, ``ir`` and ``mutants``. The tile's release run
+passed on its own. The top's release run was started again alone once the
+tile's report stood (its result is not in this record yet).
+
+CI from a clean clone of ``702a017`` with an empty HOME passed in 35.8
+minutes (2,148 s) beside both release runs, over the requirements' aim of 30
+minutes, in whole minutes as ``make ci`` prints them::
+
+    pass  model_test, 0 min         pass  synth, 1 min
+    pass  tile_function, 2 min      pass  tile_flow, 11 min
+    pass  tile_early, 2 min         pass  top_flow, 14 min
+    pass  top_early, 0 min          pass  top_function, 27 min
+    pass  tile_layout, 19 min       pass  tile_routed, 0 min
+    pass  top_layout, 7 min         pass  top_routed, 0 min
+    exit 0 after 2148 s
+
+The two layout lanes are the longest and end within a minute of each other:
+the tile's lane lays out the tiles of releases 1.2 and 2.0 (the first is
+``frozen``'s start) and then spends 19 minutes in the tile's layout checks,
+most of it in sign-off's ``constrained`` and ``sdc``; the top's lane lays out
+releases 1.0 to 1.3 and release 2.0's top (14 minutes). The run of
+``1d7e5cb`` before it failed after 44 minutes on the routed tile's
+equivalence, which was inconclusive without synthesis's stages as hints
+(commit ``702a017``). CI was not timed on an idle machine for this release.
 
 Before and after
 ----------------
@@ -343,6 +393,9 @@ Open items and weaknesses
 - The flow's extraction reads the tile's inner cycles about 24 ps better
   than sign-off's parasitics do in the flat check, and the tile's repairs aim
   35 ps past zero to cover it; the cause of the difference was not traced.
+- CI took 35.8 minutes beside both release runs, over the 30-minute aim; it
+  was not timed on an idle machine. Its tile and top layout lanes are the
+  longest.
 - The runs were judged after routing, and the release top's placed timing
   in the flow's reading (-51.2 ps, 7.9% of the period) was beyond the guide
   of about 5% for routing; no scripted ECO stage beyond the flow's routed

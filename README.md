@@ -40,13 +40,34 @@ their budget, the tile's repairs aim 35 ps past zero, the splitter inputs are
 padded to a hold margin measured on this layout, synthesis maps for 645 ps,
 and every pin of both levels is where release 1.3 has it.
 
-`make signoff` in the working checkout of commit `0fced99` gave SIGNOFF
-PASS for the tile (`parse_stage_g155`, 28 checks) and the top (`parser_g155`,
-30 checks), `frozen` (ports, pins, pin order and outline against release
-1.3's DEFs) and `equiv` against release 1.3's RTL synthesized at 645 ps
-included, and every own check passed but the insertion delay check, whose
-table the integration notes did not hold yet; it passed once they did. A run
-from a clean checkout, the `--release` runs and CI are not yet recorded here.
+`make signoff` from a clean checkout of commit `e193529` (113 minutes, CI
+beside it for part of the time) rebuilt releases 1.0 to 1.3 and laid out
+release 2.0, and gave SIGNOFF PASS for the tile
+(`parse_stage_g155`, 28 checks) and the top (`parser_g155`, 30 checks),
+`frozen` (ports, pins, pin order and outline against release 1.3's DEFs) and
+`equiv` against release 1.3's RTL synthesized at 645 ps included. Every one
+of the project's own checks passed on those layouts: floorplan and scan
+targets with the tile's starting utilization, scan shift through all 77
+chains, the four-state check, flat timing of both levels in both modes at SS
+and FF with the splitter ports by the specification's definition, the clock
+and SLVT figures at SS, TT and FF, the spare-cell check, the feed points, and
+the hand-off comparisons with the insertion delay that the integration notes
+state; their planted faults failed as they should. Its routed DEFs are
+those of the working checkout's run of `0fced99`, byte for byte, and its
+recorded figures are those that `runs/signoff.csv` holds; `signoff/pending`
+is empty. Two checks came after that commit and ran on the same layouts in
+the working checkout: the insertion delay in the interface specification
+(`a81f4b3`), and the routed equivalence of both levels with synthesis's
+stages as hints (`702a017`), which CI runs and which without them was
+inconclusive on the tile. `signoff run signoff/parse_stage_g155.toml --release` gave SIGNOFF PASS (29
+checks, its record check against `runs/signoff.csv` included) in that clean
+checkout brought forward to `702a017`, on the layouts its `make signoff`
+built. The top's `--release` run there gave SIGNOFF FAIL on `levels` and
+`record` (29 checks passed), because it was started together with the tile's
+run, which empties the tile's sign-off folder first: the top found no passing
+tile run and counted no tile power (15.4 mW against the recorded 252.7 mW).
+It was started again alone after the tile's run had passed; until its result
+is recorded here, the top's release run of release 2.0 stands open.
 
 | target | limit | measured, release 2.0 | run |
 |---|---|---|---|
@@ -89,7 +110,13 @@ traced; the tile carries 399 spare and tie cells, seven more than release
 1.2 had eight, and the spare check holds it to 1.02% of its logic cells; one
 mutant of the top's default draw survives, as at release 1.3 (a constant of
 tile 1's `end_gaps` that only matters where a header starts at byte 0 or 1),
-reasoned and not proved, and the benches are locked for this release. Standing
+reasoned and not proved, and the benches are locked for this release; every
+run was judged by sign-off after routing, since a level's whole flow takes
+about a minute, and the release top's placed timing in the flow's reading
+(-51.2 ps) was beyond the guide of about 5% for routing; no IR hot-spot work
+was needed, so there is no before-and-after pair of maps; and CI took 35.8
+minutes beside the release runs, over the 30-minute aim, and was not timed on
+an idle machine. Standing
 from earlier releases: no pattern generator has read the scan tables, and the
 spare flops' faults are untestable by design; no current density or
 electromigration check ran; the top bench's twelve runs take about 41 s
@@ -226,4 +253,14 @@ routed checks in a second; and once the tiles are laid out, the tile's early,
 layout and routed checks in a third. The layout checks include the frozen
 check against release 1.3's outlines and pins, routed equivalence, the
 floorplan check with its planted faults and the spare-cell checks, on release
-2.0's layouts. CI of release 2.0 has not run yet.
+2.0's layouts. From a clean clone of commit `702a017` with an empty HOME,
+`.ci/run` passed in 35.8 minutes (2,148 s), beside both levels' `--release`
+runs on the same machine, over the requirements' aim of 30 minutes. Its two
+layout lanes are the longest and end together: the tile's (synthesis, the
+tiles of releases 1.2 and 2.0, then the tile's checks, of which sign-off's
+`constrained` and `sdc` took most of 19 minutes) and the top's (releases 1.0
+to 1.3 and release 2.0's top, 14 minutes, then its checks); the function
+checks ended after about 30 minutes, 27 of them the top's bench, coverage and
+mutants. An earlier run, from a clone of `1d7e5cb`, failed in 44 minutes on
+the routed tile's equivalence, inconclusive without the hints that `702a017`
+added. CI has not been timed on an idle machine for release 2.0.
