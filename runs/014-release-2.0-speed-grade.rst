@@ -222,7 +222,10 @@ its power read 15.4 mW, the top's own cells alone, against the recorded 252.7
 mW (``record``). Every other check of the top passed (29), among them
 ``slack``, ``frozen``, ``drc``, ``ir`` and ``mutants``. The tile's release run
 passed on its own. The top's release run was started again alone once the
-tile's report stood (its result is not in this record yet).
+tile's report stood, and passed::
+
+    SIGNOFF PASS parser_g155: 31 passed; not applicable: antenna, rebuilt, faults
+      levels  1 of 1 items passed; record  22 of 22 items passed (34 minutes on twelve cores, alone)
 
 CI from a clean clone of ``702a017`` with an empty HOME passed in 35.8
 minutes (2,148 s) beside both release runs, over the requirements' aim of 30

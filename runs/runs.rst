@@ -368,3 +368,13 @@ of the decisive runs are beside this table.
      - 0
      - 16,573 cells, 334,597 with eight tiles; IR 0.907% / 0.753%
      - 014-release-2.0-speed-grade
+   * - release 2.0
+     - both
+     - whole sign-off with --release, clean checkout of e193529 brought forward to 702a017; the top's first run, started beside the tile's, failed on levels and record and was run again alone
+     - tile +31.1, top +10.3 (sign-off)
+     - 0
+     - tile +7.6, top +5.5 (sign-off)
+     -
+     - 0
+     - tile 24 and top 33
+     - 014-release-2.0-speed-grade

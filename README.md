@@ -66,8 +66,9 @@ built. The top's `--release` run there gave SIGNOFF FAIL on `levels` and
 `record` (29 checks passed), because it was started together with the tile's
 run, which empties the tile's sign-off folder first: the top found no passing
 tile run and counted no tile power (15.4 mW against the recorded 252.7 mW).
-It was started again alone after the tile's run had passed; until its result
-is recorded here, the top's release run of release 2.0 stands open.
+Started again alone after the tile's run had passed, it gave SIGNOFF PASS
+(`parser_g155`, 31 checks, `levels` and its record check included; 34
+minutes on twelve cores).
 
 | target | limit | measured, release 2.0 | run |
 |---|---|---|---|
