@@ -27,22 +27,23 @@ $(foreach level,$(G155_LEVELS),$(eval $(call g155_level,$(level))))
 synth-g155: $(foreach level,$(G155_LEVELS),build/g155/$(level)/synth/$(level).v)
 equivalence-g155: $(addprefix eqcheck-g155-,$(G155_LEVELS))
 
-# The routed proofs take synthesis's stages as hints.
+# The routed proofs take synthesis's stages as hints. They prove the checked
+# release's levels (REL_TILE_FINAL, REL_TOP_FINAL in the Makefile).
 equivalence-routed-g155-tile: build/g155/src/design.json build/g155/parse_stage/synth/parse_stage.v
-	$(PYTHON) tools/eqcheck_routed.py parse_stage $(G155_TILE_FINAL)/6_final.v \
+	$(PYTHON) tools/eqcheck_routed.py parse_stage $(REL_TILE_FINAL)/6_final.v \
 	  build/g155/src/designs/parse_stage.json g155/routed_eq_tile build/g155/parse_stage/synth/stages
 
 equivalence-routed-g155-top: build/g155/src/design.json build/g155/parser/synth/parser.v
-	$(PYTHON) tools/eqcheck_routed.py parser $(G155_TOP_FINAL)/6_final.v \
+	$(PYTHON) tools/eqcheck_routed.py parser $(REL_TOP_FINAL)/6_final.v \
 	  build/g155/src/design.json g155/routed_eq_top build/g155/parser/synth/stages
 
-# A planted fault in release 2.0's routed tile, its first AND2 made an OR2,
+# A planted fault in the checked release's routed tile, its first AND2 made an OR2,
 # must not pass with the hints either.
 .PHONY: equivalence-routed-g155-fault
 equivalence-routed-g155-fault: build/g155/src/design.json build/g155/parse_stage/synth/parse_stage.v
 	mkdir -p build/checks
-	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(G155_TILE_FINAL)/6_final.v > build/checks/tile_g155_fault.v
-	cmp -s $(G155_TILE_FINAL)/6_final.v build/checks/tile_g155_fault.v && { echo "FAIL  no AND2 to plant the fault in"; exit 1; } || true
+	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(REL_TILE_FINAL)/6_final.v > build/checks/tile_g155_fault.v
+	cmp -s $(REL_TILE_FINAL)/6_final.v build/checks/tile_g155_fault.v && { echo "FAIL  no AND2 to plant the fault in"; exit 1; } || true
 	if $(PYTHON) tools/eqcheck_routed.py parse_stage build/checks/tile_g155_fault.v \
 	  build/g155/src/designs/parse_stage.json g155/routed_eq_tile_fault build/g155/parse_stage/synth/stages; then \
 	  echo "FAIL  the planted fault passed the routed equivalence"; exit 1; fi

@@ -6,10 +6,11 @@
 
 PNR_EXE := /usr/local/bin/laypnr
 PNR_THREADS := 4
-# A level of the 1.55 GHz speed grade (LEVEL_g155) has its own configuration
-# and work folder and keeps the design's name in its results.
-PNR_LEVELS := parse_stage parser parse_stage_g155 parser_g155
-pnr_design = $(patsubst %_g155,%,$(1))
+# A level of the 1.55 GHz speed grade (LEVEL_g155, and LEVEL_g155_lp for
+# release 2.1) has its own configuration and work folder and keeps the
+# design's name in its results.
+PNR_LEVELS := parse_stage parser parse_stage_g155 parser_g155 parse_stage_g155_lp parser_g155_lp
+pnr_design = $(firstword $(subst _g155, ,$(1)))
 
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
@@ -20,8 +21,10 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 pnr_results = build/$(1)/flow/results/asap7/$(call pnr_design,$(1))/base
 
 # The tree builder spends skew on timing unless it is bounded. The buffers
-# are the level's own CTS_BUF_LIST and CTS_ROOT_BUF, read inside the flow.
-PNR_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -root_buf $$(or $$(CTS_ROOT_BUF),BUFx16f_ASAP7_75t_L) -max_skew 30
+# are the level's own CTS_BUF_LIST and CTS_ROOT_BUF, read inside the flow,
+# and a level's CTS_LEAF_SLEW (ps) is the slew that its leaves aim at.
+PNR_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -root_buf $$(or $$(CTS_ROOT_BUF),BUFx16f_ASAP7_75t_L) -max_skew 30 \
+  $$(if $$(CTS_LEAF_SLEW),-max_slew $$(CTS_LEAF_SLEW))
 
 # Stage database to DEF, and pictures by OpenROAD from the DEF
 pnr_def = $(call pnr_flow,$(1)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
@@ -35,7 +38,7 @@ pnr_images = QT_QPA_PLATFORM=offscreen $(call pnr_flow,$(1)) run \
 
 define pnr_level
 .PHONY: pnr-$(1)-synth pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-cts pnr-$(1)-grt
-.PHONY: pnr-$(1)-route pnr-$(1)-final pnr-$(1)-abstract pnr-$(1)
+.PHONY: pnr-$(1)-route pnr-$(1)-final pnr-$(1)-recover pnr-$(1)-abstract pnr-$(1)
 
 pnr-$(1)-synth:
 	$$(call pnr_flow,$(1)) do-yosys do-1_synth
@@ -69,6 +72,13 @@ pnr-$(1)-final:
 	$$(call pnr_flow,$(1)) do-finish do-gds
 	$$(call pnr_report,$(1),6_final)
 	$$(call pnr_images,$(1),6_final)
+
+# Power recovery on the routed database (a level that sets RECOVER_SWAPS),
+# into 6_recover.odb beside 6_final.odb
+pnr-$(1)-recover:
+	$$(call pnr_flow,$(1)) run RUN_SCRIPT=$(abspath flow/common/recover_power.tcl) RUN_LOG_NAME_STEM=6_recover \
+	  RECOVER_START_ODB=6_final.odb RECOVER_START_SDC=6_final.sdc
+	$$(call pnr_def,$(1),6_recover)
 
 pnr-$(1)-abstract:
 	$$(call pnr_flow,$(1)) run CORNERS=slow RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \

@@ -6,11 +6,13 @@
 # abstract, runs that stage alone from the last one's database.
 
 SPARES_STAGES := place ties route fill final abstract
-SPARES_LEVELS := parse_stage parser parse_stage_g155 parser_g155
+SPARES_LEVELS := parse_stage parser parse_stage_g155 parser_g155 parse_stage_g155_lp parser_g155_lp
 SPARES_START_parse_stage := base
 SPARES_START_parser := eco
 SPARES_START_parse_stage_g155 := base
 SPARES_START_parser_g155 := base
+SPARES_START_parse_stage_g155_lp := base
+SPARES_START_parser_g155_lp := base
 
 spares_results = build/$(1)/flow/results/asap7/$(call pnr_design,$(1))/spares
 spares_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

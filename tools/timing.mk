@@ -7,6 +7,8 @@
 PYTHON ?= python3
 TIMING_EXE := laypnr
 TIMING_THREADS := 3
+# Settings that have laypnr read gates as sign-off's timer does
+TIMER_SETUP := tools/flat_timer.tcl
 
 CHECKS_DIR ?= build/checks
 # Functional constraints of the speed grade under check: constraints/LEVEL$(SDC_FUNC_SUFFIX)_func.sdc
@@ -21,7 +23,7 @@ TIMING_TOP_FILES = $(TIMING_TILE_FILES) \
 
 # Run a timing script into a log and print its verdicts; the scripts fail
 # themselves on a missing input.
-timing_run = $(1) $(TIMING_EXE) -threads $(TIMING_THREADS) -exit $(2) > $(3) 2>&1; status=$$?; \
+timing_run = $(1) TIMER_SETUP=$(TIMER_SETUP) $(TIMING_EXE) -threads $(TIMING_THREADS) -exit $(2) > $(3) 2>&1; status=$$?; \
   grep -E '^(pass|FAIL|note|Flat|Figures|        |[0-9]+ passed)|^Error' $(3); \
   test $$status -eq 0 || echo "exit code $$status, log $(3)"
 
