@@ -24,14 +24,19 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# The own checks judge release 2.0, the 1.55 GHz speed grade: both levels laid
-# out anew at 645 ps from release 1.3's patched sources, with their spares,
-# each level with its sign-off parasitics and the speed grade's functional
-# constraints. Release 1.3 is checked from its own commit.
-CHECKS_TILE_RESULTS := build/parse_stage_g155/flow/results/asap7/parse_stage/spares
-CHECKS_TOP_RESULTS := build/parser_g155/flow/results/asap7/parser/spares
-TILE_SIGNOFF := parse_stage_g155
-TOP_SIGNOFF := parser_g155
+# The own checks judge release 2.1, the 1.55 GHz speed grade with its power
+# recovered: both levels laid out anew at 645 ps from release 1.3's patched
+# sources, with their spares, each level with its sign-off parasitics and the
+# speed grade's functional constraints. RELEASE_TILE=parse_stage_g155
+# RELEASE_TOP=parser_g155 RELEASE_NAME=2.0 on the command line points them at
+# release 2.0's layouts. Release 1.3 is checked from its own commit.
+RELEASE_TILE := parse_stage_g155_lp
+RELEASE_TOP := parser_g155_lp
+RELEASE_NAME := 2.1
+CHECKS_TILE_RESULTS = build/$(RELEASE_TILE)/flow/results/asap7/parse_stage/spares
+CHECKS_TOP_RESULTS = build/$(RELEASE_TOP)/flow/results/asap7/parser/spares
+TILE_SIGNOFF = $(RELEASE_TILE)
+TOP_SIGNOFF = $(RELEASE_TOP)
 SDC_FUNC_SUFFIX := _g155
 XPROP_TOP_DESIGN := build/g155/src/design.json
 XPROP_TOP_BENCH := build/g155/src/tb/parser_xprop_tb.sv
@@ -262,6 +267,10 @@ G155_TILE_RESULTS := $(call pnr_results,parse_stage_g155)
 G155_TOP_RESULTS := $(call pnr_results,parser_g155)
 G155_TILE_FINAL := $(call spares_results,parse_stage_g155)
 G155_TOP_FINAL := $(call spares_results,parser_g155)
+REL_TILE_RESULTS = $(call pnr_results,$(RELEASE_TILE))
+REL_TOP_RESULTS = $(call pnr_results,$(RELEASE_TOP))
+REL_TILE_FINAL = $(call spares_results,$(RELEASE_TILE))
+REL_TOP_FINAL = $(call spares_results,$(RELEASE_TOP))
 G155_TILE_VIEWS := $(addprefix $(G155_TILE_FINAL)/,parse_stage.lef parse_stage_slow.lib parse_stage_typ.lib \
   parse_stage_fast.lib 6_final.gds)
 G155_TILE_FLOW_INPUTS := build/g155/parse_stage/synth/parse_stage.v \
@@ -301,6 +310,54 @@ build/parser_g155/spares.done: $(call content_stamp,spares-parser_g155,$(G155_TO
   $(G155_TOP_RESULTS)/6_final.def $(G155_TILE_VIEWS) $(wildcard flow/spares/* flow/parser_g155_spares/*) tools/spares.mk)
 	$(PYTHON) scripts/checkout_state.py > $@.commit
 	$(MAKE) pnr-parser_g155-spares
+	mv $@.commit $@ && touch $@
+
+# Release 2.1: release 2.0's flow with its power levers, then the power
+# recovery on each routed level before its spares
+LP_TILE_RESULTS := $(call pnr_results,parse_stage_g155_lp)
+LP_TOP_RESULTS := $(call pnr_results,parser_g155_lp)
+LP_TILE_FINAL := $(call spares_results,parse_stage_g155_lp)
+LP_TOP_FINAL := $(call spares_results,parser_g155_lp)
+LP_TILE_VIEWS := $(addprefix $(LP_TILE_FINAL)/,parse_stage.lef parse_stage_slow.lib parse_stage_typ.lib \
+  parse_stage_fast.lib 6_final.gds)
+LP_TILE_FLOW_INPUTS := $(G155_TILE_FLOW_INPUTS) $(wildcard flow/parse_stage_g155_lp/*)
+LP_TOP_FLOW_INPUTS := build/g155/parser/synth/parser.v $(wildcard flow/parser_g155_lp/* flow/parser_g155/* \
+  flow/parser/* flow/common/*) constraints/parser_g155_func.sdc tools/pnr.mk $(LP_TILE_VIEWS)
+
+.PHONY: layout-lp layout-lp-tile
+layout-lp: build/parser_g155_lp/spares.done
+layout-lp-tile: build/parse_stage_g155_lp/spares.done
+
+build/parse_stage_g155_lp/layout.done: $(call content_stamp,layout-parse_stage_g155_lp,$(LP_TILE_FLOW_INPUTS))
+	mkdir -p $(@D)
+	$(PYTHON) scripts/checkout_state.py > $@.commit
+	$(MAKE) pnr-parse_stage_g155_lp pnr-parse_stage_g155_lp-recover
+	mv $@.commit $@ && touch $@
+
+$(LP_TILE_RESULTS)/6_recover.odb $(LP_TILE_RESULTS)/6_final.def: build/parse_stage_g155_lp/layout.done
+
+build/parse_stage_g155_lp/spares.done: $(call content_stamp,spares-parse_stage_g155_lp,$(LP_TILE_RESULTS)/6_recover.odb \
+  $(LP_TILE_RESULTS)/6_final.def $(wildcard flow/spares/* flow/parse_stage_g155_lp_spares/* flow/parse_stage_g155_spares/*) \
+  tools/spares.mk)
+	$(PYTHON) scripts/checkout_state.py > $@.commit
+	$(MAKE) pnr-parse_stage_g155_lp-spares
+	mv $@.commit $@ && touch $@
+
+$(LP_TILE_VIEWS): build/parse_stage_g155_lp/spares.done
+
+build/parser_g155_lp/layout.done: build/parse_stage_g155_lp/spares.done $(call content_stamp,layout-parser_g155_lp,$(LP_TOP_FLOW_INPUTS))
+	mkdir -p $(@D)
+	$(PYTHON) scripts/checkout_state.py > $@.commit
+	$(MAKE) pnr-parser_g155_lp pnr-parser_g155_lp-recover
+	mv $@.commit $@ && touch $@
+
+$(LP_TOP_RESULTS)/6_recover.odb $(LP_TOP_RESULTS)/6_final.def: build/parser_g155_lp/layout.done
+
+build/parser_g155_lp/spares.done: $(call content_stamp,spares-parser_g155_lp,$(LP_TOP_RESULTS)/6_recover.odb \
+  $(LP_TOP_RESULTS)/6_final.def $(LP_TILE_VIEWS) $(wildcard flow/spares/* flow/parser_g155_lp_spares/* \
+  flow/parser_g155_spares/*) tools/spares.mk)
+	$(PYTHON) scripts/checkout_state.py > $@.commit
+	$(MAKE) pnr-parser_g155_lp-spares
 	mv $@.commit $@ && touch $@
 
 # Spare cells against the plan, section Spare cells: count, mix, ties, open
@@ -347,7 +404,7 @@ check-unloaded-fault:
 	grep '^FAIL' build/checks/unloaded_fault/check.log
 	echo "pass  the unloaded-output check failed on a gate that no entry names"
 
-# Negative tests on copies of release 2.0's tile: a spare NAND2 swapped for a larger
+# Negative tests on copies of the checked release's tile: a spare NAND2 swapped for a larger
 # one, a spare input taken off its tie, a spare inverter driving logic with
 # its input still tied, and a fix of two spares that lost one spare's output;
 # and the starts of release 1.2's spares and release 1.3's fix with one
@@ -359,16 +416,16 @@ spares_fault = if $(call spares_check,$(SPARES_FAULTS)/$(1).def,$(SPARES_TILE_PL
   grep -m1 '$(4)' $(SPARES_FAULTS)/$(1).log && echo "pass  the spare check failed on $(3)"
 check-spares-fault:
 	mkdir -p $(SPARES_FAULTS)
-	$(PYTHON) scripts/plant_fault.py $(G155_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/6_final.def \
+	$(PYTHON) scripts/plant_fault.py $(REL_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/6_final.def \
 	  '^( *- spare_\S+_nand2_\S+ )NAND2x1_ASAP7_75t_L' '\g<1>NAND2x2_ASAP7_75t_L'
 	@$(call spares_fault,6_final,,a changed mix,^FAIL  cluster [0-9]*: content)
-	$(PYTHON) scripts/plant_fault.py $(G155_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/floating.def \
+	$(PYTHON) scripts/plant_fault.py $(REL_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/floating.def \
 	  '^(.*?)\( spare_\S+_nand2_\S+ A \) ?' '\g<1>'
 	@$(call spares_fault,floating,,a floating spare input,^FAIL  spare_\S*/A: floats)
-	$(PYTHON) scripts/use_spare.py $(G155_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/tied.def \
+	$(PYTHON) scripts/use_spare.py $(REL_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/tied.def \
 	  --lef-dir $(KIT_LEF) --spare spare_00_inv_0
 	@$(call spares_fault,tied,--used 1,a used spare with every input tied,^FAIL  spare_00_inv_0: used with every input tied)
-	$(PYTHON) scripts/use_spare.py $(G155_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/fix.def \
+	$(PYTHON) scripts/use_spare.py $(REL_TILE_FINAL)/6_final.def $(SPARES_FAULTS)/fix.def \
 	  --lef-dir $(KIT_LEF) --spare spare_00_inv_0:A --spare spare_00_nand2_3:A,B
 	$(call spares_check,$(SPARES_FAULTS)/fix.def,$(SPARES_TILE_PLAN_G155) --used 2)
 	$(PYTHON) scripts/plant_fault.py $(SPARES_FAULTS)/fix.def $(SPARES_FAULTS)/lost.def \
@@ -389,16 +446,16 @@ check-spares-fault:
 	  echo "FAIL  the fix's start guard passed a changed start"; exit 1; fi
 	@echo "pass  the fix's start guard refused the changed start"
 
-# Spare cells of release 2.0's levels, by release 1.2's stages and plan. The
+# Spare cells of the speed grade's levels, by release 1.2's stages and plan. The
 # tile's clusters inside the rotator are small, and how many lie there follows
 # from the new placement, so its count is held to 1.02% of its logic cells,
 # the share of release 1.2's 392 (plan, section Speed grade).
 SPARES_TILE_PLAN_G155 := --clusters 32 --mix "small=$(SPARES_SMALL)" --max-cells 401 --max-distance 20
-SPARES_TOP_PLAN_G155 := --clusters 12 --max-cells 168 --max-distance 52 --lef $(G155_TILE_FINAL)/parse_stage.lef
+SPARES_TOP_PLAN_G155 = --clusters 12 --max-cells 168 --max-distance 52 --lef $(REL_TILE_FINAL)/parse_stage.lef
 .PHONY: check-spares-g155
 check-spares-g155:
-	$(call spares_check,$(G155_TILE_FINAL)/6_final.def,$(SPARES_TILE_PLAN_G155))
-	$(call spares_check,$(G155_TOP_FINAL)/6_final.def,$(SPARES_TOP_PLAN_G155))
+	$(call spares_check,$(REL_TILE_FINAL)/6_final.def,$(SPARES_TILE_PLAN_G155))
+	$(call spares_check,$(REL_TOP_FINAL)/6_final.def,$(SPARES_TOP_PLAN_G155))
 
 # Insertion delay of the 1.55 GHz speed grade: the figures that the
 # integration notes and the interface specification give the chip, against the mean clk arrival over the top's
@@ -467,6 +524,128 @@ check-margins-fault:
 	  grep '^pass  register to register  *func  slow' $(CHECKS_DIR)/margins_fault/within/check.log \
 	  && echo "pass  the margin check passed the figure 0.099 ps under its bar"
 
+# Margins of release 2.1 against release 2.0's figures: sign-off's slack of
+# both levels, every group of the flat check in both modes, the tile clock
+# step and the block's SLVT share, read from the own checks' last results
+# (make check-flat-timing check-level-figures) and the last sign-off reports.
+# A widening that three attempts have missed goes back to release 2.0's
+# figure when its name is in MARGINS_21_KEEP (scan-output-hold,
+# tile-clock-step).
+MARGINS_21_BARS := eco/release-2.0-margins.tsv
+MARGINS_21_KEEP ?=
+MARGINS_21_TILE_REPORT := build/signoff/$(TILE_SIGNOFF)/report.json
+MARGINS_21_TOP_REPORT := build/signoff/$(TOP_SIGNOFF)/report.json
+margins_21 = $(PYTHON) scripts/check_release_margins.py $(MARGINS_21_BARS) --flat $(1)/flat_timing \
+  --figures $(1)/figures --tile-report $(2) --top-report $(3) $(4)
+.PHONY: check-margins-21 check-margins-21-fault
+check-margins-21:
+	$(call margins_21,$(CHECKS_DIR),$(MARGINS_21_TILE_REPORT),$(MARGINS_21_TOP_REPORT),$(foreach name,$(MARGINS_21_KEEP),--keep-release-bar $(name)))
+
+# Negative tests, each on a copy of the last results with one figure planted:
+# a flat figure 0.101 ps under its bar must fail and 0.099 ps under must pass,
+# a clock step 0.1 ps over its bar must fail and pass once its widening is
+# kept back, an SLVT share 0.1% over its bar must fail, and the top's sign-off
+# setup slack 0.101 ps under its bar must fail. They hold the widened bars
+# whatever MARGINS_21_KEEP says. The planted figure is the table's bar moved
+# by the step in decimal, and scaled to ns for the report.
+MARGINS_21_FAULTS = $(CHECKS_DIR)/margins_21_fault
+margins_21_copy = rm -rf $(1) && mkdir -p $(1)/flat_timing $(1)/figures && \
+  cp -p $(CHECKS_DIR)/flat_timing/*.tsv $(1)/flat_timing/ && cp -p $(CHECKS_DIR)/figures/parser_*.log $(1)/figures/ && \
+  cp -p $(MARGINS_21_TILE_REPORT) $(1)/tile_report.json && cp -p $(MARGINS_21_TOP_REPORT) $(1)/top_report.json
+margins_21_run = $(call margins_21,$(1),$(1)/tile_report.json,$(1)/top_report.json,$(3)) > $(1)/$(2) 2>&1
+margins_21_planted = $$($(PYTHON) -c 'import csv, decimal, sys; \
+  bar = next(decimal.Decimal(row[7]) for row in csv.reader(open(sys.argv[1]), delimiter="\t") \
+    if row[:5] == sys.argv[2].split("|")); \
+  print((bar + decimal.Decimal(sys.argv[3])).scaleb(int(sys.argv[4])))' $(MARGINS_21_BARS) '$(1)' $(2) $(3))
+
+check-margins-21-fault:
+	$(call margins_21_copy,$(MARGINS_21_FAULTS)/under)
+	figure=$(call margins_21_planted,flat|func|slow|register to register|setup,-0.101,0) && \
+	  $(PYTHON) scripts/plant_fault.py $(CHECKS_DIR)/flat_timing/func_slow.tsv \
+	    $(MARGINS_21_FAULTS)/under/flat_timing/func_slow.tsv '^(path\tregister to register\t)[-+0-9.eE]+' "\g<1>$$figure"
+	@if $(call margins_21_run,$(MARGINS_21_FAULTS)/under,check.log); then \
+	  echo "FAIL  the margin check passed a flat figure 0.101 ps under its bar"; exit 1; fi
+	@grep '^FAIL  flat  *func  slow  *register to register ' $(MARGINS_21_FAULTS)/under/check.log \
+	  && echo "pass  the margin check failed on a flat figure 0.101 ps under its bar"
+
+	$(call margins_21_copy,$(MARGINS_21_FAULTS)/within)
+	figure=$(call margins_21_planted,flat|func|slow|register to register|setup,-0.099,0) && \
+	  $(PYTHON) scripts/plant_fault.py $(CHECKS_DIR)/flat_timing/func_slow.tsv \
+	    $(MARGINS_21_FAULTS)/within/flat_timing/func_slow.tsv '^(path\tregister to register\t)[-+0-9.eE]+' "\g<1>$$figure"
+	@$(call margins_21_run,$(MARGINS_21_FAULTS)/within,check.log); \
+	  grep '^pass  flat  *func  slow  *register to register ' $(MARGINS_21_FAULTS)/within/check.log \
+	  && echo "pass  the margin check passed a flat figure 0.099 ps under its bar"
+
+	$(call margins_21_copy,$(MARGINS_21_FAULTS)/step)
+	figure=$(call margins_21_planted,clock|func|slow|tile clock step|step,0.1,0) && \
+	  $(PYTHON) scripts/plant_fault.py $(CHECKS_DIR)/figures/parser_slow.log \
+	    $(MARGINS_21_FAULTS)/step/figures/parser_slow.log '(differ by up to )[-0-9.]+' "\g<1>$$figure"
+	@if $(call margins_21_run,$(MARGINS_21_FAULTS)/step,check.log); then \
+	  echo "FAIL  the margin check passed a tile clock step 0.1 ps over its bar"; exit 1; fi
+	@grep '^FAIL  clock  *func  slow ' $(MARGINS_21_FAULTS)/step/check.log \
+	  && echo "pass  the margin check failed on a tile clock step 0.1 ps over its bar"
+	@$(call margins_21_run,$(MARGINS_21_FAULTS)/step,kept.log,--keep-release-bar tile-clock-step); \
+	  grep '^pass  clock  *func  slow ' $(MARGINS_21_FAULTS)/step/kept.log \
+	  && echo "pass  the margin check passed the same step against release 2.0's figure, its widening kept back"
+
+	$(call margins_21_copy,$(MARGINS_21_FAULTS)/slvt)
+	figure=$(call margins_21_planted,slvt|func|any|SLVT share of the block|share,0.1,0) && \
+	  $(PYTHON) scripts/plant_fault.py $(CHECKS_DIR)/figures/parser_slow.log \
+	    $(MARGINS_21_FAULTS)/slvt/figures/parser_slow.log '(SLVT share of the whole block )[-0-9.]+%' "\g<1>$$figure%"
+	@if $(call margins_21_run,$(MARGINS_21_FAULTS)/slvt,check.log); then \
+	  echo "FAIL  the margin check passed an SLVT share 0.1% over its bar"; exit 1; fi
+	@grep '^FAIL  slvt ' $(MARGINS_21_FAULTS)/slvt/check.log \
+	  && echo "pass  the margin check failed on an SLVT share 0.1% over its bar"
+
+	$(call margins_21_copy,$(MARGINS_21_FAULTS)/signoff)
+	figure=$(call margins_21_planted,signoff|func|slow|parser|setup,-0.101,-3) && \
+	  $(PYTHON) scripts/plant_fault.py $(MARGINS_21_TOP_REPORT) \
+	    $(MARGINS_21_FAULTS)/signoff/top_report.json '^(\s*"setup_slack_func_SS_ns": )[-+0-9.eE]+' "\g<1>$$figure"
+	@if $(call margins_21_run,$(MARGINS_21_FAULTS)/signoff,check.log); then \
+	  echo "FAIL  the margin check passed a sign-off setup slack 0.101 ps under its bar"; exit 1; fi
+	@grep '^FAIL  signoff  *func  slow  *parser ' $(MARGINS_21_FAULTS)/signoff/check.log \
+	  && echo "pass  the margin check failed on the top's sign-off setup slack 0.101 ps under its bar"
+
+# Power breakdown of each level from its last sign-off power run, by group,
+# cell kind and, for the tile, by unit. The own instances' total must agree
+# with sign-off's figure, and the top's block figure adds the tiles at the
+# tile run's power.
+POWER_TILE_SIGNOFF ?= build/signoff/$(TILE_SIGNOFF)
+POWER_TOP_SIGNOFF ?= build/signoff/$(TOP_SIGNOFF)
+POWER_CELL_LEFS = $(foreach vt,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+tile_power = $(PYTHON) scripts/power_breakdown.py --signoff $(1) --netlist $(CHECKS_TILE_RESULTS)/6_final.v \
+  $(POWER_CELL_LEFS) --level parse_stage --out $(2)
+.PHONY: power-breakdown power-breakdown-fault
+power-breakdown:
+	$(call tile_power,$(POWER_TILE_SIGNOFF),$(CHECKS_DIR)/power)
+	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_TOP_SIGNOFF) --netlist $(CHECKS_TOP_RESULTS)/6_final.v \
+	  $(POWER_CELL_LEFS) --lef $(CHECKS_TILE_RESULTS)/parse_stage.lef --level parser \
+	  --tile-signoff $(POWER_TILE_SIGNOFF) --out $(CHECKS_DIR)/power
+
+# Negative test: the tile's power table with one window register at a
+# thousand times its total power must fail the agreement with sign-off.
+POWER_FAULT := $(CHECKS_DIR)/power_fault
+power-breakdown-fault:
+	rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)/power
+	cp -p $(POWER_TILE_SIGNOFF)/report.json $(POWER_FAULT)/
+	$(PYTHON) scripts/plant_fault.py $(POWER_TILE_SIGNOFF)/power/instances.tsv $(POWER_FAULT)/power/instances.tsv \
+	  '^r0_window\[0\]\$$_DFF_P_\t' '' --scale 1000
+	@if $(call tile_power,$(POWER_FAULT),$(POWER_FAULT)/breakdown) > $(POWER_FAULT)/check.log 2>&1; then \
+	  echo "FAIL  the power breakdown passed a register at a thousand times its power"; exit 1; fi
+	@grep '^FAIL  total ' $(POWER_FAULT)/check.log \
+	  && echo "pass  the power breakdown failed on a register at a thousand times its power"
+
+# Power of a routed tile of the flow on the activity of the tile's last
+# sign-off power run, for comparing layouts before their own sign-off
+# (ESTIMATE_RESULTS, a tile results folder with 6_final.def and .spef)
+ESTIMATE_RESULTS ?= $(CHECKS_TILE_RESULTS)
+ESTIMATE_SIGNOFF ?= build/signoff/$(TILE_SIGNOFF)
+.PHONY: power-estimate
+power-estimate:
+	DEF=$(ESTIMATE_RESULTS)/6_final.def SPEF=$(ESTIMATE_RESULTS)/6_final.spef \
+	  ACTIVITY=$(ESTIMATE_SIGNOFF)/activity/activity.tcl PORTS=$(ESTIMATE_SIGNOFF)/power/ports.sdc \
+	  $(OPENROAD) -no_splash -threads 3 -exit scripts/power_estimate.tcl | grep -E '^(FAIL|total| )|cells'
+
 # Hand-off views
 # The committed constraints of a level and mode, in a recipe's shell:
 # release 2.0's functional constraints and the shift constraints that both
@@ -486,14 +665,14 @@ HANDOFF_THREADS := 4
 SIGNOFF_RESULTS := build/signoff
 HANDOFF_RESULTS_parse_stage ?= $(CHECKS_TILE_RESULTS)
 HANDOFF_RESULTS_parser ?= $(CHECKS_TOP_RESULTS)
-HANDOFF_STAMP_parse_stage ?= build/parse_stage_g155/spares.done
-HANDOFF_STAMP_parser ?= build/parser_g155/spares.done
+HANDOFF_STAMP_parse_stage ?= build/$(RELEASE_TILE)/spares.done
+HANDOFF_STAMP_parser ?= build/$(RELEASE_TOP)/spares.done
 HANDOFF_SIGNOFF_parse_stage ?= $(TILE_SIGNOFF)
 HANDOFF_SIGNOFF_parser ?= $(TOP_SIGNOFF)
 HANDOFF_FEED_POINTS ?= signoff/$(TOP_SIGNOFF).toml
 
 .PHONY: $(addprefix handoff-views-,$(HANDOFF_LEVELS)) $(addprefix handoff-reports-,$(HANDOFF_LEVELS))
-handoff: layout-g155
+handoff: layout-lp
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	$(MAKE) -j1 $(addprefix handoff-views-,$(HANDOFF_LEVELS)) $(addprefix handoff-reports-,$(HANDOFF_LEVELS))
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --levels $(HANDOFF_LEVELS) --nets $(HANDOFF_NETS) \
@@ -588,7 +767,7 @@ handoff_flat_files = $(2)TOP_NETLIST=$(HANDOFF)/parser/parser.v $(2)TILE_NETLIST
   $(2)TOP_SPEF=$(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_parser)/parasitics/$(call handoff_tag,$(1)).spef \
   $(2)TILE_SPEF=$(SIGNOFF_RESULTS)/$(HANDOFF_SIGNOFF_parse_stage)/parasitics/$(call handoff_tag,$(1)).spef
 handoff_splitter_slacks = rm -f $(3).tsv; LEVEL=parser CORNER=$(1) $(call handoff_flat_files,$(1)) TIMING_SDC=$(2) OUT=$(3).tsv \
-  $(TIMING_EXE) -threads $(HANDOFF_THREADS) -exit scripts/splitter_slacks.tcl > $(3).log 2>&1 \
+  TIMER_SETUP=$(TIMER_SETUP) $(TIMING_EXE) -threads $(HANDOFF_THREADS) -exit scripts/splitter_slacks.tcl > $(3).log 2>&1 \
   || { echo "FAIL  splitter slacks under $(2), log $(3).log"; tail -3 $(3).log; }
 handoff_splitter_compare = $(PYTHON) scripts/compare_splitter_slacks.py $(3).tsv $(HANDOFF_FLAT_FIGURES)/$(1)_$(2).tsv \
   --plain-sdc $(4) --mode $(1) --corner $(2) --label "parser $(1) $(2)" \
@@ -687,15 +866,15 @@ model-test: build/eco/src/design.json build/metal/src/design.json
 	cd build/metal/src && $(PYTHON) -m pytest -q model
 
 # Floorplan and scan targets of the placed levels
-# Release 2.0's levels. The tile's outline is release 1.3's, set explicitly,
-# and its starting utilization is measured on the floorplan against the
-# plan's 61% to 63%.
+# The checked release's levels (2.1 unless told otherwise). The tile's
+# outline is release 1.3's, set explicitly, and its starting utilization is
+# measured on the floorplan against the plan's 61% to 63%.
 check-floorplan-tile:
-	set -o pipefail; CHECK_ARGS="parse_stage $(G155_TILE_RESULTS)/3_place.def flow/parse_stage_g155/config.mk --chains \
-	  --utilization 61:63 --floorplan-def=$(G155_TILE_RESULTS)/2_floorplan.def" \
+	set -o pipefail; CHECK_ARGS="parse_stage $(REL_TILE_RESULTS)/3_place.def flow/$(RELEASE_TILE)/config.mk --chains \
+	  --utilization 61:63 --floorplan-def=$(REL_TILE_RESULTS)/2_floorplan.def" \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
 check-floorplan-top:
-	set -o pipefail; CHECK_ARGS="parser $(G155_TOP_RESULTS)/3_place.def flow/parser_g155/config.mk --lef $(G155_TILE_FINAL)/parse_stage.lef" \
+	set -o pipefail; CHECK_ARGS="parser $(REL_TOP_RESULTS)/3_place.def flow/$(RELEASE_TOP)/config.mk --lef $(REL_TILE_FINAL)/parse_stage.lef" \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -705,7 +884,7 @@ check-floorplan: check-floorplan-tile check-floorplan-top
 TILE_REPORTS := build/parse_stage/flow/reports/asap7/parse_stage/base
 .PHONY: review-tile
 review-tile:
-	TIMING_SDC=constraints/parse_stage_func.sdc TILE_NETLIST=$(TILE_RESULTS)/6_final.v \
+	TIMING_SDC=constraints/parse_stage_func.sdc TILE_NETLIST=$(TILE_RESULTS)/6_final.v TIMER_SETUP=/dev/null \
 	  TILE_SPEF=$(TILE_RESULTS)/6_final.spef sta -no_init -no_splash -threads 3 -exit scripts/cycle_slack.tcl \
 	  | grep -E '^(Setup|cycle|R1|FAIL)'
 	$(PYTHON) scripts/tile_regions.py $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/5_1_grt.routing.csv
@@ -719,27 +898,30 @@ METAL_PICTURE_GATES := u_aligner._08057_ u_aligner._08056_
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_final.def PICTURE_LEFS="$(3)" PICTURE_WIDTH=$(4) \
   PICTURE_PNG=$(2) $(OPENROAD) -exit scripts/layout_picture.tcl > $(2:.png=.log) 2>&1 || { tail $(2:.png=.log); exit 1; }; \
   convert $(2) -colors 64 $(2)
-# Pictures of release 2.0: both routed levels, their spares, and the static
-# drop of each rail at sign-off (make signoff first), each level's maps on the
-# colour scale of release 1.0's (0 to 4.3 mV in the tile, 0 to 6 mV at the
-# top; points above it take its top colour), so that releases and rails compare
+# Pictures of the checked release: both routed levels, their spares, and the
+# static drop of each rail at sign-off (make signoff first), each level's maps
+# on the colour scale of release 1.0's (0 to 4.3 mV in the tile, 0 to 6 mV at
+# the top; points above it take its top colour), so that releases and rails
+# compare
 IR_MAP_TOP_MV_parse_stage_g155 := 4.3
 IR_MAP_TOP_MV_parser_g155 := 6
+IR_MAP_TOP_MV_parse_stage_g155_lp := 4.3
+IR_MAP_TOP_MV_parser_g155_lp := 6
 ir_map = $(PYTHON) scripts/ir_map.py $(SIGNOFF_RESULTS)/$(1)/ir/$(2).voltage.csv build/pictures/$(3)_ir_$(2).png \
   --net $(2) $(if $(filter VSS,$(2)),--ground) --top-mv $(IR_MAP_TOP_MV_$(3)) --title "$(4), $(2), 1.55 GHz speed grade"
 .PHONY: pictures
 pictures:
 	mkdir -p build/pictures
-	$(call picture,$(CHECKS_TILE_RESULTS),build/pictures/parse_stage_g155_layout.png,,400)
-	$(call picture,$(CHECKS_TOP_RESULTS),build/pictures/parser_g155_layout.png,$(G155_TILE_FINAL)/parse_stage.lef,1600)
-	$(PYTHON) scripts/spares_picture.py $(CHECKS_TILE_RESULTS)/6_final.def build/pictures/parse_stage_g155_spares.png \
-	  --lef-dir $(KIT_LEF) --small $(SPARES_SMALL) --pixels-per-um 5 --title "Tile spares, release 2.0"
-	$(PYTHON) scripts/spares_picture.py $(CHECKS_TOP_RESULTS)/6_final.def build/pictures/parser_g155_spares.png \
-	  --lef-dir $(KIT_LEF) --lef $(G155_TILE_FINAL)/parse_stage.lef --pixels-per-um 2.5 --title "Top spares, release 2.0"
-	$(call ir_map,$(TILE_SIGNOFF),VDD,parse_stage_g155,Tile)
-	$(call ir_map,$(TILE_SIGNOFF),VSS,parse_stage_g155,Tile)
-	$(call ir_map,$(TOP_SIGNOFF),VDD,parser_g155,Top)
-	$(call ir_map,$(TOP_SIGNOFF),VSS,parser_g155,Top)
+	$(call picture,$(CHECKS_TILE_RESULTS),build/pictures/$(RELEASE_TILE)_layout.png,,400)
+	$(call picture,$(CHECKS_TOP_RESULTS),build/pictures/$(RELEASE_TOP)_layout.png,$(REL_TILE_FINAL)/parse_stage.lef,1600)
+	$(PYTHON) scripts/spares_picture.py $(CHECKS_TILE_RESULTS)/6_final.def build/pictures/$(RELEASE_TILE)_spares.png \
+	  --lef-dir $(KIT_LEF) --small $(SPARES_SMALL) --pixels-per-um 5 --title "Tile spares, release $(RELEASE_NAME)"
+	$(PYTHON) scripts/spares_picture.py $(CHECKS_TOP_RESULTS)/6_final.def build/pictures/$(RELEASE_TOP)_spares.png \
+	  --lef-dir $(KIT_LEF) --lef $(REL_TILE_FINAL)/parse_stage.lef --pixels-per-um 2.5 --title "Top spares, release $(RELEASE_NAME)"
+	$(call ir_map,$(TILE_SIGNOFF),VDD,$(RELEASE_TILE),Tile)
+	$(call ir_map,$(TILE_SIGNOFF),VSS,$(RELEASE_TILE),Tile)
+	$(call ir_map,$(TOP_SIGNOFF),VDD,$(RELEASE_TOP),Top)
+	$(call ir_map,$(TOP_SIGNOFF),VSS,$(RELEASE_TOP),Top)
 
 # Pictures of release 1.3's layouts, as its record shows them
 .PHONY: pictures-1.3
@@ -773,13 +955,14 @@ SIGNOFF_LEVELS := $(TILE_SIGNOFF) $(TOP_SIGNOFF)
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record
 
-# Release 2.0 is judged against release 1.3's outline and pins, so release
+# Release 2.1 is judged against release 1.3's outline and pins, so release
 # 1.3's layouts are rebuilt first (make layout, from release 1.0's frozen
-# files). Release 1.3's own checks run from its commit.
-signoff: layout layout-g155 build/g155/src/design.json synth-g155
+# files). Release 1.3's own checks run from its commit, and release 2.0's
+# layouts are made with make layout-g155.
+signoff: layout layout-lp build/g155/src/design.json synth-g155
 	$(MAKE) -j1 -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan check-floorplan-fault check-scan-shift \
-	  check-xprop check-flat-timing check-level-figures \
-	  check-spares-g155 check-spares-fault check-feed-points; \
+	  check-xprop check-flat-timing check-level-figures check-margins-21 check-margins-21-fault \
+	  check-spares-g155 check-spares-fault check-feed-points power-breakdown power-breakdown-fault; \
 	  status=$$?; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
@@ -815,23 +998,23 @@ ci-function:
 	$(call ci_step,top_function,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_FUNCTION_CHECKS) \
 	  -j $(CI_CORES) --out $(CI_OUT)/top_function)
 
-# Release 2.0's tile is held to release 1.3's tile outline and pins, so the
+# Release 2.1's tile is held to release 1.3's tile outline and pins, so the
 # tile of releases 1.0 and 1.2 is laid out before it; the top's lane lays out
 # the rest of releases 1.0 to 1.3 for the top's frozen check.
 ci-flow:
 	$(call ci_step,synth,$(MAKE) -j1 synth synth-g155 equivalence equivalence-g155)
-	$(call ci_step,tile_flow,$(MAKE) -j1 layout-spares-tile layout-g155-tile)
+	$(call ci_step,tile_flow,$(MAKE) -j1 layout-spares-tile layout-lp-tile)
 
 ci-top: ci-flow
-	$(call ci_step,top_flow,$(MAKE) -j1 layout layout-g155)
-	$(call ci_step,top_early,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --early $(G155_TOP_FINAL)/7_2_ties.def \
+	$(call ci_step,top_flow,$(MAKE) -j1 layout layout-lp)
+	$(call ci_step,top_early,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --early $(REL_TOP_FINAL)/7_2_ties.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/top_early)
 	$(call ci_step,top_layout,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_TOP_LAYOUT_CHECKS) \
 	  -j $(CI_CORES) --out $(CI_OUT)/top_layout)
 	$(call ci_step,top_routed,$(MAKE) -j1 equivalence-routed-g155-top check-floorplan-top check-spares-g155)
 
 ci-tile-checks: ci-flow
-	$(call ci_step,tile_early,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --early $(G155_TILE_FINAL)/7_2_ties.def \
+	$(call ci_step,tile_early,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --early $(REL_TILE_FINAL)/7_2_ties.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/tile_early)
 	$(call ci_step,tile_layout,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --only $(CI_TILE_LAYOUT_CHECKS) \
 	  -j $(CI_CORES) --out $(CI_OUT)/tile_layout)
@@ -839,21 +1022,21 @@ ci-tile-checks: ci-flow
 
 test: ci
 
-# Planted faults on release 2.0's tile: out_valid's pin moved 0.5 um off
+# Planted faults on the checked release's tile: out_valid's pin moved 0.5 um off
 # in_valid's height, and the floorplan with every second row removed, which
 # doubles its utilization. Each must fail.
 check-floorplan-fault:
 	mkdir -p build/checks/floorplan_fault
-	$(PYTHON) scripts/plant_fault.py $(G155_TILE_RESULTS)/3_place.def build/checks/floorplan_fault/3_place.def \
+	$(PYTHON) scripts/plant_fault.py $(REL_TILE_RESULTS)/3_place.def build/checks/floorplan_fault/3_place.def \
 	  '\+ FIXED \( 52230 94812 \)' '+ FIXED ( 52230 95312 )' --section '^    - out_valid ' --holding 'out_valid'
-	if CHECK_ARGS="parse_stage build/checks/floorplan_fault/3_place.def flow/parse_stage_g155/config.mk \
-	  --utilization 61:63 --floorplan-def=$(G155_TILE_RESULTS)/2_floorplan.def" \
+	if CHECK_ARGS="parse_stage build/checks/floorplan_fault/3_place.def flow/$(RELEASE_TILE)/config.mk \
+	  --utilization 61:63 --floorplan-def=$(REL_TILE_RESULTS)/2_floorplan.def" \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py > build/checks/floorplan_fault/check.log 2>&1; then \
 	  echo "FAIL  the moved pin passed the floorplan check"; exit 1; fi
 	grep 'FAIL  in/out pin heights' build/checks/floorplan_fault/check.log && echo "pass  the floorplan check failed on the moved pin"
-	$(PYTHON) scripts/plant_fault.py $(G155_TILE_RESULTS)/2_floorplan.def build/checks/floorplan_fault/2_floorplan.def \
+	$(PYTHON) scripts/plant_fault.py $(REL_TILE_RESULTS)/2_floorplan.def build/checks/floorplan_fault/2_floorplan.def \
 	  '^ROW ROW_[0-9]*[13579] .*$$' '' --count 0
-	if CHECK_ARGS="parse_stage $(G155_TILE_RESULTS)/3_place.def flow/parse_stage_g155/config.mk \
+	if CHECK_ARGS="parse_stage $(REL_TILE_RESULTS)/3_place.def flow/$(RELEASE_TILE)/config.mk \
 	  --utilization 61:63 --floorplan-def=build/checks/floorplan_fault/2_floorplan.def" \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py > build/checks/floorplan_fault/rows.log 2>&1; then \
 	  echo "FAIL  half the rows passed the utilization check"; exit 1; fi
@@ -876,7 +1059,7 @@ check-reset-mutants: $(CELL_MODELS) build/metal/src/design.json
 # another configuration and floorplan (signoff/parser.toml with release 1.0's
 # build/parser/flow/results/asap7/parser/base/2_floorplan.def).
 FEED_POINTS_TOML ?= signoff/$(TOP_SIGNOFF).toml
-FEED_POINTS_DEF ?= $(G155_TOP_RESULTS)/2_floorplan.def
+FEED_POINTS_DEF ?= $(REL_TOP_RESULTS)/2_floorplan.def
 .PHONY: feed-points check-feed-points
 feed-points:
 	$(PYTHON) scripts/feed_points.py $(FEED_POINTS_DEF) --toml $(FEED_POINTS_TOML)

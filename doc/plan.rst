@@ -1225,6 +1225,212 @@ where release 1.2 had eight: 367 spares and 32 tie cells, 399 cells, 1.01% of
 39,354 logic cells, the share of release 1.2's 392 (1.01% of 38,760). The
 check holds the tile to 1.02% of its logic cells (401 cells) and the top to
 release 1.2's 168.
+
+Power recovery
+--------------
+
+Release 2.1 is release 2.0's grade with its power recovered: the same
+netlists, constraints, ports, pins, outlines, latency and limits, both levels
+laid out anew, and the block's power on the power virus at TT at most
+240.1 mW, 5% below release 2.0's 252.73 mW. The top's figure counts each tile
+at the power of the tile's own sign-off run, so the block is the top's own
+power plus eight times the tile's.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` splits sign-off's power of each level by
+group, by cell kind and, in the tile, by unit, from the per-instance table of
+sign-off's power run (its activity and TT parasitics), and fails unless the
+sum is sign-off's ``power_mw`` within 1%. On release 2.0 (tile run 24, top
+run 33) the sums equal sign-off's figures to the microwatt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, mW
+     - tile
+     - top, own cells
+   * - clock tree buffers and wires
+     - 5.66
+     - 4.20
+   * - clock gates
+     - 0.08
+     - 0.02
+   * - registers, clock pins and internal power
+     - 17.64
+     - 8.98
+   * - combinational logic
+     - 4.07
+     - 0.61
+   * - hold and repair buffers
+     - 2.21
+     - 1.65
+   * - of all these, leakage
+     - 0.19
+     - 0.02
+   * - total
+     - 29.66
+     - 15.45
+
+Eight tiles draw 237.29 mW of the block's 252.73 mW, and their registers
+alone 141 mW. Of a tile's 11,080 registers, 4,500 hold the table behind
+clock gates and draw almost nothing; the other 6,580 take about 2 uW each
+whether their data move or not, which is the clock pins' internal power. The
+five window registers R0 to R4 with their own logic draw 19.4 mW (3.6 to
+4.3 mW each), the rotator's logic 4.2 mW, the lookahead key 1.7 mW, length
+0.9 mW, match 0.5 mW, the table 0.5 mW and the ring node 0.3 mW. Leakage is
+0.7% of the tile at TT, so a cell's threshold voltage counts through its
+internal power and its pins' capacitance, not its leakage.
+
+By kind, in the tile: 1,757 hold buffers (0.30 mW), 3,836 repair and port
+buffers (1.92 mW), of which the 1,164 output buffers alone draw 1.41 mW with
+the loads that they drive, 9,821 SLVT cells (10.41 mW, 24.7% of the tile's
+cells), 635 clock buffers (5.66 mW), and 760 SDFHx2 and 120 SDFHx4 flops that
+the repairs upsized, at about 3 uW each against 1.5 uW for an SDFHx1. At the
+top the hold buffers are the largest kind after the registers and the clock:
+3,222 of them (0.92 mW), on the splitter inputs and on the tiles' results and
+outputs into the aligner.
+
+The flat check against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 aimed its tile's repairs 35 ps past zero because the flat check
+read the tile's inner cycles about 24 ps worse than the flow. Each cycle's
+worst path on release 2.0's routed tile, read three ways at SS (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile cycle
+     - the flow's last reading
+     - sign-off's timer, tile alone
+     - flat check, release 2.0
+     - flat check, release 2.1
+   * - 1, R0 to R1
+     - +110.6
+     - +120.4
+     - +119.5
+     - +120.3
+   * - 2, R1 to R2
+     - +60.7
+     - +64.7
+     - +64.0
+     - +64.6
+   * - 3, R2 to R3
+     - +39.1
+     - +44.6
+     - +6.3
+     - +44.5
+   * - 4, R3 to R4
+     - +38.2
+     - +45.1
+     - +44.9
+     - +45.0
+
+Stage by stage, cycle 3's worst path in the flat check (``r2_hit_length[28]``
+to ``r3_window_room[0]`` of tile 0) has the same clock arrivals, derates,
+slews, net delays and loads as the tile alone on sign-off's parasitics; the
+flat check's pessimism removal is larger (25.0 against 10.6 ps), since the
+two clock paths share the top's spine as well. Seven stages differ: the five
+full adders' carries, the XNOR and the AO221 each take 4 to 9 ps more, 50.4 ps
+in all (+6.3 against +56.7 ps). The flat check's timer times the inputs of a
+gate that carry one signal as switching together, its default, and with both
+levels linked it did so inside the tiles; read alone, the same netlist and
+parasitics got none of it, and sign-off's timer has no such model. The flat
+check now times each input on its own, as sign-off does (the timer setting
+stands in ``tools/``). With that, its cycles agree with sign-off's tile within
+0.1 ps, and the table's hit path, which it had hidden behind the adder path,
+is cycle 3's worst at +44.5 ps. Its planted fault (a hundred times the
+parasitics into the tiles' window inputs) still fails it.
+
+What remains is the flow's own reading, 4.0 to 9.8 ps worse than sign-off on
+the four cycles. So the tile's repairs aim 10 ps past zero in the flow, which
+leaves 14 ps or more at sign-off, and the power recovery keeps every path at
+5 ps or more in the flow's reading, 9 ps or more at sign-off, against the 5 ps
+bar of the margins below.
+
+Levers
+~~~~~~
+
+Each lever was measured on a routed tile. Layouts that had no sign-off run of
+their own were compared by ``make power-estimate``, which times a routed tile
+of the flow on the activity of sign-off's last power run with the flow's own
+extraction: it reads release 2.0's tile at 30.07 mW where sign-off reads
+29.66 mW, so its figures compare layouts, and each release figure is
+sign-off's. The trials started from release 2.0's placement (tile run 24) or
+from the release tile's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - measured on a routed tile
+     - taken
+   * - leaves of the tree aiming at a slew of 45 ps, not the libraries' 33 ps
+     - clock tree 5.80 to 5.10 mW, tile 30.29 to 29.60 mW (estimates); 90
+       fewer leaf buffers, the same insertion delay
+     - yes
+   * - a slew of 60 ps, or larger clusters
+     - 29.77 and 30.03 mW: skew and hold cells take the gain back
+     - no
+   * - LVT clock buffers
+     - a further -0.45 mW a tile, for 20 to 25 ps more insertion delay, which
+       every clock-to-output delay of the tile carries into the top
+     - no, below
+   * - the repairs' aim, 35 to 10 ps
+     - within the spread of one run to the next (about 0.2 mW)
+     - yes, from the correlation above
+   * - power recovery on the routed tile: registers to RVT and SLVT logic to
+       LVT by setup slack, footprints unchanged, no new wiring
+     - 29.60 to 28.70 mW (estimates), about 0.8 mW of it in the registers;
+       with LVT logic to RVT as well, 38,000 candidates and 25,000 swapped
+     - yes
+   * - the flow's own power recovery before routing (downsizing)
+     - -0.09 mW, undone by the later repairs
+     - no
+   * - no upsized flops (SDFHx2 to SDFHx4 kept out)
+     - -0.23 mW: 940 upsized flops at about twice an SDFHx1's clock power
+       give way to buffers
+     - yes
+   * - no port buffers
+     - -0.19 mW before recovery, with 1,500 more hold cells on the inputs and
+       20 ps of setup lost
+     - no
+   * - delaying the top's register tree behind slower tiles (one or two
+       buffers)
+     - two buffers: 9,114 hold cells at the top against release 2.0's 3,222,
+       +0.85 mW, and the tiles' results and outputs into the aligner still
+       short
+     - no
+   * - RTL changes
+     - the breakdown shows no waste that a change would recover: 471 of the
+       tile's registers are clocked without moving under the workload
+       (0.52 mW), most of them in the ring node and the hit registers, and the
+       window registers move every cycle
+     - no
+
+The tile's outputs that reach the top's own registers and ports bound the
+levers. The last tile's ``out_valid``, ``out_meta``, ``out_state``,
+``out_offset``, ``out_pos`` and ``out_done`` reach the aligner's registers,
+and every tile's core scan outputs reach the top's scan ports, where the top
+asks more of them than the tile's budgets do: the budgets count from a
+register's clock, the top from its own registers. Release 2.0 met that only
+because nothing had slowed these paths. Recovered to the floor, the last
+tile's ``out_valid`` came 100 ps later and missed the aligner by 9.5 ps in the
+top's flow, and a scan output 95 ps later and missed its port by 79 ps. In
+release 2.1 the tile's flow holds its core scan outputs from the clock pin
+within release 2.0's delay (334 ps at SS, ``flow/parse_stage_g155_lp/flow.sdc``),
+and the recovery leaves the cells that drive those six stage outputs as they
+are. A bound from the clock pin on those stage outputs as well took the hold
+delay that ``out_meta`` needs at FF, and was dropped. The same reason rules
+out the LVT clock tree: its 20 ps more insertion delay reaches every one of
+these paths.
+
+At the top the recovery takes registers to RVT and SLVT logic to LVT with a
+floor of 8 ps, the top's own routed repair margin, and the tile clock step's
+cell is SLVT.
+
 Verification
 ------------
 
@@ -1337,7 +1543,7 @@ and IR analysis of both levels.
 Other runs
 ~~~~~~~~~~
 
-The runs below have no record yet.
+Each release's run record gives the results of these runs on its layouts.
 
 - Mutants and coverage are run on both benches as sign-off requires. A
   surviving mutant gets a better test.

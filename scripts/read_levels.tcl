@@ -17,6 +17,9 @@ proc level_input {name} {
   return $value
 }
 
+# The timer's own settings, so that it reads gates as sign-off does
+source [level_input TIMER_SETUP]
+
 set level [level_input LEVEL]
 set corner [level_input CORNER]
 set tile_netlist [level_input TILE_NETLIST]

@@ -1,0 +1,12 @@
+# Tile constraints as the flow reads them: the speed grade's, with the core
+# scan outputs bounded from the clock pin
+source $::env(TILE_FUNC_SDC)
+
+# Every tile's core scan outputs reach the top's scan ports, where the top
+# asks more of them than the tile's budget, which counts from a register's
+# clock. Release 2.0 met it only because nothing had slowed these paths. The
+# flow holds each from the tile's clock pin to the port within release 2.0's
+# delay (up to 334 ps in tile run 24's Liberty view at SS), the 20 ps of
+# setup uncertainty counted.
+set scan_arc $::env(TILE_SCAN_OUT_ARC)
+set_output_delay -clock clk -max [expr {$core_period - 20 - $scan_arc}] $core_scan_out

@@ -1,0 +1,44 @@
+# Header parser top, release 2.1: the 1.55 GHz speed grade with its power
+# recovered, ASAP7
+# Release 2.0's top flow on the same netlist, constraints, die and pins,
+# round release 2.1's tile.
+
+include $(dir $(DESIGN_CONFIG))../parser_g155/config.mk
+TILE_VIEWS := $(PROJECT_ROOT_G155)/build/parse_stage_g155_lp/flow/results/asap7/parse_stage/spares
+TILE_LEF := $(TILE_VIEWS)/parse_stage.lef
+TILE_LIB_SLOW := $(TILE_VIEWS)/parse_stage_slow.lib
+TILE_LIB_FAST := $(TILE_VIEWS)/parse_stage_fast.lib
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+export ADDITIONAL_LIBS = $(TILE_LIB_SLOW)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/parse_stage_typ.lib
+
+# Tile clock step
+# Each second tile's leaf waits behind a step cell, so that the clock steps
+# by about half a trunk stage from each tile to the next. Release 2.0's LVT
+# BUFx4f made that step 29.1 ps at SS inside the pairs, against the tiles'
+# 30 ps of hold credit. Its SLVT twin made it 16 to 20 ps inside the pairs and
+# up to 31.2 ps between them (top run 40), and an LVT BUFx5 30.3 ps inside
+# them (top run 41). BUFx3 in LVT lies between the two.
+export TILE_CLOCK_STEP_CELL = BUFx3_ASAP7_75t_L
+
+# Scan ports
+# Repaired to 20 ps in the flow, the core scan outputs read +1.5 ps of hold
+# in the flat check's shift mode on release 2.0. At 26 ps they read +6.0 ps,
+# but sign-off read the tiles' scan inputs at +4.5 ps of setup (tile 0) and
+# +3.9 ps of hold (tile 7) in the functional mode (top run 41), 21 to 22 ps
+# under the flow's reading, so the margin is 32 ps.
+export SCAN_PORT_MARGIN = 32
+
+# Power recovery on the routed top
+# As in the tile. With a floor of 8 ps, the top's routed repair margin, top
+# run 40 read +1.9 ps at sign-off on tile 7's out_valid into the aligner and
+# +2.6 ps (win_data) and +4.8 ps (the counters) in the flat check, where the
+# flow read 8 ps or more: the floor is the margins' 5 ps and that residual.
+export RECOVER_SWAPS = SDFH*:_L:_R *:_SL:_L
+export RECOVER_SLACK_FLOOR = 15
+export RECOVER_HOLD_FLOOR = $(ROUTED_HOLD_MARGIN)
+export RECOVER_GUARDS = 40 20 10
+export RECOVER_SKIP = spare*
