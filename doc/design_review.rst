@@ -15,7 +15,9 @@ found that the plan's first target for that release, a cut in power by cell
 swaps, could not be met, because leakage at the typical corner is about 0.35%
 of the tile's power, so that job was dropped for the spare cells. Rows 26 to
 31 come from the review of the plan for release 2.0, the 1.55 GHz speed
-grade.
+grade. Rows 32 to 40 come from the review of the plan for release 2.1, the
+speed grade with its power recovered, and row 41 from that release's layouts,
+where the fault first showed.
 
 The last column names the bench runs, the model tests and the layout runs that
 cover each row. A bench run is named by its test (seeds in brackets), and a
@@ -185,3 +187,53 @@ layout run by its run record.
      - moderate
      - The tile's budgets are derived again for 645 ps (plan, section Speed grade): 483.75 ps outside ``in_*`` and 193.5 ps outside ``out_*``, with the same minimums, and the 2.0 configuration states them.
      - ``sdc`` of the tile's 2.0 sign-off, and the flat check's tile-to-tile groups at 645 ps.
+   * - 32
+     - The power target could be missed after the release's layouts are made, and a failed goal must not cost the speed grade its signed-off release.
+     - major
+     - Release 2.1 has its own configurations, flows and results beside release 2.0's, which stay on main and keep passing. If three attempts leave the goal short, it stays open as the pending row ``parser_g155_lp:goals:power_mw`` with its best figure, no release run is made, and release 2.0 stays the grade's release in the README, the integration notes and ``runs/signoff.csv``.
+     - The ``power_mw`` goal of ``signoff/parser_g155_lp.toml`` (240.1 mW), ``signoff lock``, and ``signoff run`` of both 2.0 configurations on their layouts (run record Release 2.1: power recovery).
+   * - 33
+     - A new layout moves the insertion delay, which the chip must match at the splitter.
+     - major
+     - The interface specification and the integration notes state release 2.1's insertion delay at SS, TT and FF beside release 2.0's, and the insertion delay check holds the notes to the layout.
+     - ``make check-insertion-delay`` on release 2.1's layouts and ``make check-insertion-delay-fault``.
+   * - 34
+     - An attempt measured in a release's sign-off folder would overwrite the release's figures, and a top run counts the tiles at whatever tile run its folder holds.
+     - moderate
+     - Each attempt is measured with ``signoff run --only power --out`` in a folder of its own or by the breakdown script, never in ``build/signoff``, and its block figure is the top's own power plus eight times that attempt's tile power.
+     - The attempts' table in the run record Release 2.1: power recovery, each with its folder's figures.
+   * - 35
+     - A shorter or cheaper tile tree pays only if the top's tree is not padded to match it.
+     - moderate
+     - The two levels' trees were weighed together: the tile's LVT tree saved 0.45 mW a tile but put every tile output that the top depends on 20 ps later, and delaying the top's register tree to match took 5,900 more hold cells at the top. The tile keeps release 2.0's SLVT tree with leaves aiming at 45 ps, and the top's register tree keeps release 2.0's delay.
+     - Tile runs 25 to 27 and top runs 34 to 38 against tile run 30 and top run 42 (run record Release 2.1: power recovery, section Attempts).
+   * - 36
+     - The two margins to be widened could be missed, and a check with release 2.0's bar would then hide the miss or fail the release on a target that three attempts could not reach.
+     - moderate
+     - The margins check holds the widened bars (scan outputs' hold +5.0 ps, tile clock step 27.0 ps), and only a miss after three attempts takes a row back to release 2.0's figure by name (``MARGINS_21_KEEP``), listed as a weakness.
+     - ``make check-margins-21`` and ``make check-margins-21-fault``, where a step 0.1 ps over its widened bar fails and passes only with its widening kept back.
+   * - 37
+     - Release 2.0's tile aimed its repairs 35 ps past zero for a 24 ps difference between the flow and the flat check that nobody had traced.
+     - major
+     - Each tile cycle's worst path read three ways: the flat check's timer timed a gate's inputs as switching together inside the tiles, which sign-off's timer does not, 50.4 ps on cycle 3. The flat check now reads gates as sign-off does, and the repairs aim 10 ps from the flow's remaining 4.0 to 9.8 ps.
+     - The plan, section Power recovery, with the table of the four cycles; ``make check-flat-timing-fault`` still fails on its planted parasitics.
+   * - 38
+     - A release judged only by its own sign-off could lose margin that release 2.0 had.
+     - moderate
+     - A margins check in ``make signoff`` holds every class of release 2.0's before-and-after table to +5.0 ps or release 2.0's figure where lower, the tile clock step to release 2.0's and the block's SLVT share to 23.6%, with bars written from release 2.0's figures.
+     - ``make check-margins-21`` and its planted faults (``make check-margins-21-fault``).
+   * - 39
+     - A frozen check against release 2.1's own DEFs would pass any outline that the new layout took.
+     - moderate
+     - ``frozen`` of both release 2.1 configurations holds ports, pins, pin order and outline against release 1.3's rebuilt DEFs.
+     - ``frozen`` of both levels' 2.1 sign-off.
+   * - 40
+     - An RTL change for power could move the tile out of the starting utilization that its fixed die and core were sized for.
+     - minor
+     - Release 2.1 has no RTL change: the breakdown shows no waste that one would recover. The floorplan check still holds the tile's starting utilization to 61% to 63%.
+     - ``make check-floorplan`` on release 2.1's tile.
+   * - 41
+     - The tile's budgets for its outputs count from a register's clock, while the top's scan ports and the aligner count from the top's registers, so a tile that meets its budgets can still miss the top: recovered to its floor, the last tile's out_valid came 100 ps later and a scan output 95 ps later.
+     - major
+     - The tile's flow holds its core scan outputs from the clock pin within release 2.0's delay, and the recovery keeps the cells behind the last tile's stage outputs other than the window.
+     - Sign-off's ``slack`` of the top and the flat check's tile 7 and scan groups on release 2.1 (run record Release 2.1: power recovery).

@@ -115,30 +115,37 @@ everything in these notes outside this section is release 1.3's.
      - 77, tables of release 2.0 (the same chains and ports, new cells in each)
 
 The splitter budgets count from the reference register exactly as section
-Splitter interface says. The new layout's top tree is shorter than release
+Splitter interface says. Release 2.0's top tree is shorter than release
 1.3's (the register tree no longer waits behind two buffers), so the
 reference arrival that the chip's clock must deliver to the splitter's
-registers is earlier:
+registers is earlier. Release 2.1, the same grade with its power recovered,
+has a new layout of both levels and its own insertion delay, 2 to 3 ps
+shorter than release 2.0's; the chip's clock must match the release that it
+takes at the splitter:
 
 .. list-table:: Insertion delay of ``clk``, 1.55 GHz speed grade
    :header-rows: 1
 
    * - corner
-     - mean arrival over the top's registers
+     - release 2.1, mean arrival over the top's registers
+     - release 2.0
      - release 1.3
      - from
    * - slow (SS, 0.63 V, 100 C)
+     - 376 ps
      - 378 ps
      - 407 ps
-     - top run 33
+     - top runs 47 and 33
    * - typical (TT)
+     - 279 ps
      - 282 ps
      - 304 ps
-     - top run 33
+     - top runs 47 and 33
    * - fast (FF)
+     - 225 ps
      - 228 ps
      - 247 ps
-     - top run 33
+     - top runs 47 and 33
 
 
 Sign-off reports the same means (``clock_arrival_clk_func_SS_ns`` and the

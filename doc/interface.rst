@@ -171,18 +171,24 @@ registers sit next to their pins. The chip's clock tree must therefore deliver
 ``clk`` pin's arrival plus the block's insertion delay. The integration notes
 give that insertion delay for each corner and each speed grade, whose layouts
 differ, and the block's Liberty views carry it. Those of the 1.55 GHz speed
-grade, as the mean arrival over the top's registers, are:
+grade, as the mean arrival over the top's registers, are below for release
+2.1 and release 2.0, whose layouts differ; the chip's clock must match the
+release that it takes:
 
 .. list-table:: Insertion delay of ``clk``, 1.55 GHz speed grade
    :header-rows: 1
 
    * - corner
-     - insertion delay
+     - insertion delay, release 2.1
+     - release 2.0
    * - slow (SS, 0.63 V, 100 C)
+     - 376 ps
      - 378 ps
    * - typical (TT)
+     - 279 ps
      - 282 ps
    * - fast (FF)
+     - 225 ps
      - 228 ps
 
 A splitter clocked in step with the ``clk`` pin instead would see the

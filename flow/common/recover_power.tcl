@@ -96,7 +96,8 @@ proc worst_hold {} {
   return [get_property [lindex $path 0] slack]
 }
 set start_hold [worst_hold]
-set hold_floor $::env(RECOVER_HOLD_FLOOR)
+# Hold keeps its floor, or the start's worst hold where that is lower.
+set hold_floor [expr {min($::env(RECOVER_HOLD_FLOOR), $start_hold)}]
 
 # Swap rounds
 # Each round swaps every remaining candidate whose slack clears the floor by

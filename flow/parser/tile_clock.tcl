@@ -84,6 +84,11 @@ for {set first 0} {$first < [llength $::tile_clock_pins]} {incr first $group_siz
       set leaf_input [clock_net $block tile_clock_step_net_$first]
       add_buffer $block $step_master tile_clock_step_$first $x $trunk_y $next_net $leaf_input
     }
+    if {$first == 0 && [info exists ::env(TILE_CLOCK_FIRST_CELL)]} {
+      set leaf_input [clock_net $block tile_clock_first_net]
+      add_buffer $block [[ord::get_db] findMaster $::env(TILE_CLOCK_FIRST_CELL)] tile_clock_first $x $trunk_y \
+        $next_net $leaf_input
+    }
     set leaf_net [clock_net $block tile_clock_leaf_net_$first]
     add_buffer $block $leaf_master tile_clock_leaf_$first $x $leaf_y $leaf_input $leaf_net
     $iterm connect $leaf_net

@@ -24,13 +24,24 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/parse_stage_typ.lib
 # them (top run 41). BUFx3 in LVT lies between the two.
 export TILE_CLOCK_STEP_CELL = BUFx3_ASAP7_75t_L
 
+# First tile's clock
+# Release 2.1's tile asks its core scan inputs to arrive about 60 ps earlier
+# against its clock pin than release 2.0's did (setup +5 against -57 ps in
+# the views at SS), because its reference register moved. Tile 0, the first
+# on the spine, then read -0.5 ps of setup from scan_in[1] at sign-off (top
+# runs 42 to 44), a port buffer and a wire that no repair shortens; an SLVT
+# BUFx3 ahead of its leaf gave +5.3 ps (top run 45). An LVT BUFx4f there
+# clocks tile 0 about 7 ps later still, which the channel from tile 0 to
+# tile 1 takes as well.
+export TILE_CLOCK_FIRST_CELL = BUFx4f_ASAP7_75t_L
+
 # Scan ports
 # Repaired to 20 ps in the flow, the core scan outputs read +1.5 ps of hold
-# in the flat check's shift mode on release 2.0. At 26 ps they read +6.0 ps,
-# but sign-off read the tiles' scan inputs at +4.5 ps of setup (tile 0) and
-# +3.9 ps of hold (tile 7) in the functional mode (top run 41), 21 to 22 ps
-# under the flow's reading, so the margin is 32 ps.
-export SCAN_PORT_MARGIN = 32
+# in the flat check's shift mode on release 2.0, and +6.0 ps at 26 ps (top
+# run 41). Sign-off reads the tiles' scan inputs far under the flow, and
+# tile 7's inputs kept +3.9, +3.6 and +4.4 ps of hold at 26, 28 and 31 ps
+# (top runs 41, 45 and 46), so the scan ports are repaired to 38 ps.
+export SCAN_PORT_MARGIN = 38
 
 # Power recovery on the routed top
 # As in the tile. With a floor of 8 ps, the top's routed repair margin, top
