@@ -448,9 +448,13 @@ check-spares-fault:
 
 # Spare cells of the speed grade's levels, by release 1.2's stages and plan. The
 # tile's clusters inside the rotator are small, and how many lie there follows
-# from the new placement, so its count is held to 1.02% of its logic cells,
-# the share of release 1.2's 392 (plan, section Speed grade).
-SPARES_TILE_PLAN_G155 := --clusters 32 --mix "small=$(SPARES_SMALL)" --max-cells 401 --max-distance 20
+# from each placement: release 2.0's tile is held to 1.02% of its logic cells
+# (plan, section Speed grade), release 2.1's, with 4 small clusters where
+# release 2.0 had 7, to 1.05% (plan, section Power recovery).
+SPARES_TILE_MAX_parse_stage_g155 := 401
+SPARES_TILE_MAX_parse_stage_g155_lp := 420
+SPARES_TILE_PLAN_G155 = --clusters 32 --mix "small=$(SPARES_SMALL)" --max-cells $(SPARES_TILE_MAX_$(RELEASE_TILE)) \
+  --max-distance 20
 SPARES_TOP_PLAN_G155 = --clusters 12 --max-cells 168 --max-distance 52 --lef $(REL_TILE_FINAL)/parse_stage.lef
 .PHONY: check-spares-g155
 check-spares-g155:

@@ -1345,10 +1345,13 @@ is cycle 3's worst at +44.5 ps. Its planted fault (a hundred times the
 parasitics into the tiles' window inputs) still fails it.
 
 What remains is the flow's own reading, 4.0 to 9.8 ps worse than sign-off on
-the four cycles. So the tile's repairs aim 10 ps past zero in the flow, which
-leaves 14 ps or more at sign-off, and the power recovery keeps every path at
-5 ps or more in the flow's reading, 9 ps or more at sign-off, against the 5 ps
-bar of the margins below.
+the four cycles. So the tile's repairs aim 10 ps past zero in the flow, and
+the power recovery keeps every path at 5 ps or more in the flow's reading,
+which leaves the inner cycles 9 ps or more at sign-off against the 5 ps bar
+of the margins below; on the release tile they read +11.0 ps and more flat,
+and sign-off's worst path, an output port's, +6.5 ps. At the top the flow
+reads the other way, its own paths 6 to 10 ps better than sign-off and the
+flat check (top run 40), so the top's recovery keeps 15 ps.
 
 Levers
 ~~~~~~
@@ -1430,6 +1433,49 @@ these paths.
 At the top the recovery takes registers to RVT and SLVT logic to LVT with a
 floor of 8 ps, the top's own routed repair margin, and the tile clock step's
 cell is SLVT.
+
+Margins
+~~~~~~~
+
+``make check-margins-21`` (``scripts/check_release_margins.py``) holds release
+2.1 to bars written from release 2.0's figures (``eco/release-2.0-margins.tsv``):
+sign-off's setup at SS and hold at FF of each level in both modes, every
+group of the flat check in both modes, setup at SS and hold at FF (among
+them the splitter port groups and the result outputs by the specification's
+definition), at least +5.0 ps or release 2.0's figure where that is lower,
+each met to within 0.1 ps as release 1.3's check does; the tile clock step no
+more than release 2.0's at SS, TT and FF; and the block's SLVT share at most
+23.6%. Two margins are widened: the core scan outputs' hold in the flat
+check's ``shift`` mode to +5.0 ps (release 2.0: +1.5 ps) and the tile clock
+step to 27.0 ps at SS (29.1 ps). A widening that three attempts miss goes
+back to release 2.0's figure by name (``MARGINS_21_KEEP``) and is listed as a
+weakness. Its planted faults (``make check-margins-21-fault``) fail a flat
+figure 0.101 ps under its bar, a clock step 0.1 ps over, an SLVT share over
+23.6% and a sign-off setup slack under its bar.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare-cell stages are release 1.2's. On release 2.1's tile 4 of the 32
+cluster sites fall among the rotator's cells and get small clusters, where
+release 2.0's had 7: 388 spares and 32 tie cells, 420 cells, 1.05% of 39,940
+logic cells, every logic cell within 16.6 um of a cluster. The check holds
+release 2.1's tile to that count, and release 2.0's to its 401.
+
+Result
+~~~~~~
+
+Release 2.1 is tile run 30 and top run 47. The tile draws 28.035 mW (release
+2.0: 29.661), the top's own cells 15.410 mW (15.446), and the block 239.69 mW
+(252.73), 5.2% less and 0.41 mW inside the goal. Of the tile's 1.63 mW, the
+registers give 0.81 mW (RVT where they have slack), the clock tree 0.89 mW
+(fewer leaf buffers) and the logic and buffers take back 0.07 mW. Every
+margin holds, both widened margins included: the core scan outputs keep
++14.8 ps of hold in ``shift`` mode, and the tile clock step is 25.8, 21.5 and
+19.3 ps at SS, TT and FF. The insertion delay at the top's registers is 376,
+279 and 225 ps at SS, TT and FF (release 2.0: 378, 282 and 228), which the
+interface specification and the integration notes state. The run record
+Release 2.1: power recovery gives the attempts and the runs.
 
 Verification
 ------------
