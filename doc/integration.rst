@@ -119,7 +119,7 @@ Splitter interface says. Release 2.0's top tree is shorter than release
 1.3's (the register tree no longer waits behind two buffers), so the
 reference arrival that the chip's clock must deliver to the splitter's
 registers is earlier. Release 2.1, the same grade with its power recovered,
-has a new layout of both levels and its own insertion delay, 2 to 3 ps
+has a new layout of both levels and its own insertion delay, 10 to 21 ps
 shorter than release 2.0's; the chip's clock must match the release that it
 takes at the splitter:
 
@@ -132,20 +132,20 @@ takes at the splitter:
      - release 1.3
      - from
    * - slow (SS, 0.63 V, 100 C)
-     - 376 ps
+     - 356 ps
      - 378 ps
      - 407 ps
-     - top runs 47 and 33
+     - top runs 48 and 33
    * - typical (TT)
-     - 279 ps
+     - 268 ps
      - 282 ps
      - 304 ps
-     - top runs 47 and 33
+     - top runs 48 and 33
    * - fast (FF)
-     - 225 ps
+     - 218 ps
      - 228 ps
      - 247 ps
-     - top runs 47 and 33
+     - top runs 48 and 33
 
 
 Sign-off reports the same means (``clock_arrival_clk_func_SS_ns`` and the

@@ -182,13 +182,13 @@ release that it takes:
      - insertion delay, release 2.1
      - release 2.0
    * - slow (SS, 0.63 V, 100 C)
-     - 376 ps
+     - 356 ps
      - 378 ps
    * - typical (TT)
-     - 279 ps
+     - 268 ps
      - 282 ps
    * - fast (FF)
-     - 225 ps
+     - 218 ps
      - 228 ps
 
 A splitter clocked in step with the ``clk`` pin instead would see the

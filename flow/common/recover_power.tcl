@@ -40,7 +40,8 @@ proc target_master {master_name} {
   return ""
 }
 # Cells that drive the output ports named in RECOVER_KEEP_PORTS, back to
-# their registers, stay as they are.
+# their registers, stay as they are, and so do the cells that the inputs in
+# RECOVER_KEEP_INPUTS drive up to the registers.
 set kept {}
 if {[info exists ::env(RECOVER_KEEP_PORTS)]} {
   foreach pattern $::env(RECOVER_KEEP_PORTS) {
@@ -48,8 +49,58 @@ if {[info exists ::env(RECOVER_KEEP_PORTS)]} {
       dict set kept [get_full_name $cell] 1
     }
   }
-  utl::info FLW 976 "[dict size $kept] cells drive the kept ports."
 }
+# The timer holds these inputs constant, so their trees are walked in the
+# database, through every cell that is not a register.
+set input_trees {}
+if {[info exists ::env(RECOVER_KEEP_INPUTS)]} {
+  set nets {}
+  foreach name $::env(RECOVER_KEEP_INPUTS) {
+    lappend nets [[$block findBTerm $name] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} continue
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $input_trees $name]} continue
+      dict set kept $name 1
+      dict set input_trees $name 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+}
+utl::info FLW 976 "[dict size $kept] cells drive the kept ports or are driven by the kept inputs."
+
+# The port budgets count from reference registers' clock arrivals, and a
+# swapped register's clock pin moves its leaf's arrival, so with
+# RECOVER_KEEP_REFERENCES every register on a reference register's leaf keeps
+# its threshold voltage.
+set references {}
+set leaves 0
+if {[info exists ::env(RECOVER_KEEP_REFERENCES)] && $::env(RECOVER_KEEP_REFERENCES)} {
+  set written [file tempfile written_path .sdc]
+  close $written
+  write_sdc -no_timestamp $written_path
+  set written [open $written_path]
+  set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $written]]]
+  close $written
+  file delete $written_path
+}
+foreach reference $references {
+  regexp {\{([^\}]+)\}} $reference -> pin_name
+  foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+    incr leaves
+    foreach load [get_pins -quiet -of_objects $net] {
+      dict set kept [get_full_name [get_cells -of_objects $load]] 1
+    }
+  }
+}
+utl::info FLW 978 "[llength $references] reference pins on $leaves leaves keep their registers."
 
 # Cells are kept by the timer's handle, since their names hold brackets.
 set candidates {}
@@ -211,9 +262,9 @@ report_worst_slack -max
 report_worst_slack -min
 utl::info FLW 972 "[dict size $swapped] cells at a higher threshold voltage; worst setup slack [format %.2f $start_worst] -> [format %.2f $end_worst] ps, hold [format %.2f $start_hold] -> [format %.2f $end_hold] ps."
 # RVT registers load the clock tree 3% less at their clock pins, which moves
-# whole branches by hundredths of a picosecond: that much below an end's
-# floor stands.
-set tolerance 0.1
+# whole branches, the reference registers of the port budgets among them, by
+# up to about 0.2 ps: that much below an end's floor stands.
+set tolerance 0.2
 foreach {side floor_value start} [list max $floor $start_late min $hold_floor $start_early] {
   foreach path [find_timing_paths -path_delay $side -slack_max [expr {$floor_value - $tolerance}] -group_path_count 100000 -endpoint_path_count 1] {
     set end [get_full_name [get_property $path endpoint]]
@@ -225,8 +276,36 @@ if {[slew_violations] > $start_slew} {
   utl::error FLW 974 "Recovery left new slew or capacitance violations."
 }
 
+# Slew on the kept inputs' trees
+# The constraints hold these inputs constant, so no repair has read the slew
+# on their trees. With the case analysis lifted, each of their cells that
+# gives a pin a slew over RECOVER_KEEP_SLEW (ps) goes to SLVT, whose
+# stronger drive and same footprint need no new wiring.
+set sped {}
+if {[info exists ::env(RECOVER_KEEP_INPUTS)]} {
+  unset_case_analysis [get_ports $::env(RECOVER_KEEP_INPUTS)]
+  foreach name [dict keys $input_trees] {
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$cell eq ""} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem] || [$db findMaster ${stem}SL] eq "NULL"} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set slew [get_property $load slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+      }
+    }
+    if {$worst <= $::env(RECOVER_KEEP_SLEW)} continue
+    replace_cell $cell ${stem}SL
+    dict set sped $name $master
+  }
+  utl::info FLW 977 "[dict size $sped] cells of the kept inputs' trees went to SLVT for slew."
+  set_case_analysis 0 [get_ports $::env(RECOVER_KEEP_INPUTS)]
+}
+
 set swap_table [open $::env(RESULTS_DIR)/recover_swaps.tsv w]
-dict for {name from} $swapped {
+dict for {name from} [dict merge $swapped $sped] {
   puts $swap_table "$name\t$from\t[[[$block findInst $name] getMaster] getName]"
 }
 close $swap_table

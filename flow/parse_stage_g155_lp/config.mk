@@ -46,3 +46,11 @@ export RECOVER_HOLD_FLOOR = $(HOLD_SLACK_MARGIN)
 # flow, so the cells that drive them keep their threshold voltage. The
 # window's outputs are held by the tile's own tight budget.
 export RECOVER_KEEP_PORTS = out_valid out_meta* out_state* out_offset* out_pos* out_done
+# The scan enable and test mode are constant in the flow's constraints, which
+# then read no slew on their trees: recovered, the scan enable's buffers gave
+# 393 ps at the table registers' SE pins at sign-off, over the 320 ps limit,
+# and kept, 322 ps, where the flow read 284 ps behind an SLVT max-cap buffer.
+# Their cells stay, and every LVT one of them goes to SLVT for its sharper
+# edges; they do not switch in operation.
+export RECOVER_KEEP_INPUTS = scan_en test_mode
+export RECOVER_KEEP_SLEW = 0

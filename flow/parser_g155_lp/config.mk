@@ -53,3 +53,8 @@ export RECOVER_SLACK_FLOOR = 15
 export RECOVER_HOLD_FLOOR = $(ROUTED_HOLD_MARGIN)
 export RECOVER_GUARDS = 40 20 10
 export RECOVER_SKIP = spare*
+export RECOVER_KEEP_INPUTS = scan_en test_mode
+export RECOVER_KEEP_SLEW = 250
+# Top run 48 lost 0.2 to 0.4 ps on result outputs whose reference register's
+# leaf had swapped registers on it, so those leaves keep theirs.
+export RECOVER_KEEP_REFERENCES = 1
