@@ -206,7 +206,14 @@ layout needed no hot-spot work beyond release 1.0's measures, which it keeps
 half pitch). The IR maps of the speed grade are
 ``doc/figures/parse_stage_g155_ir_VDD.png`` and the others named alike.
 
-The hand-off of the speed grade is ``make handoff`` at this commit: the same
+Release 2.1, the grade with its power recovered, is laid out and not
+released. Its layouts draw 28.05 mW a tile and 240.01 mW for the block on the
+same workload (tile run 33, top run 48), and two of the project's own margin
+and flat checks miss on them (README, section Status). Until it is released
+the chip takes release 2.0 and the figures above; release 2.1's drop is
+measured by its sign-off run.
+
+The hand-off of release 2.0 is ``make handoff`` at its commit ``029676d``: the same
 files as section Hand-off describes, of tile run 24 and top run 33, with the
 plain constraints at 645 ps and the splitter ports as the interface
 specification defines their budget. The hand-off of release 1.3 is made from

@@ -1430,9 +1430,20 @@ delay that ``out_meta`` needs at FF, and was dropped. The same reason rules
 out the LVT clock tree: its 20 ps more insertion delay reaches every one of
 these paths.
 
+The scan enable's and the test mode's trees keep their cells too. The
+constraints hold both inputs constant, so no repair reads the slew on their
+trees: recovered, the scan enable's buffers gave 393 ps at the table
+registers' SE pins at sign-off, over the 320 ps limit, and even kept,
+322 ps behind an SLVT max-cap buffer that drives 105 of them, where the flow
+read 284 ps. The recovery stage therefore takes every LVT cell of these two
+trees to SLVT for its sharper edges (550 cells in the tile, which do not
+switch in operation), and sign-off's ``electrical`` check passes.
+
 At the top the recovery takes registers to RVT and SLVT logic to LVT with a
-floor of 8 ps, the top's own routed repair margin, and the tile clock step's
-cell is SLVT.
+floor of 15 ps, the margins' 5 ps and the 6 to 10 ps by which the flow read
+the top's own paths better than sign-off and the flat check on top run 40.
+The tile clock step's cell and the scan ports' margin are in the run
+record.
 
 Margins
 ~~~~~~~
@@ -1465,17 +1476,28 @@ release 2.1's tile to that count, and release 2.0's to its 401.
 Result
 ~~~~~~
 
-Release 2.1 is tile run 30 and top run 47. The tile draws 28.035 mW (release
-2.0: 29.661), the top's own cells 15.410 mW (15.446), and the block 239.69 mW
-(252.73), 5.2% less and 0.41 mW inside the goal. Of the tile's 1.63 mW, the
-registers give 0.81 mW (RVT where they have slack), the clock tree 0.89 mW
-(fewer leaf buffers) and the logic and buffers take back 0.07 mW. Every
-margin holds, both widened margins included: the core scan outputs keep
-+14.8 ps of hold in ``shift`` mode, and the tile clock step is 25.8, 21.5 and
-19.3 ps at SS, TT and FF. The insertion delay at the top's registers is 376,
-279 and 225 ps at SS, TT and FF (release 2.0: 378, 282 and 228), which the
-interface specification and the integration notes state. The run record
-Release 2.1: power recovery gives the attempts and the runs.
+Tile run 30 and top run 47 met the goal and every margin: the tile drew
+28.035 mW (release 2.0: 29.661), the top's own cells 15.410 mW (15.446), and
+the block 239.69 mW (252.73), 5.2% less; the core scan outputs kept +14.8 ps
+of hold in ``shift`` mode and the tile clock step was 25.8, 21.5 and 19.3 ps
+at SS, TT and FF. Of the tile's 1.63 mW, the registers gave 0.81 mW (RVT
+where they have slack) and the clock tree 0.89 mW (fewer leaf buffers), and
+the logic and buffers took back 0.07 mW. But tile run 30's scan enable tree
+gave 322 ps of slew at 41 table registers' SE pins at sign-off, over the
+320 ps limit, which no repair in the flow reads. Tile run 33 mends that
+(the tree kept and in SLVT, 28.053 mW), and the top laid out again round it
+(top run 48) came out otherwise: 15.586 mW, the block 240.01 mW, inside the
+goal by 0.09 mW, but the top's sign-off setup +0.9 ps and the flat check's
+``win_data`` setup +0.9 ps under the margins' 5 ps, and the core scan
+outputs at -1.5 ps of hold in the flat check's ``shift`` mode. The top's
+register tree and its tile spine, whose arrivals decide the splitter and
+scan ports, move by tens of picoseconds from one top run to the next, and
+what ``make`` rebuilds is tile run 33 and top run 48. Release 2.1 is
+therefore not released: the two misses stand in ``signoff/pending``, and
+release 2.0 stays the grade's signed-off release. The insertion delay of top
+run 48 is 356, 268 and 218 ps at SS, TT and FF (release 2.0: 378, 282 and
+228), as the interface specification and the integration notes state. The
+run record Release 2.1: power recovery gives the attempts and the runs.
 
 Verification
 ------------

@@ -378,3 +378,93 @@ of the decisive runs are beside this table.
      - 0
      - tile 24 and top 33
      - 014-release-2.0-speed-grade
+   * - trials from tile run 24's placement
+     - tile
+     - the tree's leaf slew (33, 45, 60 ps), clusters, LVT buffers, the recovery, the flow's own recovery before routing, no upsized flops, no port buffers; compared by the power estimate
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 30.29 to 28.70 mW estimated; the plan's table of levers
+     - 015-release-2.1-power-recovery
+   * - tiles 25, 26
+     - tile
+     - LVT tree with leaves at 45 ps, repairs aimed 10 ps, recovery at 5 ps; tile 26 with an SLVT root and the output cones kept
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 28.089 and 28.555 / 28.675 mW (sign-off power)
+     - 015-release-2.1-power-recovery
+   * - tops 34 to 38
+     - top
+     - round tiles 25 and 26: register tree delay (0, 1, 2 buffers), SLVT tile spine
+     - -63.9 to -4.8 (flow); -8.8 (sign-off, top 38)
+     - 
+     - -2.8 (sign-off, top 38)
+     - 
+     - 0
+     - top 38: 16.454 mW, 9,114 hold cells
+     - 015-release-2.1-power-recovery
+   * - tile 27, top 39
+     - both
+     - stage and scan outputs 45 ps earlier in the tile's flow constraints, no upsized flops, LVT logic to RVT
+     - tile +6.2 (sign-off); top -78.9 (flow, a scan output)
+     - 
+     - tile +9.2 (sign-off)
+     - 
+     - 0
+     - tile 28.467 mW
+     - 015-release-2.1-power-recovery
+   * - tiles 28 to 30
+     - tile
+     - SLVT tree with leaves at 45 ps; core scan outputs bounded from the clock pin (300, then 335 ps); tile 29 bounded the stage outputs too; tile 30 keeps their cells instead
+     - +6.5 (sign-off, tile 30)
+     - 0
+     - +9.1 (sign-off, tile 30)
+     - 
+     - 0
+     - tile 30: 40,360 cells, 28.035 mW (sign-off power)
+     - 015-release-2.1-power-recovery
+   * - tops 40 to 46
+     - top
+     - round tile 30: recovery floor 8 then 15 ps, step cell SLVT BUFx4f, LVT BUFx5, LVT BUFx3, scan port margins 26 to 38 ps, a cell ahead of tile 0's leaf; the record lists each
+     - +1.9 to +10.7, -0.5 in tops 42 to 44 (sign-off)
+     - 
+     - +3.6 to +5.8 (sign-off)
+     - 
+     - 0
+     - top 40: 15.162 mW, top 41: 15.332 mW
+     - 015-release-2.1-power-recovery
+   * - top 47
+     - top
+     - scan ports repaired to 38 ps
+     - +10.2 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 
+     - 0
+     - 17,039 cells, 339,919 with eight tiles; 15.410 mW own, block 239.69 mW with tile 30
+     - 015-release-2.1-power-recovery
+   * - tiles 31 to 33
+     - tile
+     - tile 30 recovered again with the scan enable's and test mode's trees kept (31), their LVT cells to SLVT (32, with the output cones by mistake; 33, the trees alone): the release tile
+     - +6.5 (sign-off, tile 33)
+     - 0
+     - +9.1 (sign-off, tile 33)
+     - 
+     - 0
+     - tile 31: 41 SE pins at 322 ps of slew at sign-off (limit 320); tile 33: electrical passes, 28.053 mW
+     - 015-release-2.1-power-recovery
+   * - top 48
+     - top
+     - top run 47's settings round tile 33, the registers on the leaves of the port budgets' reference registers kept: the release top
+     - +0.9 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 
+     - 0
+     - 17,160 cells, 340,040 with eight tiles; 15.586 mW own, block 240.01 mW; flat: core scan outputs -1.5 ps of hold in shift mode
+     - 015-release-2.1-power-recovery

@@ -1,8 +1,9 @@
 # sanidine-prs: header parser
 
 The header parser of one 800GbE port of a packet-broker ASIC, in ASAP7, in two
-speed grades: 1.55 GHz (release 2.0, core clock 645 ps at SS) and 1.475 GHz
-(release 1.3, 678 ps). It takes each packet's first 128 bytes as a 1,024-bit
+speed grades: 1.55 GHz (release 2.0, core clock 645 ps at SS; release 2.1, its
+power recovery, is laid out and not released) and 1.475 GHz (release 1.3,
+678 ps). It takes each packet's first 128 bytes as a 1,024-bit
 window with 64 bits of metadata, one packet per core cycle without
 back-pressure, runs it through eight identical parse stages, and returns a
 128-bit vector of header types and positions 43 cycles later. Each stage
@@ -27,6 +28,41 @@ grade). The pictures of release 1.3 and earlier (`doc/figures/parser_layout.png`
 the spares and the IR maps of release 1.0) stay, each named in its run record.
 
 ## Status
+
+Release 2.1, the 1.55 GHz speed grade with its power recovered, is laid out
+and not released; release 2.0 stays the grade's signed-off release. Release
+2.1 keeps release 2.0's function, ports, pins, outlines, latency and limits,
+lays out both levels anew from the same netlists with no RTL change, and
+aims at 240.1 mW on the power-virus workload at TT, 5% under release 2.0's
+252.73 mW. Its levers are release 2.0's clock tree with its leaves aiming at
+a slew of 45 ps, no upsized flops, the tile's repairs aiming 10 ps past zero,
+and a power recovery stage on each routed level that moves registers and
+logic to a higher threshold voltage of the same size where the slack allows
+(plan, section Power recovery, with the breakdown of release 2.0's power by
+group, unit and kind, and each lever's measured gain). The 24 ps between the
+flow and the flat check that release 2.0 left untraced was the flat check's
+timer, which timed the inputs of a gate that carry one signal as switching
+together inside the tiles (50.4 ps on cycle 3); the flat check now reads
+gates as sign-off does.
+
+Three attempts are in the run record Release 2.1: power recovery. The layouts
+that `make` builds at commit `c95dcc8`, tile run 33 and top run 48, draw
+28.053 mW a tile and 15.586 mW in the top's own cells, 240.01 mW for the
+block, inside the goal by 0.09 mW, and pass sign-off's `slack`, `power` and
+`electrical` checks at both levels (run with `--only` in folders of their
+own). Two of the project's own checks miss on them, and stand in
+`signoff/pending`: the flat check, whose core scan outputs keep -1.5 ps of
+hold at FF in `shift` mode, and the margins against release 2.0, where the
+top's sign-off setup and the flat check's `win_data` setup are +0.9 ps
+against the 5 ps bar. Tile run 30 with top run 47 had met the goal (239.69
+mW) and every margin, both widened ones included, but tile run 30 failed
+sign-off's slew limit on 41 scan-enable pins by 2 ps; mending it changed the
+tile's views, and the top laid out again round them came out otherwise,
+because its register tree and tile spine move by tens of picoseconds from
+one run to the next. No `--release` run was made. A whole `make signoff` from
+a clean checkout of `c95dcc8` and CI from a clean clone of it were started
+at the end of this work and had not finished when these figures were
+written; their outcome is not part of this README.
 
 Release 2.0 is the 1.55 GHz speed grade: release 1.3's function, ports, pins,
 pin order, outline and latency, with both levels laid out anew at 645 ps from
@@ -152,10 +188,10 @@ RTL freeze is declared at commit `5d22deb`; the changes of releases 1.1 and
 | `model/` | the Python reference model, the protocol program and the case generators |
 | `tests/cases/` | cases the model writes for the benches |
 | `constraints/` | SDC for each level and mode (`func`, `shift`), and the functional constraints of the 1.55 GHz speed grade (`LEVEL_g155_func.sdc`) |
-| `flow/` | floorplan, pins, power grid, scan, clock tree and routing scripts of each level, in `parser_eco/` release 1.1's ECO stages on the routed top, in `spares/` with `LEVEL_spares/` release 1.2's spare-cell stages, in `metal/` with `parser_metal/` release 1.3's metal-only fix, and in `LEVEL_g155/` and `LEVEL_g155_spares/` the settings of release 2.0, with the top's pin table |
-| `eco/` | release 1.1's patch of the RTL, model and top bench, release 1.3's patch of the result aligner and model (counter 4), the bench patches and extra bench runs of releases 1.2 and 1.3, the checksums of the release 1.0, 1.1 and 1.2 databases that the later releases start from, and the margins of releases 1.1 and 1.2 that the next release is held to |
-| `scripts/` | the project's own checks (floorplan and scan targets, flat timing, clock and SLVT figures, margins, spare cells, the insertion delay stated to the chip), the speed grade's design files and pin table, the metal-only fix's netlist edits and route splice, the design review figures, layout pictures and IR maps |
-| `signoff/` | sign-off configuration and locked limits of each level (`parse_stage.toml` and `parser.toml` for release 1.0, `parser_eco.toml` for release 1.1's top, `parse_stage_spares.toml` and `parser_spares.toml` for release 1.2, `parser_metal.toml` for release 1.3's top, `parse_stage_g155.toml` and `parser_g155.toml` for release 2.0 with their locked limits), and `pending` |
+| `flow/` | floorplan, pins, power grid, scan, clock tree and routing scripts of each level, in `parser_eco/` release 1.1's ECO stages on the routed top, in `spares/` with `LEVEL_spares/` release 1.2's spare-cell stages, in `metal/` with `parser_metal/` release 1.3's metal-only fix, in `LEVEL_g155/` and `LEVEL_g155_spares/` the settings of release 2.0, with the top's pin table, and in `LEVEL_g155_lp/` and `LEVEL_g155_lp_spares/` those of release 2.1, with the power recovery stage in `common/recover_power.tcl` |
+| `eco/` | release 1.1's patch of the RTL, model and top bench, release 1.3's patch of the result aligner and model (counter 4), the bench patches and extra bench runs of releases 1.2 and 1.3, the checksums of the release 1.0, 1.1 and 1.2 databases that the later releases start from, and the margins of releases 1.1, 1.2 and 2.0 that the next release is held to |
+| `scripts/` | the project's own checks (floorplan and scan targets, flat timing, clock and SLVT figures, margins, spare cells, the insertion delay stated to the chip, the power breakdown), a layout power estimate, the speed grade's design files and pin table, the metal-only fix's netlist edits and route splice, the design review figures, layout pictures and IR maps |
+| `signoff/` | sign-off configuration and locked limits of each level (`parse_stage.toml` and `parser.toml` for release 1.0, `parser_eco.toml` for release 1.1's top, `parse_stage_spares.toml` and `parser_spares.toml` for release 1.2, `parser_metal.toml` for release 1.3's top, `parse_stage_g155.toml` and `parser_g155.toml` for release 2.0 with their locked limits, `parse_stage_g155_lp.toml` and `parser_g155_lp.toml` for release 2.1 with the same limits and the power goal), and `pending` |
 | `doc/` | the plan, the interface specification, integration notes and the design review |
 | `runs/` | the table of runs and a record of each decisive run |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
@@ -172,12 +208,16 @@ make synth         # both levels of release 1.0, and the top's patched RTL of re
 make synth-g155    # both levels of release 2.0 from release 1.3's patched sources in build/g155/src, against the speed grade's constraints
 make layout        # releases 1.0 to 1.3: release 1.0 to GDS, release 1.1's ECO, release 1.2's spares, release 1.3's metal-only fix
 make layout-g155   # release 2.0: the tile to GDS with its spares, then the top round it with its spares
-make handoff       # the views and IR reports of release 2.0's tile and top in build/handoff
-make signoff       # every check of release 2.0 at both levels, the project's own checks, the hand-off and its comparisons
-make check-spares-g155  # both levels' spare cells of release 2.0 against the plan
+make layout-lp     # release 2.1: each level to GDS, its power recovery, its spares
+make handoff       # the views and IR reports of release 2.1's tile and top in build/handoff
+make signoff       # every check of release 2.1 at both levels, the project's own checks, the hand-off and its comparisons
+make check-spares-g155  # both levels' spare cells of the checked release against the plan
+make check-margins-21   # release 2.1's margins against release 2.0's figures
+make power-breakdown    # each level's sign-off power by group, kind and unit, against sign-off's figure
+make power-estimate     # a routed tile's power on the last sign-off run's activity, to compare layouts
 make check-insertion-delay  # the insertion delay that the integration notes state against the layout's
 make review-tile   # per-cycle slack, table and rotator extent, congestion of release 1.0's tile
-make pictures      # layout pictures of release 2.0's routed levels, their spares and IR maps; pictures-1.3 those of release 1.3
+make pictures      # layout pictures of the checked release's routed levels, their spares and IR maps; pictures-1.3 those of release 1.3
 make test          # the CI test command
 ```
 
@@ -203,6 +243,14 @@ needed: `git checkout 06d8420 && make signoff` for release 1.2,
 `git checkout 2a34006 && make signoff` for release 1.1 and
 `git checkout 14833d6 && make signoff` for release 1.0, and
 `git checkout fa165f4 && make signoff` for release 1.3.
+
+Release 2.1 (`make layout-lp`) lays out both levels from release 2.0's
+netlists with the settings of `flow/LEVEL_g155_lp/`, runs the power recovery
+on each routed level (`pnr-LEVEL-recover`, `flow/common/recover_power.tcl`)
+and then release 1.2's spare-cell stages. The project's own checks judge
+release 2.1; `RELEASE_TILE=parse_stage_g155 RELEASE_TOP=parser_g155
+RELEASE_NAME=2.0` on the command line points them at release 2.0's layouts,
+and `git checkout 029676d && make signoff` signs release 2.0 off as it was.
 
 Release 2.0 (`make layout-g155`) copies the sources again into
 `build/g155/src` with every patch of `eco/` applied and writes both levels'
