@@ -354,8 +354,20 @@ Release runs and CI
 
 No ``--release`` run was made: release 2.1 is not released. CI from a clean
 clone of ``3ebf7a6`` failed on the spare-cell check's old bar and was
-stopped; a clone of ``c95dcc8`` ran beside the clean ``make signoff``, and
-the README gives its outcome. CI was not timed on an idle machine.
+stopped. From a clean clone of ``c95dcc8`` with an empty HOME it passed in
+23.6 minutes (1,416 s) beside the clean ``make signoff``, within the
+30-minute aim, though not timed on an idle machine::
+
+    pass  model_test, 0 min         pass  synth, 0 min
+    pass  tile_function, 1 min      pass  tile_flow, 7 min
+    pass  tile_early, 1 min         pass  top_flow, 8 min
+    pass  top_early, 0 min          pass  top_function, 17 min
+    pass  tile_layout, 12 min       pass  tile_routed, 0 min
+    pass  top_layout, 5 min         pass  top_routed, 0 min
+    EXIT 0 after 1416 s
+
+The function checks' lane is the longest; the layout lanes no longer lay
+out release 2.0.
 
 Open items and weaknesses
 -------------------------

@@ -295,21 +295,20 @@ views in the run above.
 its inputs changes.
 
 `make test` runs both models' tests and both levels' function checks of
-release 2.0 (release 1.3's RTL and benches with the speed grade's clock) in one
+release 2.1 (release 1.3's RTL and benches with the speed grade's clock) in one
 lane; synthesis of releases 1.0 to 2.0 with its equivalence checks, and the
-layouts of releases 1.0 to 1.3 and 2.0 with the top's early, layout and
+layouts of releases 1.0 to 1.3 and 2.1 with the top's early, layout and
 routed checks in a second; and once the tiles are laid out, the tile's early,
 layout and routed checks in a third. The layout checks include the frozen
 check against release 1.3's outlines and pins, routed equivalence, the
 floorplan check with its planted faults and the spare-cell checks, on release
-2.0's layouts. From a clean clone of commit `702a017` with an empty HOME,
-`.ci/run` passed in 35.8 minutes (2,148 s), beside both levels' `--release`
-runs on the same machine, over the requirements' aim of 30 minutes. Its two
-layout lanes are the longest and end together: the tile's (synthesis, the
-tiles of releases 1.2 and 2.0, then the tile's checks, of which sign-off's
-`constrained` and `sdc` took most of 19 minutes) and the top's (releases 1.0
-to 1.3 and release 2.0's top, 14 minutes, then its checks); the function
-checks ended after about 30 minutes, 27 of them the top's bench, coverage and
-mutants. An earlier run, from a clone of `1d7e5cb`, failed in 44 minutes on
-the routed tile's equivalence, inconclusive without the hints that `702a017`
-added. CI has not been timed on an idle machine for release 2.0.
+2.1's layouts. From a clean clone of commit `c95dcc8` with an empty HOME,
+`.ci/run` passed in 23.6 minutes (1,416 s), beside the whole `make signoff`
+from a clean checkout of the same commit, within the requirements' aim of 30
+minutes; it was not timed on an idle machine. The function checks' lane is
+the longest (the top's bench, coverage and mutants, 17 minutes); the tile's
+lane lays out the tiles of releases 1.2 and 2.1 (7 minutes) and then runs its
+checks (12 minutes), and the top's lane releases 1.0 to 1.3 and release 2.1's
+top (8 minutes). A clone of `3ebf7a6` had failed the spare-cell check on
+release 2.0's bar and was stopped. Release 2.0's CI, from a clone of
+`702a017`, passed in 35.8 minutes beside its release runs.
