@@ -59,10 +59,10 @@ mW) and every margin, both widened ones included, but tile run 30 failed
 sign-off's slew limit on 41 scan-enable pins by 2 ps; mending it changed the
 tile's views, and the top laid out again round them came out otherwise,
 because its register tree and tile spine move by tens of picoseconds from
-one run to the next. No `--release` run was made. A whole `make signoff` from
-a clean checkout of `c95dcc8` and CI from a clean clone of it were started
-at the end of this work and had not finished when these figures were
-written; their outcome is not part of this README.
+one run to the next. No `--release` run was made. CI from a clean clone of `c95dcc8` passed in
+23.6 minutes (below). A whole `make signoff` from a clean checkout of
+`c95dcc8` was still running when these lines were written, so its outcome is
+not part of this README.
 
 Release 2.0 is the 1.55 GHz speed grade: release 1.3's function, ports, pins,
 pin order, outline and latency, with both levels laid out anew at 645 ps from
