@@ -221,9 +221,32 @@ register on its reference register's leaf; with those leaves kept it passed
 core scan outputs' hold in ``shift`` mode, and the margins check on the three
 rows above, so release 2.1 is not released: both stand in ``signoff/pending``,
 no ``--release`` run was made, and release 2.0 stays the grade's signed-off
-release. A whole ``make signoff`` from a clean checkout of ``c95dcc8``, the
-commit that builds these layouts, was started with CI beside it; the README
-gives its outcome.
+release.
+
+``make signoff`` from a clean checkout of ``c95dcc8``, the commit that builds
+these layouts, took 102 minutes with CI beside it for part of the time. Its
+routed DEFs equal tile run 33's and top run 48's byte for byte::
+
+    SIGNOFF PASS parse_stage_g155_lp: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+      power_mw=28.053 setup_slack_ns=0.006549 hold_slack_ns=0.009125 cell_area_um2=7023.3 wire_length_um=3.1683e+05
+    SIGNOFF PASS parser_g155_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
+      power_mw=240.01 setup_slack_ns=0.0009 hold_slack_ns=0.006317 throughput_gpps=1.5504 cell_area_um2=2636.3
+    drop/VDD  0.29986 % (at most 0.4), 2.1 mV at clkbuf_leaf_70_clk         tile
+    drop/VSS  0.29371 % (at most 0.4), 2.06 mV at clkbuf_leaf_105_clk       tile
+    drop/VDD  0.87729 % (at most 2), 6.14 mV at clkbuf_leaf_13_clk          top
+    drop/VSS  0.71214 % (at most 2), 4.98 mV at g_stage[5].u_stage          top
+
+Three of the project's own checks failed, and ``make signoff`` exited with
+their errors: ``check-flat-timing`` (the core scan outputs' hold in ``shift``
+mode, -1.5 ps), ``check-margins-21`` (the three rows above) and
+``check-handoff-splitter``, where at FF the plain constraints take
+``u_aligner.return_vector[0]`` as the splitter budgets' reference and the
+flat check ``u_aligner.g_delay[1].line[17][0]``, 0.332 and 0.452 ps apart in
+early and late arrival. Every other own check passed with its planted faults
+failing: floorplan and scan targets, scan shift, the four-state check, the
+clock and SLVT figures, the spare cells, the feed points, the power
+breakdown (both levels equal to sign-off's figures to the microwatt), the
+hand-off's port comparisons and the insertion delay.
 
 Spare cells
 -----------
@@ -346,8 +369,20 @@ setup at SS and hold at FF; power at TT on the power virus.
 
 The tile's inner cycles give up 20 to 100 ps of setup, which is where the
 recovery found the slack for its RVT registers; every one keeps 11 ps or
-more in the flat check. No IR figure of release 2.1 was taken before the
-clean run; its drop and the layout pictures come from that run.
+more in the flat check. The drop of tile run 33 and top run 48 is 0.300% and
+0.294% in the tile (release 2.0: 0.291% and 0.274%) and 0.877% and 0.712% at
+the top (0.907% and 0.753%), within the 0.4% and 2.0% split with release
+1.0's grid and measures; no hot-spot work was needed, so there is no
+before-and-after pair of maps.
+
+Pictures
+--------
+
+``make pictures`` after the clean run drew the routed tile and top of tile
+run 33 and top run 48 (``doc/figures/parse_stage_g155_lp_layout.png``,
+``parser_g155_lp_layout.png``), their spares, and the static drop of each
+rail at sign-off (``doc/figures/parse_stage_g155_lp_ir_VDD.png`` and the
+three others), on release 1.0's colour scales.
 
 Release runs and CI
 -------------------

@@ -59,10 +59,31 @@ mW) and every margin, both widened ones included, but tile run 30 failed
 sign-off's slew limit on 41 scan-enable pins by 2 ps; mending it changed the
 tile's views, and the top laid out again round them came out otherwise,
 because its register tree and tile spine move by tens of picoseconds from
-one run to the next. No `--release` run was made. CI from a clean clone of `c95dcc8` passed in
-23.6 minutes (below). A whole `make signoff` from a clean checkout of
-`c95dcc8` was still running when these lines were written, so its outcome is
-not part of this README.
+one run to the next. No `--release` run was made.
+
+`make signoff` from a clean checkout of `c95dcc8` (102 minutes, CI beside it
+for part of the time) rebuilt releases 1.0 to 1.3, laid out release 2.1 with
+routed DEFs equal byte for byte to those of tile run 33 and top run 48, and
+gave SIGNOFF PASS for the tile (`parse_stage_g155_lp`, 28 checks) and the
+top (`parser_g155_lp`, 30 checks, the power goal included at 240.01 mW),
+`frozen` against release 1.3's DEFs and `equiv` included; drop 0.300% and
+0.294% in the tile, 0.877% and 0.712% at the top. Of the project's own checks,
+three failed on these layouts and stand in `signoff/pending`: the flat check
+(the core scan outputs' hold in `shift` mode, -1.5 ps), the margins against
+release 2.0 (the top's setup and `win_data` at +0.9 ps, the scan outputs'
+hold), and the hand-off's comparison of the splitter port groups with the
+flat check, where at FF the plain constraints and the flat check take two
+different registers near the mean as the reference, 0.3 and 0.5 ps apart.
+Every other own check passed, with its planted faults failing: floorplan
+and scan targets, scan shift through all 77 chains, the four-state check,
+the clock and SLVT figures (block SLVT 21.0%, tile clock step 25.2, 21.0 and
+18.9 ps), the spare cells, the feed points, the power breakdown (both levels
+equal to sign-off's figures), the hand-off's port comparisons and the
+insertion delay stated to the chip (356, 268 and 218 ps). Its recorded
+figures are not in `runs/signoff.csv`, which keeps release 2.0's as the
+grade's release. CI from a clean clone of `c95dcc8` passed in 23.6 minutes
+(below). The pictures of release 2.1 are `doc/figures/*_g155_lp_*.png`, from
+`make pictures` after that run.
 
 Release 2.0 is the 1.55 GHz speed grade: release 1.3's function, ports, pins,
 pin order, outline and latency, with both levels laid out anew at 645 ps from
