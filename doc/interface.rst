@@ -55,9 +55,11 @@ Clocks, resets and modes
 With ``test_mode`` at 1 each reset acts straight from its pin, without the
 synchronizers, so that scan test controls it: the first edge of a clock that
 samples the pin low resets that clock's registers, and the first edge that
-samples it high runs them. ``test_mode`` changes only while both resets are
-low or both are high, and holds for the whole test. With ``test_mode`` at 0 each reset passes through its synchronizers
-as below.
+samples it high runs them. With ``test_mode`` at 1, ``win_valid`` is accepted
+from the seventh ``clk`` edge that samples ``rst_n`` high. ``test_mode``
+changes only while both resets are low or both are high, and holds for the
+whole test. With ``test_mode`` at 0 each reset passes through its
+synchronizers as below.
 
 Each reset must be held low for at least 8 ``ring_clk`` cycles (32 ns). The
 slowest observer of either reset is a two-flop synchronizer on ``ring_clk``,
@@ -66,7 +68,8 @@ output asserted to clear the registers behind it. A further 3 cycles cover the
 synchronizer in the other domain that clears its own side of every handshake,
 and one cycle is margin. Both resets may be asserted and released in any order
 and at any time, with the clocks running. The clocks must run throughout a
-reset.
+reset. Outside a reset either clock may stop. A transfer to the core domain
+then stays outstanding until ``clk`` runs again.
 
 Top ports
 ---------
@@ -442,10 +445,11 @@ Top operation
 The input stage captures ``win_valid``, ``win_data`` and ``win_meta`` in the
 splitter input register and hands the packet to tile 0 with the state and
 offset of the START_STATE and START_OFFSET registers, ``in_pos`` 0 and
-``in_done`` 0. Tile ``k`` captures the packet 1 + 5k cycles after the splitter
-input register. The result aligner delays each tile's result so that the eight
-results of one packet meet, and two further registers bring them west to the
-result register. The splitter input register captures at edge 0 and the result
+``in_done`` 0. A packet uses START_STATE and START_OFFSET as they stand after
+the edge at which the splitter input register captures it. Tile ``k`` captures
+the packet 1 + 5k cycles after the splitter input register. The result
+aligner delays each tile's result so that the eight results of one packet
+meet, and two further registers bring them west to the result register. The splitter input register captures at edge 0 and the result
 register at edge 43, so the latency is 43 cycles. One packet is accepted and
 one result returned in every cycle.
 
@@ -482,6 +486,9 @@ packet once, however many stages flag it.
        result bit 2 set and bit 1 clear in the same stage
    * - 5
      - whose parse had not ended after stage 7
+
+Counters 2 to 4 count from the flags of the stage results, so a stage whose
+header type is 0 adds to none of them.
 
 From release 1.3 counter 4 counts only the packets that the 128-byte window was
 too short to parse. In a packet of up to 128 bytes a header that ends beyond the
@@ -562,8 +569,9 @@ FETCH returns 3 if the sticky error is set, else 2 if a READ is outstanding,
 else 1. Operation 0 returns 1 and does nothing. A FETCH replaces its data word
 with the read data (0 with status 2 or 3); every other command passes its data
 word on unchanged. A WRITE takes its data from the data word, so a header
-without one writes nothing, although its status has already left. Any other node decrements a non-zero hop count and passes
-the header and its data word on. A command that comes back with status 0 found
+without one writes nothing and starts no transfer, although its status has
+already left. Any other node decrements a non-zero hop count and passes the
+header and its data word on. A command that comes back with status 0 found
 no node.
 
 .. list-table::
@@ -608,14 +616,16 @@ writes the entry again from W0. A command refused with status 3 sets no sticky
 error. Two commands to one node whose headers are at least 8
 ``ring_clk`` cycles apart therefore never see busy.
 
-When the core domain enters reset, the node abandons an outstanding transfer,
-and the next FETCH to that node returns status 3 once, with data 0, which
-clears the error. A WRITE or READ that needs the core domain while the node
-sees the core domain in reset returns status 3 and does nothing.
+When the core domain enters reset while a transfer is outstanding, the node
+abandons it, and the next FETCH to that node returns status 3 once, with data
+0, which clears the error. A FETCH without its data word still returns status
+3 and clears the error. A WRITE or READ that needs the core domain while the
+node sees the core domain in reset returns status 3 and does nothing.
 
 When a staging write or a COMMIT is refused with busy or restart, the node
 refuses every later staging write and COMMIT with status 4 until W0 is written
-successfully again. A host that sees busy or restart on any word of an entry
+successfully again. A WRITE of W0 that returns status 1 ends the rule, with or
+without its data word. A host that sees busy or restart on any word of an entry
 therefore starts the entry again from W0.
 
 Tile registers
@@ -633,7 +643,7 @@ Tile registers
      - ring
      - read, write
    * - ``16'h0004``
-     - COMMIT: bits 5 to 0 entry index, bit 8 valid
+     - COMMIT: bits 5 to 0 entry index, bit 8 valid, other bits ignored
      - core
      - write
    * - ``16'h0100 + 4*n + w``
@@ -675,6 +685,7 @@ Top registers
      - core
      - read, write
 
+Data bits outside a register's field are ignored when written and read as 0.
 START_STATE and START_OFFSET are cleared by ``rst_n``. A write to a
 counter's low word sets its bits 31 to 0 and a write to its high word sets bits
 47 to 32, so that software can clear or preset a counter. A packet counted at
@@ -695,15 +706,17 @@ of the clock named.
    * - event
      - outcome
    * - ``rst_n`` alone
-     - Packets in flight are dropped. Counters, snapshots, START_STATE and START_OFFSET are cleared. The table and the staging words are kept. A WRITE or READ taken at ``ring_clk`` edge 1 or 2 after ``rst_n`` falls is abandoned with the sticky error; from edge 3 on it returns status 3. Each ring node abandons its outstanding transfer and sets its sticky error, and a core-side request that had not executed is never executed later.
+     - Packets in flight are dropped. Counters, snapshots, START_STATE and START_OFFSET are cleared. The table and the staging words are kept. A WRITE or READ taken at ``ring_clk`` edge 1 or 2 after ``rst_n`` falls is abandoned with the sticky error; from edge 3 on it returns status 3. A FETCH or a staging write taken at edge 3 is still answered as if the node's transfer were outstanding, and the abandonment shows from edge 4. A ring node with a transfer outstanding abandons it and sets its sticky error, and a core-side request that had not executed is never executed later. A node with none sets no error.
    * - ``ring_rst_n`` alone
      - Every ring register, every node's transfer state, sticky error, staging words and FETCH data, and every table entry's valid bit are cleared. An entry's match value and mask (W0, W1 and W2 bits 31 to 16) are reloaded from the cleared staging words, and its result fields are kept. The core domain clears its side of every handshake while it sees the ring reset, so no held write is executed afterwards. Packets keep flowing, miss in stage 0 and end there.
    * - both
      - The union of the two.
    * - first packet after ``rst_n``
      - ``win_valid`` is ignored at ``clk`` edges 1 to 8 and accepted from edge 9 on.
+   * - first packet at a tile after ``rst_n``
+     - A tile takes ``in_valid`` from ``clk`` edge 3 on.
    * - first ring word after ``ring_rst_n``
-     - Words at ``ring_clk`` edges 1 and 2 are dropped; words from edge 3 on are accepted.
+     - Words at ``ring_clk`` edges 1 and 2 are dropped; words from edge 3 on are accepted. A host starts a command at edge 3 or later. A data word whose header was dropped is passed on unchanged.
    * - first core-domain command after ``rst_n``
      - A WRITE or READ whose header a node registers at ``ring_clk`` edge 3 or later after ``rst_n`` rises is executed; earlier ones return status 3. The top's node registers a header at the edge that samples it at ``ring_in``, and tile ``k``'s node k + 1 edges later.
    * - packets in flight at ``ring_rst_n``
