@@ -52,8 +52,8 @@ TOP_RESULTS := build/parser/flow/results/asap7/parser/base
 
 # Layout of each level, redone when its netlist, constraints or scripts change
 TILE_FLOW_INPUTS := build/parse_stage/synth/parse_stage.v $(wildcard flow/parse_stage/* flow/common/*) \
-  constraints/parse_stage_func.sdc constraints/parse_stage_shift.sdc tools/pnr.mk
-TOP_FLOW_INPUTS := build/parser/synth/parser.v $(wildcard flow/parser/*) constraints/parser_func.sdc \
+  constraints/release_1.0/parse_stage_func.sdc constraints/parse_stage_shift.sdc tools/pnr.mk
+TOP_FLOW_INPUTS := build/parser/synth/parser.v $(wildcard flow/parser/*) constraints/release_1.0/parser_func.sdc \
   constraints/parser_shift.sdc tools/pnr.mk $(TILE_RESULTS)/parse_stage.lef $(TILE_RESULTS)/parse_stage_slow.lib \
   $(TILE_RESULTS)/parse_stage_fast.lib
 
@@ -244,7 +244,7 @@ include tools/metal.mk
 # stages; the top is placed round the tile's views with spares.
 G155_PERIOD_NS := 0.645
 G155_THROUGHPUT_GPPS := 1.5503
-G155_PATCHES := $(METAL_PATCHES)
+G155_PATCHES := $(METAL_PATCHES) eco/counter-snapshot.patch
 G155_RUNS := $(METAL_RUNS)
 G155_SOURCE_INPUTS := $(wildcard rtl/*/*.sv tb/*.sv model/*.py) design.json designs/parse_stage.json $(G155_PATCHES) \
   $(G155_RUNS) scripts/speed_grade_design.py
@@ -862,12 +862,12 @@ check-handoff-fault:
 	  && echo "pass  the manifest listed the file changed after the commit" \
 	  || { echo "FAIL  the manifest did not list README.md, changed after the commit"; exit 1; }
 
-# Reference model, as frozen for release 1.0 and as patched for releases 1.1
-# and 1.3 (release 1.2 has 1.1's)
-model-test: build/eco/src/design.json build/metal/src/design.json
+# Reference model, as frozen for release 1.0 and with every patch of eco/.
+# The copies of releases 1.1 to 1.3 carry their patches' tests of the
+# snapshot across a core reset, which only the counter snapshot's mend meets.
+model-test: build/g155/src/design.json
 	$(PYTHON) -m pytest -q model
-	cd build/eco/src && $(PYTHON) -m pytest -q model
-	cd build/metal/src && $(PYTHON) -m pytest -q model
+	cd build/g155/src && $(PYTHON) -m pytest -q model
 
 # Floorplan and scan targets of the placed levels
 # The checked release's levels (2.1 unless told otherwise). The tile's
@@ -966,7 +966,8 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 signoff: layout layout-lp build/g155/src/design.json synth-g155
 	$(MAKE) -j1 -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan check-floorplan-fault check-scan-shift \
 	  check-xprop check-flat-timing check-level-figures check-margins-21 check-margins-21-fault \
-	  check-spares-g155 check-spares-fault check-feed-points power-breakdown power-breakdown-fault; \
+	  check-spares-g155 check-spares-fault check-feed-points power-breakdown power-breakdown-fault \
+	  check-counter-split check-counter-split-fault; \
 	  status=$$?; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
@@ -997,6 +998,7 @@ ci:
 
 ci-function:
 	$(call ci_step,model_test,$(MAKE) -j1 model-test)
+	$(call ci_step,counter_split,$(MAKE) -j1 check-counter-split check-counter-split-fault)
 	$(call ci_step,tile_function,$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --only $(CI_FUNCTION_CHECKS) \
 	  -j $(CI_CORES) --out $(CI_OUT)/tile_function)
 	$(call ci_step,top_function,$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only $(CI_FUNCTION_CHECKS) \
@@ -1049,12 +1051,12 @@ check-floorplan-fault:
 
 # Lost-reset mutants: each clock gate without its reset term, on a copy of
 # the RTL, must fail one of the benches that cover resets behind gates.
-# They run on release 1.3's copy of the RTL and benches unless told otherwise.
-RESET_MUTANTS_RTL ?= build/metal/src/rtl
-RESET_MUTANTS_DESIGN ?= build/metal/src/design.json
+# They run on the copy with every patch of eco/ unless told otherwise.
+RESET_MUTANTS_RTL ?= build/g155/src/rtl
+RESET_MUTANTS_DESIGN ?= build/g155/src/design.json
 RESET_MUTANTS_OUT ?= build/checks/reset_mutants
 .PHONY: check-reset-mutants
-check-reset-mutants: $(CELL_MODELS) build/metal/src/design.json
+check-reset-mutants: $(CELL_MODELS) build/g155/src/design.json
 	$(PYTHON) scripts/reset_mutants.py --rtl $(RESET_MUTANTS_RTL) --top-design $(RESET_MUTANTS_DESIGN) \
 	  --out $(RESET_MUTANTS_OUT) --make "$(MAKE)"
 

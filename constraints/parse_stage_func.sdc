@@ -81,13 +81,14 @@ set_input_delay {*}$ring_clock -max $ring_pins [get_ports ring_rst_n]
 set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
 
 # Both resets are asynchronous at the pins and, with test_mode low, reach only
-# two-flop synchronizers. Bound rst_n to three core periods and ring_rst_n to
+# two-flop synchronizers. Bound rst_n to two core periods and ring_rst_n to
 # one ring period from the pin, outside budget and the reference arrival
-# included. Synchronizers of one reset may then release up to three clk edges
-# apart, which the input stage's hold-off of eight edges and the minimum reset
-# length of eight ring_clk cycles cover. Drop the hold check that an
+# included and the capturing clock's latency ignored. A rise of rst_n between
+# clk edges 0 and 1 is then captured by every synchronizer that it reaches at
+# edge 1, or at edge 2 at worst, so the input stage's hold-off ends at the edge
+# that the documents give (plan, section Resets). Drop the hold check that an
 # asynchronous input lacks.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {3 * $core_period}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {2 * $core_period}]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -55,8 +55,8 @@ layout run by its run record.
    * - 5
      - Synchronous resets behind closed clock gates never act. An idle core reset left the counters as they were, and a ring reset left entries valid.
      - serious
-     - Each gate is enabled while the reset that clears its registers is asserted. The core reset never opens an entry's gates.
-     - Top bench ``counters``, counters read 0 after an idle core reset. Tile bench ``entries`` and ``resets``, entries miss after a ring reset. Sign-off's gate-level runs from random and all-ones starts at both levels. The three lost-reset mutants of ``make check-reset-mutants`` are all caught, after the same benches pass on the unmodified RTL. Without the ring reset in the match gates' enable, tile benches ``entries`` and ``resets`` fail, and without the core reset in the counter gates' or the snapshot gates' enable, top bench ``counters`` (3) fails. No reset clears the registers behind the result gates, so they have no mutant.
+     - Each gate is enabled while the reset that clears its registers is asserted. The core reset never opens an entry's gates or a counter snapshot's: a snapshot keeps through ``rst_n`` the high word that the last low-word read took, so that a read split by a core reset returns one value, and only the ring reset as the core domain sees it clears it.
+     - Top bench ``counters``, counters read 0 and snapshots keep their high words after an idle core reset. The counter split check (``make check-counter-split``), a low-word read, an idle ``rst_n`` pulse and a high-word read, which fails on release 1.3's RTL. Tile bench ``entries`` and ``resets``, entries miss after a ring reset. Sign-off's gate-level runs from random and all-ones starts at both levels. The three lost-reset mutants of ``make check-reset-mutants`` are all caught, after the same benches pass on the unmodified RTL. Without the ring reset in the match gates' enable, tile benches ``entries`` and ``resets`` fail, without the core reset in the counter gates' enable, top bench ``counters`` (3) fails, and without the ring reset in the snapshot gates' enable only the counter split check's bench fails, since the top bench reads a low word ahead of every high word. The mutants run on the RTL with every patch of ``eco/``. No reset clears the registers behind the result gates, so they have no mutant.
    * - 6
      - The IR limit was split as 1.0% in the tile and 1.4% at the top. At about 20 mA per VDD bump the top alone needs about 2% even with a strong mesh, while a tile's own drop is a few tenths of a percent.
      - serious

@@ -523,6 +523,14 @@ the snapshot, and a write of either word leaves the snapshot as it is. A
 packet counted at the same edge as the read is not in the value read; it is in
 the next one.
 
+A core reset (``rst_n``) clears the counters and leaves every snapshot as it
+is, so a low-word read before a core reset and a high-word read after it
+return one value that the counter held. For example, with counter 0 at
+``48'h07B6_13EB_298B``, a READ of ``16'h0010`` returns ``32'h13EB_298B``, and
+after a core reset with no transfer outstanding a READ of ``16'h0011`` returns
+``32'h0000_07B6``. The ring reset clears the snapshots, so a high word read
+before any low-word read since the ring reset returns 0.
+
 Register ring
 -------------
 
@@ -706,9 +714,9 @@ of the clock named.
    * - event
      - outcome
    * - ``rst_n`` alone
-     - Packets in flight are dropped. Counters, snapshots, START_STATE and START_OFFSET are cleared. The table and the staging words are kept. A WRITE or READ taken at ``ring_clk`` edge 1 or 2 after ``rst_n`` falls is abandoned with the sticky error; from edge 3 on it returns status 3. A FETCH or a staging write taken at edge 3 is still answered as if the node's transfer were outstanding, and the abandonment shows from edge 4. A ring node with a transfer outstanding abandons it and sets its sticky error, and a core-side request that had not executed is never executed later. A node with none sets no error.
+     - Packets in flight are dropped. Counters, START_STATE and START_OFFSET are cleared. The counters' snapshots, the table and the staging words are kept. A WRITE or READ taken at ``ring_clk`` edge 1 or 2 after ``rst_n`` falls is abandoned with the sticky error; from edge 3 on it returns status 3. A FETCH or a staging write taken at edge 3 is still answered as if the node's transfer were outstanding, and the abandonment shows from edge 4. A ring node with a transfer outstanding abandons it and sets its sticky error, and a core-side request that had not executed is never executed later. A node with none sets no error.
    * - ``ring_rst_n`` alone
-     - Every ring register, every node's transfer state, sticky error, staging words and FETCH data, and every table entry's valid bit are cleared. An entry's match value and mask (W0, W1 and W2 bits 31 to 16) are reloaded from the cleared staging words, and its result fields are kept. The core domain clears its side of every handshake while it sees the ring reset, so no held write is executed afterwards. Packets keep flowing, miss in stage 0 and end there.
+     - Every ring register, every node's transfer state, sticky error, staging words and FETCH data, every counter's snapshot and every table entry's valid bit are cleared. An entry's match value and mask (W0, W1 and W2 bits 31 to 16) are reloaded from the cleared staging words, and its result fields are kept. The core domain clears its side of every handshake while it sees the ring reset, so no held write is executed afterwards. Packets keep flowing, miss in stage 0 and end there.
    * - both
      - The union of the two.
    * - first packet after ``rst_n``

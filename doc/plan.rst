@@ -475,7 +475,10 @@ Resets, for the outcome of each reset).
 
 A synchronous reset needs a clock edge, so a clock gate is enabled while the
 reset that clears the registers behind it is asserted. The counters' gates open
-on core reset as well as on an increment. The table's valid bits are cleared by
+on core reset as well as on an increment. A counter's snapshot must outlive a
+core reset, so that a read split by one returns a value that the counter held,
+and its gate opens on a low-word read and on the ring reset as the core domain
+sees it, which alone clears it. The table's valid bits are cleared by
 the ring reset as the core domain sees it, and each entry's match gate is
 enabled while that clear is asserted. The core reset never opens an entry's
 gates, because the table must survive it.
@@ -502,14 +505,26 @@ inputs, and timing then traced ``rst_n`` into the datapath even with
 ``test_mode`` held at 0.
 
 The reset pins are timed as bounded paths to their synchronizers, with the
-outside budget included: ``rst_n`` within three ``clk`` periods of its pin and
-``ring_rst_n`` within one ``ring_clk`` period. After the clock tree the bound
-on ``rst_n`` counts from the mean register arrival, about 507 ps at the slow
-corner in the first routed top, and a bound of one period left the eight tile
-reset pins 310 ps short (see the run record First routed top). The reset
-reaches only synchronizers, so the longer bound is safe. The synchronizers of
-one reset may then release up to three edges apart, which the hold-off of eight
-edges and the minimum reset length of 8 ``ring_clk`` cycles cover.
+outside budget and the reference arrival included and the capturing clock's
+latency ignored: ``rst_n`` within two ``clk`` periods of its pin and
+``ring_rst_n`` within one ``ring_clk`` period. The bound on ``rst_n`` follows
+from the first packet's edge. A rise between ``clk`` edges 0 and 1 must be
+captured by every synchronizer that it reaches at edge 1, or at edge 2 at
+worst, so that the hold-off ends at the edge that the interface specification
+gives and a splitter that sends its first packet there loses nothing. That is
+one period of the capturing clock, or two periods with its latency ignored as
+the constraints are written. Inside the block this leaves
+
+    2T - 0.45T - reference arrival at SS
+
+that is 1,290 - 290.25 - 356 = 643.75 ps at 645 ps with release 2.1's
+reference arrival, and 1,356 - 305.1 - 407 = 643.9 ps at 678 ps with release
+1.3's. The path crosses both levels, from the top's pin through each tile's
+``rst_n`` pin to the tile's own synchronizers, so each level's constraints
+carry the same bound, and the flat check times the whole path. In the first
+routed top the pin reached the tiles' reset pins about 176 ps after it changed
+(run record First routed top). The synchronizers of one reset then release at
+most two edges apart, which the hold-off of eight edges covers.
 
 Scan
 ----

@@ -268,7 +268,7 @@ index 6085b2d..220bd03 100644
 +    assert counters.values[4] == COUNTER_MAX
 +
 +
-+def test_reset_clears_saturated_counters_and_snapshots():
++def test_reset_clears_saturated_counters_and_keeps_snapshots():
 +    registers = TopRegisters()
 +    counters = registers.counters
 +    counters.values = [COUNTER_MAX] * COUNTER_CLASSES
@@ -276,7 +276,7 @@ index 6085b2d..220bd03 100644
 +        counters.read_low(index)
 +    registers.core_reset()
 +    assert counters.values == [0] * COUNTER_CLASSES
-+    assert [counters.read_high(index) for index in range(COUNTER_CLASSES)] == [0] * 6
++    assert [counters.read_high(index) for index in range(COUNTER_CLASSES)] == [0xFFFF] * 6
 +    counters.count([True] * COUNTER_CLASSES)
 +    assert [read_value(counters, index) for index in range(COUNTER_CLASSES)] == [1] * 6
 diff --git a/rtl/top/exception_counters.sv b/rtl/top/exception_counters.sv
@@ -715,7 +715,7 @@ index e27e091..de660e9 100644
      startup();
      program_tables(0);
      write_start(program_start_state, program_start_offset);
-@@ -1266,16 +1533,142 @@ module parser_tb;
+@@ -1266,20 +1533,148 @@ module parser_tb;
      wait_traffic_drained();
      check_all_counters();
  
@@ -858,11 +858,18 @@ index e27e091..de660e9 100644
 +    saturate_all(COUNTER_MAX - 2);
 +    expect_counters('1);
 +
-+    // an idle core reset clears saturated counters, snapshots and start registers
++    // an idle core reset clears saturated counters and start registers, and
++    // each snapshot keeps the high word that the last low-word read took
 +    step("idle core reset clears saturated counters");
      pulse_resets(1, 0);
      wait_ready();
      for (int index = 0; index < CLASSES; index++)
+-      read_expect(0, ADDR_COUNTER + 2 * index + 1, 0, $sformatf("counter %0d high word after rst_n", index));
++      read_expect(0, ADDR_COUNTER + 2 * index + 1, 32'h0000_FFFF,
++                  $sformatf("counter %0d high word after rst_n, the snapshot from before it", index));
+     for (int index = 0; index < CLASSES; index++)
+       read_expect(0, ADDR_COUNTER + 2 * index, 0, $sformatf("counter %0d after rst_n", index));
+     read_expect(0, ADDR_START_STATE, 0, "START_STATE after rst_n");
 @@ -2235,6 +2628,8 @@ module parser_tb;
        test_name = "traffic";
      if (!$value$plusargs("seed=%d", seed))

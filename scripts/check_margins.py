@@ -46,9 +46,10 @@ def flat_figures(folder):
                 continue
             if row[0] not in ("port", "path") or len(row) != 4:
                 fail(f"{path}: unread line {row}")
-            if row[2] == "none" or row[3] == "none":
+            if row[2] == "none":
                 fail(f"{path}: {row[1]} has no constrained path")
-            figures[(mode, corner, row[1])] = {"setup": exact(row[2], path), "hold": exact(row[3], path)}
+            hold = None if row[3] == "none" else exact(row[3], path)
+            figures[(mode, corner, row[1])] = {"setup": exact(row[2], path), "hold": hold}
     return figures
 
 
@@ -112,6 +113,8 @@ def main():
             if (mode, corner, item) not in flat or check not in ("setup", "hold"):
                 fail(f"no flat figure for {item} {check}, {mode} at {corner}")
             figure = flat[(mode, corner, item)][check]
+            if figure is None:
+                fail(f"no {check} figure for {item}, {mode} at {corner}")
             good = figure >= bar - args.tolerance
             rule = f"at least {bar - args.tolerance} (bar {bar})"
         elif kind == "clock":

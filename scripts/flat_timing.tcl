@@ -33,6 +33,14 @@ foreach tile $tiles {
 }
 lappend ring_pins {*}[get_pins [lindex $tiles 7]/ring_out_*]
 lappend groups "ring through the tiles" [list -through $ring_pins]
+
+# The core reset is asynchronous at its pin and bounded to its synchronizers
+# in both levels, which the flat timer sees as one path. It has no hold check.
+set setup_only {}
+if {$mode eq "func"} {
+  lappend groups "core reset to synchronizers" [list -from [get_ports rst_n]]
+  lappend setup_only "core reset to synchronizers"
+}
 if {$mode eq "shift"} {
   set core_scan_in {}
   set core_scan_out {}
@@ -203,6 +211,15 @@ foreach {name options} $groups {
   }
   set setup [worst_path $options max]
   set hold [worst_path $options min]
+  if {$name in $setup_only} {
+    if {$hold ne {}} {
+      puts [format "FAIL  %-28s timed for hold, which the constraints drop" $name]
+      dict set figures $name [list $crpr none none]
+      incr failed
+      continue
+    }
+    set hold [list none - -]
+  }
   if {$setup eq {} || $hold eq {}} {
     puts [format "FAIL  %-28s no constrained path" $name]
     dict set figures $name [list $crpr none none]
@@ -212,14 +229,15 @@ foreach {name options} $groups {
   set setup_slack [lindex $setup 0]
   set hold_slack [lindex $hold 0]
   dict set figures $name [list $crpr $setup_slack $hold_slack]
-  if {$setup_slack >= 0 && $hold_slack >= 0} {
+  if {$setup_slack >= 0 && ($hold_slack eq "none" || $hold_slack >= 0)} {
     set verdict pass
     incr passed
   } else {
     set verdict FAIL
     incr failed
   }
-  puts [format "%-4s  %-28s setup %8.1f  hold %8.1f" $verdict $name $setup_slack $hold_slack]
+  set hold_text [expr {$hold_slack eq "none" ? "    none" : [format %8.1f $hold_slack]}]
+  puts [format "%-4s  %-28s setup %8.1f  hold %s" $verdict $name $setup_slack $hold_text]
   puts "        setup [lindex $setup 1] -> [lindex $setup 2]"
   puts "        hold  [lindex $hold 1] -> [lindex $hold 2]"
 }

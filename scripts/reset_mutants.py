@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import pathlib
 import shlex
@@ -12,8 +13,8 @@ import subprocess
 import sys
 
 # The table's result gates have no reset behind them, the core reset never
-# opens an entry's gates and the ring reset clears no counter, so one gate
-# kind and one reset each give these three.
+# opens an entry's gates or a snapshot's, and the ring reset clears no
+# counter, so one gate kind and one reset each give these three.
 MUTANTS = {
     "match_gate_ring_reset": ("tile/transition_table.sv",
                               ".enable     (commit_here || ring_rst_core),",
@@ -21,8 +22,8 @@ MUTANTS = {
     "count_gate_core_reset": ("top/exception_counters.sv",
                               "|| low_write || high_write || core_rst),",
                               "|| low_write || high_write),"),
-    "snapshot_gate_core_reset": ("top/exception_counters.sv",
-                                 ".enable     (snapshot_load || core_rst),",
+    "snapshot_gate_ring_reset": ("top/exception_counters.sv",
+                                 ".enable     (snapshot_load || ring_rst_core),",
                                  ".enable     (snapshot_load),"),
 }
 
@@ -30,8 +31,12 @@ BENCHES = {
     "tile_entries": ("designs/parse_stage.json", "+test=entries"),
     "tile_resets": ("designs/parse_stage.json", "+test=resets"),
     "top_counters": ("design.json", "+test=counters +seed=3"),
+    "top_counter_split": ("design.json", ""),
 }
-TOP_BENCH = "top_counters"
+TOP_BENCHES = ("top_counters", "top_counter_split")
+
+# The counter split check's own bench, which reads a high word after each reset
+OWN_BENCHES = {"top_counter_split": {"top": "counter_split_tb", "files": ["tb/counter_split_tb.sv"]}}
 
 RUN_SECONDS = 300
 
@@ -52,9 +57,14 @@ def make_mutant(rtl, folder, name):
 
 def run_bench(make, rtl, bench, folder, top_design):
     design, arguments = BENCHES[bench]
-    if bench == TOP_BENCH:
+    if bench in TOP_BENCHES:
         design = top_design
     folder.mkdir(parents=True, exist_ok=True)
+    if bench in OWN_BENCHES:
+        own = json.loads(pathlib.Path(design).read_text())
+        own["bench"] = dict(own["bench"], **OWN_BENCHES[bench])
+        design = folder / "design.json"
+        design.write_text(json.dumps(own, indent=2))
     command = make + ["-s", "--no-print-directory", "sim-bench", f"BENCH_DESIGN={design}", f"BENCH_RTL={rtl}",
                       f"BENCH_ARGS={arguments}", f"BENCH_OUT={folder}"]
 

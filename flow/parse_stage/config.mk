@@ -9,7 +9,7 @@ TILE_FLOW := $(PROJECT_ROOT)/flow/parse_stage
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/parse_stage/synth/parse_stage.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/parse_stage_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/release_1.0/parse_stage_func.sdc
 export TILE_SDC = $(SDC_FILE)
 
 # Libraries and corners

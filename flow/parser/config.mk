@@ -10,7 +10,7 @@ COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/parser/synth/parser.v
-export PARSER_SDC ?= $(PROJECT_ROOT)/constraints/parser_func.sdc
+export PARSER_SDC ?= $(PROJECT_ROOT)/constraints/release_1.0/parser_func.sdc
 export PARSER_FLOW_SDC = $(PARSER_FLOW)/flow.sdc
 export SDC_FILE = $(PARSER_FLOW_SDC)
 

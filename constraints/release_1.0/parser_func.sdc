@@ -1,0 +1,93 @@
+# Header parser top, functional mode of releases 1.0 to 1.3, as laid out
+
+# Clocks
+create_clock -name clk -period 678 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set core_period [get_property [get_clocks clk] period]
+set ring_period [get_property [get_clocks ring_clk] period]
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_inputs]
+set_load 4 [all_outputs]
+
+# Test pins
+# The test data register holds scan_en low outside scan shift.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off in operation, so each raw reset reaches only its synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+set core_pins [expr {0.45 * $core_period}]
+set ring_pins [expr {0.45 * $ring_period}]
+
+# Splitter input and result, west edge
+set_input_delay {*}$core_clock -max 441 [get_ports {win_valid win_data win_meta}]
+set_input_delay {*}$core_clock -min 0 [get_ports {win_valid win_data win_meta}]
+set_output_delay {*}$core_clock -max 441 [get_ports {res_valid res_vector res_meta}]
+set_output_delay {*}$core_clock -min 0 [get_ports {res_valid res_vector res_meta}]
+
+# Register ring
+set_input_delay {*}$ring_clock -max $ring_pins [get_ports {ring_in_ctl ring_in_data}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_ctl ring_in_data}]
+set_output_delay {*}$ring_clock -max $ring_pins [get_ports {ring_out_ctl ring_out_data}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_ctl ring_out_data}]
+
+# Scan chains, the ring chain of each tile and of the top on ring_clk
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 77} {incr chain} {
+  if {$chain % 9 == 8 || $chain == 76} {
+    lappend ring_scan_in "scan_in\[$chain\]"
+    lappend ring_scan_out "scan_out\[$chain\]"
+  } else {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core_clock -max $core_pins [get_ports $core_scan_in]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max $core_pins [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_clock -max $ring_pins [get_ports $ring_scan_in]
+set_input_delay {*}$ring_clock -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_clock -max $ring_pins [get_ports $ring_scan_out]
+set_output_delay {*}$ring_clock -min 0 [get_ports $ring_scan_out]
+
+# Test pins and resets
+set_input_delay {*}$core_clock -max $core_pins [get_ports {scan_en test_mode rst_n}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode rst_n}]
+set_input_delay {*}$ring_clock -max $ring_pins [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
+
+# Both resets are asynchronous at the pins and, with test_mode low, reach only
+# two-flop synchronizers. Bound rst_n to three core periods and ring_rst_n to
+# one ring period from the pin, outside budget and the reference arrival
+# included, as releases 1.0 to 1.3 were laid out. Sign-off holds those layouts
+# to the functional constraints' two-period bound on rst_n (plan, section
+# Resets). Drop the hold check that an asynchronous input lacks.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {3 * $core_period}]
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Core and ring crossings
+# Every word that crosses between clk and ring_clk is held until a toggle has
+# passed a two-flop synchronizer in the capturing domain, so it is read at least
+# one capturing period after it was launched. Bound each direction to one period
+# of the capturing clock, and drop the hold check that a held word does not need.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $ring_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
