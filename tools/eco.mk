@@ -16,9 +16,11 @@ eco_def = $(eco_flow) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_
   ODB_FILE=$(ECO_RESULTS)/$(1).odb DEF_FILE=$(ECO_RESULTS)/$(1).def
 
 # Synthesis of the patched RTL
-build/eco/synth/parser.v: build/eco/src/design.json tools/synth.tcl $(wildcard constraints/parser_*.sdc)
+build/eco/synth/parser.v: build/eco/src/design.json tools/synth.tcl $(wildcard constraints/parser_*.sdc) \
+  constraints/release_1.0/parser_func.sdc
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL=build/eco/src/rtl gatesyn tools/synth.tcl parser $(@D) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL=build/eco/src/rtl SYNTH_SDC=constraints/release_1.0/parser_func.sdc \
+	  gatesyn tools/synth.tcl parser $(@D) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/counts.txt
 

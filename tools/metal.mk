@@ -16,9 +16,11 @@ metal_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 metal_stage = $(metal_flow) run RUN_SCRIPT=$(abspath flow/metal/$(1).tcl) RUN_LOG_NAME_STEM=7_$(1)
 
 # Synthesis of release 1.3's RTL, the reference of the fix's equivalence
-build/metal/synth/parser.v: build/metal/src/design.json tools/synth.tcl $(wildcard constraints/parser_*.sdc)
+build/metal/synth/parser.v: build/metal/src/design.json tools/synth.tcl $(wildcard constraints/parser_*.sdc) \
+  constraints/release_1.0/parser_func.sdc
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL=build/metal/src/rtl gatesyn tools/synth.tcl parser $(@D) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL=build/metal/src/rtl SYNTH_SDC=constraints/release_1.0/parser_func.sdc \
+	  gatesyn tools/synth.tcl parser $(@D) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/counts.txt
 

@@ -1,8 +1,9 @@
 # Simulation checks with poppy, included by the Makefile: scan shift through
 # every chain of each routed level, the four-state check of each level's RTL
-# after reset, and single bench runs for scripts. The check-*-fault targets
-# plant a fault in a copy of the input under build/checks and pass only when
-# the check catches it.
+# after reset, a counter read split by a core reset, and single bench runs for
+# scripts. The check-*-fault targets run a faulty input, planted in a copy
+# under build/checks or taken from an earlier release, and pass only when the
+# check catches it.
 
 PYTHON ?= python3
 SIM_EXE := poppy
@@ -139,3 +140,36 @@ sim-bench: $(CELL_MODELS)
 	  -f $(BENCH_OUT)/bench.f $(BENCH_ARGS) > $(BENCH_OUT)/sim.log 2>&1; status=$$?; \
 	  grep -E '^(BENCH|ERROR)|rror:' $(BENCH_OUT)/sim.log | head -20; \
 	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(BENCH_OUT)/sim.log
+
+# Counter read split by a core reset
+# The high word read after rst_n must return the snapshot that the read of the
+# low word took before the reset, and only the ring reset clears it. Release
+# 1.3 clears the snapshot at the core reset and not at the ring reset, so its
+# RTL must fail on exactly those two high words.
+COUNTER_SPLIT_DESIGN ?= build/g155/src/design.json
+COUNTER_SPLIT_FAULT_DESIGN ?= build/metal/src/design.json
+COUNTER_SPLIT_BENCH := tb/counter_split_tb.sv
+COUNTER_SPLIT_DIR := $(CHECKS_DIR)/counter_split
+
+.PHONY: check-counter-split check-counter-split-fault
+
+check-counter-split: $(CELL_MODELS) $(COUNTER_SPLIT_DESIGN)
+	mkdir -p $(COUNTER_SPLIT_DIR)
+	$(call xprop_files,$(COUNTER_SPLIT_DESIGN),$(COUNTER_SPLIT_DIR)/g155.f)
+	@$(call sim_verdicts,--top counter_split_tb $(CELL_MODELS) -f $(COUNTER_SPLIT_DIR)/g155.f \
+	  $(COUNTER_SPLIT_BENCH),$(COUNTER_SPLIT_DIR)/g155.log)
+	@grep -qx 'BENCH PASS' $(COUNTER_SPLIT_DIR)/g155.log \
+	  || { echo "FAIL  the counter split bench gave no verdict"; exit 1; }
+
+check-counter-split-fault: $(CELL_MODELS) $(COUNTER_SPLIT_FAULT_DESIGN)
+	mkdir -p $(COUNTER_SPLIT_DIR)
+	$(call xprop_files,$(COUNTER_SPLIT_FAULT_DESIGN),$(COUNTER_SPLIT_DIR)/release_1.3.f)
+	@if $(SIM_RUN) --top counter_split_tb $(CELL_MODELS) -f $(COUNTER_SPLIT_DIR)/release_1.3.f $(COUNTER_SPLIT_BENCH) \
+	  > $(COUNTER_SPLIT_DIR)/release_1.3.log 2>&1; then \
+	  echo "FAIL  the counter split check passed release 1.3's RTL"; exit 1; fi
+	@grep -E '^FAIL|rror:' $(COUNTER_SPLIT_DIR)/release_1.3.log || true
+	@grep -q '^FAIL  counter 0 high word after rst_n: 00000000' $(COUNTER_SPLIT_DIR)/release_1.3.log \
+	  && grep -q '^FAIL  counter 0 high word after ring_rst_n: 000007b6' $(COUNTER_SPLIT_DIR)/release_1.3.log \
+	  && test $$(grep -c '^FAIL' $(COUNTER_SPLIT_DIR)/release_1.3.log) -eq 2 \
+	  && echo "pass  the counter split check failed on release 1.3's RTL" \
+	  || { echo "FAIL  the counter split check did not fail on the two high words alone"; exit 1; }

@@ -2,20 +2,23 @@
 
 SYNTH_THREADS ?= 4
 SYNTH_LEVELS := parse_stage parser
-SYNTH_INPUTS := tools/synth.tcl $(wildcard rtl/*/*.sv) $(wildcard constraints/*.sdc)
+SYNTH_INPUTS := tools/synth.tcl $(wildcard rtl/*/*.sv) $(wildcard constraints/*.sdc constraints/release_1.0/*.sdc)
 
 .PHONY: synth eqcheck $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix eqcheck-,$(SYNTH_LEVELS))
 
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
 eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
 
-# ENTRIES=N sizes the tile's table for a trial, into a folder of its own.
+# Release 1.0's levels, with the functional constraints that they were laid
+# out with. ENTRIES=N sizes the tile's table for a trial, into a folder of its
+# own.
 define synth_level
 synth-$(1): build/$(1)/synth/$(1).v
 
 build/$(1)/synth/$(1).v: $$(call content_stamp,synth-$(1),$(SYNTH_INPUTS))
 	mkdir -p $$(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $$(@D) > $$(@D)/synth.log 2>&1 \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=constraints/release_1.0/$(1)_func.sdc gatesyn tools/synth.tcl $(1) $$(@D) \
+	  > $$(@D)/synth.log 2>&1 \
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
 	cat $$(@D)/counts.txt
 

@@ -53,9 +53,10 @@ check-flat-timing:
 	done; \
 	echo "flat timing: $$failed of 4 runs failed"; test $$failed -eq 0
 
-# Negative test: the top's parasitics with the resistance and capacitance of
+# Negative tests: the top's parasitics with the resistance and capacitance of
 # every wire into a tile's in_window pins 100 times too large, which the
-# tile-to-tile paths cannot meet
+# tile-to-tile paths cannot meet, and the same for the wires into the tiles'
+# rst_n pins, which the core reset's bound cannot meet
 check-flat-timing-fault:
 	@mkdir -p $(CHECKS_DIR)/flat_timing_fault
 	$(PYTHON) scripts/plant_fault.py $(CHECKS_TOP_RESULTS)/6_final.spef $(CHECKS_DIR)/flat_timing_fault/6_final.spef \
@@ -65,6 +66,13 @@ check-flat-timing-fault:
 	  exit $$status ); then echo "FAIL  flat timing passed with the faulty parasitics"; exit 1; fi
 	@grep -qE '^FAIL  tile [0-7] to tile [1-7] ' $(CHECKS_DIR)/flat_timing_fault/func_slow.log \
 	  && echo "pass  flat timing failed on the tile-to-tile paths"
+	$(PYTHON) scripts/plant_fault.py $(CHECKS_TOP_RESULTS)/6_final.spef $(CHECKS_DIR)/flat_timing_fault/reset.spef \
+	  '^[0-9]+ \S+( \S+)? [0-9.eE+-]+$$' '' --count 0 --scale 100 --section '^\*D_NET ' --holding '^\*I \S+:rst_n '
+	@if ( $(call timing_run,LEVEL=parser MODE=func CORNER=slow TIMING_SDC=$(call checks_sdc,parser,func) \
+	  $(TIMING_TOP_FILES) TOP_SPEF=$(CHECKS_DIR)/flat_timing_fault/reset.spef,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_fault/reset_slow.log); \
+	  exit $$status ); then echo "FAIL  flat timing passed with the core reset's wires slowed"; exit 1; fi
+	@grep -q '^FAIL  core reset to synchronizers ' $(CHECKS_DIR)/flat_timing_fault/reset_slow.log \
+	  && echo "pass  flat timing failed on the core reset's bound"
 
 # SLVT share and clock figures of each level at SS, TT and FF, on the
 # parasitics that sign-off extracted at that corner, as the flat check reads
