@@ -234,6 +234,75 @@ build/parser/metal.done: $(call content_stamp,layout-metal,$(METAL_PATCH) $(wild
 
 include tools/metal.mk
 
+# Release 1.4: the counter snapshot's mend as an ECO on release 1.3's routed top
+# The mend's patch goes over release 1.3's on a fifth copy, which is
+# synthesized at 678 ps. As in release 1.1, the changed cones are copied into
+# the routed top and routed, here into release 1.3's top, which the ECO starts
+# from only as this build's rebuild of release 1.3 made it. The tile stays as
+# release 1.2's.
+SNAPSHOT_PATCHES := $(METAL_PATCHES) eco/counter-snapshot.patch
+SNAPSHOT_RUNS := $(METAL_RUNS)
+SNAPSHOT_SOURCE_INPUTS := $(wildcard rtl/*/*.sv tb/*.sv model/*.py) design.json $(SNAPSHOT_PATCHES) $(SNAPSHOT_RUNS)
+SNAPSHOT_ENDPOINTS := u_counters.g_counter[*].u_snapshot_gate.u_icg/ENA u_counters.g_counter[*].snapshot[*]/D
+
+build/snapshot/src/design.json: $(call content_stamp,snapshot-source,$(SNAPSHOT_SOURCE_INPUTS))
+	rm -rf build/snapshot/src
+	mkdir -p build/snapshot/src
+	cp -a rtl tb model build/snapshot/src/
+	for patch in $(SNAPSHOT_PATCHES); do patch -p1 -s -d build/snapshot/src < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = ["build/snapshot/src/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = ["build/snapshot/src/" + name for name in design["bench"]["files"]]; \
+	  [design["bench"]["plusargs"].extend(json.load(open(runs))[design["top"]]) for runs in sys.argv[2:]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(SNAPSHOT_RUNS)
+
+.PHONY: layout-snapshot snapshot-start
+layout-snapshot: build/parser/snapshot.done
+
+snapshot-start: build/parser/metal.done build/metal/synth/parser.v
+	sha256sum --check --quiet eco/release-1.3.sha256 || \
+	  { echo "The ECO starts from release 1.3's routed top, and this build is not it."; exit 1; }
+
+# A routed gate is reused only under its name in release 1.0's netlist, which
+# the routed top still carries, since releases 1.1 to 1.3 added only cells of
+# their own prefixes.
+build/snapshot/patch/patch.tcl: build/snapshot/synth/parser.v scripts/eco_patch.py snapshot-start
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_patch.py --old build/parser/synth/parser.v --new build/snapshot/synth/parser.v \
+	  --routed $(METAL_RESULTS)/6_final.v --lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --lef $(SPARES_TILE_RESULTS)/parse_stage.lef $(foreach endpoint,$(SNAPSHOT_ENDPOINTS),--endpoint '$(endpoint)') \
+	  --prefix snapshot_ --tcl $@ --table $(@D)/patch.tsv --verilog $(@D)/parser.v
+
+build/parser/snapshot.done: $(call content_stamp,layout-snapshot,build/snapshot/patch/patch.tcl \
+  $(wildcard flow/parser_snapshot/* flow/parser_eco/*) constraints/parser_func.sdc tools/snapshot.mk \
+  eco/release-1.3.sha256)
+	$(PYTHON) scripts/checkout_state.py > $@.commit
+	$(MAKE) pnr-parser-snapshot
+	mv $@.commit $@ && touch $@
+
+include tools/snapshot.mk
+
+# Sign-off of release 1.4, tile first: release 1.2's tile, judged against
+# the functional constraints as they stand, and the top's ECO, then the own
+# checks that apply to an ECO of release 1.3's top. The checks write under
+# build/checks-1.4, so that release 2.1's results stand beside them.
+SNAPSHOT_RESULTS_TOP = build/parser/flow/results/asap7/parser/snapshot
+SNAPSHOT_SIGNOFF_LEVELS := parse_stage_spares parser_snapshot
+SNAPSHOT_CHECKS := CHECKS_DIR=build/checks-1.4 CHECKS_TILE_RESULTS=$(SPARES_TILE_RESULTS) \
+  CHECKS_TOP_RESULTS=$(SNAPSHOT_RESULTS_TOP) TILE_SIGNOFF=parse_stage_spares TOP_SIGNOFF=parser_snapshot \
+  SDC_FUNC_SUFFIX= COUNTER_SPLIT_DESIGN=build/snapshot/src/design.json SPARES_METAL_DEF=$(SNAPSHOT_RESULTS_TOP)/6_final.def
+.PHONY: signoff-1.4 checks-1.4 $(addprefix signoff-,$(SNAPSHOT_SIGNOFF_LEVELS))
+$(addprefix signoff-,$(SNAPSHOT_SIGNOFF_LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record
+
+checks-1.4:
+	$(MAKE) -j1 -k $(SNAPSHOT_CHECKS) check-flat-timing check-scan-shift check-counter-split \
+	  check-counter-split-fault check-unloaded check-spares-metal eqcheck-routed-snapshot
+
+signoff-1.4: layout layout-snapshot build/spares/src/design.json build/snapshot/src/design.json
+	$(MAKE) -j1 -k $(addprefix signoff-,$(SNAPSHOT_SIGNOFF_LEVELS)) checks-1.4
+
 # Release 2.0: the 1.55 GHz speed grade
 # Release 1.3's function on a new layout of both levels with the core clock at
 # 645 ps. The sources are a fourth copy with every patch of eco/ applied, and
