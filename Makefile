@@ -606,10 +606,13 @@ check-margins-fault:
 # tile-clock-step).
 MARGINS_21_BARS := eco/release-2.0-margins.tsv
 MARGINS_21_KEEP ?=
+# The flat check's group of the core reset came after release 2.0, so it has
+# no bar; the flat check holds it to the constraints' own bound.
+MARGINS_21_NEW_GROUPS := core reset to synchronizers
 MARGINS_21_TILE_REPORT := build/signoff/$(TILE_SIGNOFF)/report.json
 MARGINS_21_TOP_REPORT := build/signoff/$(TOP_SIGNOFF)/report.json
 margins_21 = $(PYTHON) scripts/check_release_margins.py $(MARGINS_21_BARS) --flat $(1)/flat_timing \
-  --figures $(1)/figures --tile-report $(2) --top-report $(3) $(4)
+  --figures $(1)/figures --tile-report $(2) --top-report $(3) --new-group '$(MARGINS_21_NEW_GROUPS)' $(4)
 .PHONY: check-margins-21 check-margins-21-fault
 check-margins-21:
 	$(call margins_21,$(CHECKS_DIR),$(MARGINS_21_TILE_REPORT),$(MARGINS_21_TOP_REPORT),$(foreach name,$(MARGINS_21_KEEP),--keep-release-bar $(name)))

@@ -264,10 +264,19 @@ def check(arguments, figures):
               f"({note}, was {entry['release']})")
         failed += not good
 
-    # A figure of the release without a bar is a group that the bars never saw
-    extra = [key for key in figures if key not in bars]
-    for key in extra:
+    # A figure of the release without a bar is a group that the bars never saw,
+    # unless it is a group named as new since they were written, which the
+    # flat check judges against its own bound
+    extra = []
+    for key in figures:
+        if key in bars:
+            continue
         kind, mode, corner, item, check_name = key
+        if item in arguments.new_group:
+            print(f"note  {kind:8s} {mode:5s} {corner:7s} {item:30s} {check_name:5s} {str(figures[key]):>12}, "
+                  f"no bar, a group new since the bars")
+            continue
+        extra.append(key)
         print(f"FAIL  {kind:8s} {mode:5s} {corner:7s} {item:30s} {check_name:5s} {str(figures[key]):>12}, no bar")
 
     print(f"margins: {failed} of {len(bars)} bars missed, {len(extra)} figures without a bar, "
@@ -286,6 +295,8 @@ def main():
                         help="ps that a slack may fall short of its bar; steps and shares get none")
     parser.add_argument("--keep-release-bar", action="append", default=[], metavar="NAME",
                         help="hold this widened margin to the earlier release's figure instead")
+    parser.add_argument("--new-group", action="append", default=[], metavar="NAME",
+                        help="a flat-timing group added after the bars were written, which has none")
     parser.add_argument("--write", metavar="RUN", help="write the bars from these figures, naming the run")
     arguments = parser.parse_args()
 

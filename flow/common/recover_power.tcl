@@ -12,6 +12,13 @@ read_spef $::env(RESULTS_DIR)/6_recover_start.spef
 
 set floor $::env(RECOVER_SLACK_FLOOR)
 set guards $::env(RECOVER_GUARDS)
+# Paths from the input ports count from a reference register's clock
+# arrival, which the flow's extraction can place a few picoseconds off
+# sign-off's, so RECOVER_INPUT_FLOOR may hold them to a floor of their own.
+set input_floor $floor
+if {[info exists ::env(RECOVER_INPUT_FLOOR)]} {
+  set input_floor $::env(RECOVER_INPUT_FLOOR)
+}
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -146,6 +153,116 @@ proc worst_hold {} {
   if {$path eq ""} { return 1e30 }
   return [get_property [lindex $path 0] slack]
 }
+
+# Loads for hold
+# RECOVER_MIN_LOAD is a capacitance and port patterns whose minimum load the
+# recovery takes as the constraints give it, where the flow's constraints
+# load those ports heavier for both checks.
+if {[info exists ::env(RECOVER_MIN_LOAD)]} {
+  set_load -min [lindex $::env(RECOVER_MIN_LOAD) 0] [get_ports [lrange $::env(RECOVER_MIN_LOAD) 1 end]]
+}
+
+# Hold by threshold voltage
+# Each end under RECOVER_HOLD_FIX at the start takes the slower cell of the
+# same size at each stage of its path, from the end back, until it clears
+# that floor, where every pin of the cell keeps the setup floor. Kept cells
+# count too, since a slower cell only lengthens their setup paths, which the
+# floor bounds.
+proc cell_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set hold_fixed {}
+if {[info exists ::env(RECOVER_HOLD_FIX)]} {
+  set fix_floor $::env(RECOVER_HOLD_FIX)
+  foreach path [find_timing_paths -path_delay min -slack_max $fix_floor -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set names {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $clock_cells $name] || $name in $names} continue
+      lappend names $name
+    }
+    foreach name [lreverse $names] {
+      set slack [get_property [lindex [find_timing_paths -to $end -path_delay min] 0] slack]
+      if {$slack >= $fix_floor} break
+      set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+      set master [get_property $cell ref_name]
+      set target [target_master $master]
+      if {$target eq ""} continue
+      replace_cell $cell $target
+      if {[cell_slack $cell] < $floor} {
+        replace_cell $cell $master
+        continue
+      }
+      dict set hold_fixed $name $master
+    }
+    set slack [get_property [lindex [find_timing_paths -to $end -path_delay min] 0] slack]
+    utl::info FLW 979 [format "Hold of %s: %.2f ps after %d slower cells." [get_full_name $end] $slack [dict size $hold_fixed]]
+  }
+}
+
+# Setup by threshold voltage
+# Each end among the pins RECOVER_SETUP_FIX_ENDS under RECOVER_SETUP_FIX at
+# the start takes the faster cell of the same size (RECOVER_FAST_SWAPS, as
+# RECOVER_SWAPS) at each stage of its path, from the end back, until it
+# clears that floor, where every pin of the cell keeps the hold floor.
+proc cell_hold {cell} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc faster_master {master_name} {
+  foreach entry $::env(RECOVER_FAST_SWAPS) {
+    lassign [split $entry :] pattern from to
+    if {[string match $pattern $master_name] && [string match *$from $master_name]} {
+      set name [string range $master_name 0 end-[string length $from]]$to
+      if {[$::db findMaster $name] ne "NULL"} { return $name }
+    }
+  }
+  return ""
+}
+set setup_fixed {}
+if {[info exists ::env(RECOVER_SETUP_FIX)]} {
+  set fix_floor $::env(RECOVER_SETUP_FIX)
+  set fix_ends [get_pins $::env(RECOVER_SETUP_FIX_ENDS)]
+  foreach path [find_timing_paths -to $fix_ends -path_delay max -slack_max $fix_floor -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set names {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $clock_cells $name] || $name in $names} continue
+      lappend names $name
+    }
+    foreach name [lreverse $names] {
+      set slack [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
+      if {$slack >= $fix_floor} break
+      set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+      set master [get_property $cell ref_name]
+      set target [faster_master $master]
+      if {$target eq ""} continue
+      replace_cell $cell $target
+      if {[cell_hold $cell] < $::env(RECOVER_HOLD_FLOOR)} {
+        replace_cell $cell $master
+        continue
+      }
+      dict set setup_fixed $name $master
+    }
+    set slack [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
+    utl::info FLW 980 [format "Setup of %s: %.2f ps after %d faster cells." [get_full_name $end] $slack [dict size $setup_fixed]]
+  }
+}
 set start_hold [worst_hold]
 # Hold keeps its floor, or the start's worst hold where that is lower.
 set hold_floor [expr {min($::env(RECOVER_HOLD_FLOOR), $start_hold)}]
@@ -177,17 +294,18 @@ proc limit_drivers {} {
 }
 
 # Ends under a floor from the start keep their own slack as the floor.
-proc end_slacks {side floor} {
+# Extra options of the path search, such as -from, narrow the paths.
+proc end_slacks {side floor args} {
   set slacks {}
-  foreach path [find_timing_paths -path_delay $side -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths {*}$args -path_delay $side -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
     dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
   return $slacks
 }
 
-proc under_floor {side floor start} {
+proc under_floor {side floor start args} {
   set paths {}
-  foreach path [find_timing_paths -path_delay $side -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths {*}$args -path_delay $side -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
     set end [get_full_name [get_property $path endpoint]]
     if {[dict exists $start $end] && [get_property $path slack] >= [dict get $start $end]} continue
     lappend paths $path
@@ -198,6 +316,9 @@ proc under_floor {side floor start} {
 proc late_path_cells {} {
   set names {}
   set late [under_floor max $::floor $::start_late]
+  if {$::input_floor > $::floor} {
+    lappend late {*}[under_floor max $::input_floor $::start_input -from [all_inputs -no_clocks]]
+  }
   set early [under_floor min $::hold_floor $::start_early]
   foreach path [concat $late $early] {
     set on_path {}
@@ -233,7 +354,11 @@ proc late_path_cells {} {
   return [lsort -unique $names]
 }
 
+foreach name [concat [dict keys $hold_fixed] [dict keys $setup_fixed]] {
+  set candidates [lsearch -all -inline -not -index 0 -exact $candidates $name]
+}
 set start_late [end_slacks max $floor]
+set start_input [end_slacks max $input_floor -from [all_inputs -no_clocks]]
 set start_early [end_slacks min $hold_floor]
 set swapped {}
 foreach guard $guards {
@@ -265,8 +390,13 @@ utl::info FLW 972 "[dict size $swapped] cells at a higher threshold voltage; wor
 # whole branches, the reference registers of the port budgets among them, by
 # up to about 0.2 ps: that much below an end's floor stands.
 set tolerance 0.2
-foreach {side floor_value start} [list max $floor $start_late min $hold_floor $start_early] {
-  foreach path [find_timing_paths -path_delay $side -slack_max [expr {$floor_value - $tolerance}] -group_path_count 100000 -endpoint_path_count 1] {
+foreach {side floor_value start from} [list max $floor $start_late {} min $hold_floor $start_early {} \
+                                          max $input_floor $start_input [all_inputs -no_clocks]] {
+  set options {}
+  if {[llength $from]} {
+    set options [list -from $from]
+  }
+  foreach path [find_timing_paths {*}$options -path_delay $side -slack_max [expr {$floor_value - $tolerance}] -group_path_count 100000 -endpoint_path_count 1] {
     set end [get_full_name [get_property $path endpoint]]
     if {[dict exists $start $end] && [get_property $path slack] >= [dict get $start $end] - $tolerance} continue
     utl::error FLW 973 "Recovery left $end under its floor ($side, [format %.2f [get_property $path slack]] ps)."
@@ -305,7 +435,7 @@ if {[info exists ::env(RECOVER_KEEP_INPUTS)]} {
 }
 
 set swap_table [open $::env(RESULTS_DIR)/recover_swaps.tsv w]
-dict for {name from} [dict merge $swapped $sped] {
+dict for {name from} [dict merge $hold_fixed $setup_fixed $swapped $sped] {
   puts $swap_table "$name\t$from\t[[[$block findInst $name] getMaster] getName]"
 }
 close $swap_table

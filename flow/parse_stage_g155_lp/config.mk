@@ -10,6 +10,7 @@ export TILE_FUNC_SDC = $(PROJECT_ROOT)/constraints/parse_stage_g155_func.sdc
 export SDC_FILE = $(PROJECT_ROOT)/flow/parse_stage_g155_lp/flow.sdc
 export TILE_SDC = $(SDC_FILE)
 export TILE_SCAN_OUT_ARC = 335
+export TILE_AWAY_LOAD = 22
 
 # Flops
 # Synthesis maps 98% of them to the smallest scan flop's twin, and repair
@@ -37,6 +38,20 @@ export CTS_LEAF_SLEW = 45
 # over the tile's hold margin.
 export RECOVER_SWAPS = SDFH*:_L:_R *:_SL:_L *:_L:_R
 export RECOVER_SLACK_FLOOR = 5
+# The input ports' paths keep 10 ps: with 5, sign-off read +2.9 ps from
+# in_window into its register (tile run 34), whose budget counts from a
+# reference register's clock. The registers on that register's leaf keep
+# their threshold voltage, as at the top.
+export RECOVER_INPUT_FLOOR = 10
+export RECOVER_KEEP_REFERENCES = 1
+# The flow loads the outputs that run to the top's aligner with the top's
+# wire for hold as well (flow.sdc), and sign-off's 4 fF made out_meta[30]
+# 0.1 ps short of hold at FF (tile run 35). The recovery reads their hold with
+# 4 fF and slows the cells on any path under 3 ps, as far as setup allows.
+# A load for setup alone changed the tile's whole layout (tile run 36: 1.0 mW
+# more, 1,800 more hold cells).
+export RECOVER_MIN_LOAD = 4 out_valid out_meta* out_done
+export RECOVER_HOLD_FIX = 3
 export RECOVER_GUARDS = 40 20 10
 export RECOVER_SKIP = spare*
 export RECOVER_HOLD_FLOOR = $(HOLD_SLACK_MARGIN)

@@ -10,3 +10,12 @@ source $::env(TILE_FUNC_SDC)
 # setup uncertainty counted.
 set scan_arc $::env(TILE_SCAN_OUT_ARC)
 set_output_delay -clock clk -max [expr {$core_period - 20 - $scan_arc}] $core_scan_out
+
+# The last tile's valid, metadata and done outputs leave its east edge and run
+# about 100 um down to the aligner in the top's south strip, 13 to 23 fF at
+# sign-off (top run 49), where the constraints load every output with 4 fF.
+# Driven for 4 fF, out_valid reached its first buffer with 119 ps of slew and
+# missed the aligner by 11 ps. The flow loads them as the top does, so that
+# their drivers are sized for the wire. Hold at these ports is then read
+# with 4 fF once more in the power recovery (RECOVER_MIN_LOAD).
+set_load $::env(TILE_AWAY_LOAD) [get_ports {out_valid out_meta* out_done}]

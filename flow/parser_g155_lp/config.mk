@@ -4,6 +4,8 @@
 # round release 2.1's tile.
 
 include $(dir $(DESIGN_CONFIG))../parser_g155/config.mk
+export PARSER_FLOW_SDC = $(PROJECT_ROOT_G155)/flow/parser_g155_lp/flow.sdc
+export SDC_FILE = $(PARSER_FLOW_SDC)
 TILE_VIEWS := $(PROJECT_ROOT_G155)/build/parse_stage_g155_lp/flow/results/asap7/parse_stage/spares
 TILE_LEF := $(TILE_VIEWS)/parse_stage.lef
 TILE_LIB_SLOW := $(TILE_VIEWS)/parse_stage_slow.lib
@@ -40,8 +42,22 @@ export TILE_CLOCK_FIRST_CELL = BUFx4f_ASAP7_75t_L
 # in the flat check's shift mode on release 2.0, and +6.0 ps at 26 ps (top
 # run 41). Sign-off reads the tiles' scan inputs far under the flow, and
 # tile 7's inputs kept +3.9, +3.6 and +4.4 ps of hold at 26, 28 and 31 ps
-# (top runs 41, 45 and 46), so the scan ports are repaired to 38 ps.
+# (top runs 41, 45 and 46), so the scan ports are repaired to 38 ps. At 46,
+# the scan inputs' hold delay left the tiles' scan inputs +1.0 ps of setup at
+# sign-off (top run 50).
 export SCAN_PORT_MARGIN = 38
+# At 38 the core scan outputs kept +3.7 ps of hold at FF in the flat check's
+# shift mode (top run 49): their minimum delay takes this much more in the
+# flow (flow.sdc).
+export SCAN_OUTPUT_HOLD_MARGIN = 8
+
+# Reset synchronizers
+# Delay cells ahead of each first stage for the hold that shift mode asks of
+# the reset pins (post_cts.tcl): about 10 ps each at FF, and two left the
+# core reset's 1.2 ps short (top run 50).
+export POST_CTS_TCL = $(PROJECT_ROOT_G155)/flow/parser_g155_lp/post_cts.tcl
+export RESET_HOLD_CELL = BUFx2_ASAP7_75t_L
+export RESET_HOLD_CELLS = 4
 
 # Power recovery on the routed top
 # As in the tile. With a floor of 8 ps, the top's routed repair margin, top
@@ -58,3 +74,11 @@ export RECOVER_KEEP_SLEW = 250
 # Top run 48 lost 0.2 to 0.4 ps on result outputs whose reference register's
 # leaf had swapped registers on it, so those leaves keep theirs.
 export RECOVER_KEEP_REFERENCES = 1
+# The tiles' scan inputs pass up to seven hold buffers on their way from the
+# south edge, and round tile run 37 tile 7's read -4.7 ps of setup at SS at
+# sign-off (top run 53) with +12 ps of hold at FF in shift mode. The tiles'
+# scan inputs under 8 ps of setup in the flow take SLVT buffers and inverters
+# along their path before the recovery, where their hold keeps its floor.
+export RECOVER_SETUP_FIX = 8
+export RECOVER_SETUP_FIX_ENDS = */scan_in*
+export RECOVER_FAST_SWAPS = BUF*:_L:_SL INV*:_L:_SL
