@@ -13,6 +13,19 @@ section below, The 1.55 GHz speed grade, with everything that differs from
 the 1.475 GHz grade; the rest of these notes describe release 1.3, which the
 1.55 GHz grade follows in everything else.
 
+Releases 1.4 and 2.1 carry two mends of the delivered design. A core reset no
+longer clears the counters' snapshots (section Reading a counter), and the
+functional constraints bound ``rst_n`` to two core periods from its pin
+(section Port budgets). Release 1.4 is release 1.3 with the snapshot's mend
+made as an ECO on its routed top: the tile's views, the top's LEF, pins and
+bumps are release 1.3's, and the top's GDS, database, netlist, parasitics and
+timing models are new. Release 2.1 is in section The 1.55 GHz speed grade.
+Releases 1.0 to 1.3 and 2.0 keep both faults: their snapshots clear with
+``rst_n``, and the constraints handed over with them bound ``rst_n`` to three
+periods. Their layouts meet the two-period bound, release 1.3's with +205.6
+ps of setup at SS in the flat check (on release 1.4, whose ECO left that
+wiring as it was) and release 2.0's with +153.0 ps.
+
 Both levels are signed off, as release 1.3. Tile run 22 is release 1.2's
 tile: release 1.0's tile run 21 with 392 spare and tie cells, and its views
 are those of release 1.2. Top run 21 is release 1.2's top run 20 with counter
@@ -104,6 +117,9 @@ everything in these notes outside this section is release 1.3's.
    * - ``ring_clk``, scan shift
      - 4 ns, 10 ns
      - 4 ns, 10 ns
+   * - ``rst_n``, pin to synchronizers
+     - at most 1,356 ps (two periods)
+     - at most 1,290 ps (two periods)
    * - throughput
      - 1.475 Gpps
      - 1.550 Gpps
@@ -132,20 +148,20 @@ takes at the splitter:
      - release 1.3
      - from
    * - slow (SS, 0.63 V, 100 C)
-     - 356 ps
+     - 347 ps
      - 378 ps
      - 407 ps
-     - top runs 48 and 33
+     - top runs 54 and 33
    * - typical (TT)
-     - 268 ps
+     - 260 ps
      - 282 ps
      - 304 ps
-     - top runs 48 and 33
+     - top runs 54 and 33
    * - fast (FF)
-     - 218 ps
+     - 210 ps
      - 228 ps
      - 247 ps
-     - top runs 48 and 33
+     - top runs 54 and 33
 
 
 Sign-off reports the same means (``clock_arrival_clk_func_SS_ns`` and the
@@ -206,13 +222,17 @@ layout needed no hot-spot work beyond release 1.0's measures, which it keeps
 half pitch). The IR maps of the speed grade are
 ``doc/figures/parse_stage_g155_ir_VDD.png`` and the others named alike.
 
-Release 2.1, the grade with its power recovered, is laid out and not
-released. Its layouts draw 28.05 mW a tile and 240.01 mW for the block on the
-same workload (tile run 33, top run 48), and two of the project's own margin
-and flat checks miss on them (README, section Status). Until it is released
-the chip takes release 2.0 and the figures above. Release 2.1's drop at its
-sign-off is 0.300% and 0.294% in the tile and 0.877% and 0.712% at the top,
-within the same split.
+Release 2.1, the grade with its power recovered, carries the two mends of
+releases 1.4 and 2.1 (the counter snapshot through a core reset, the reset
+bound) and is not signed off. Its layouts draw 27.82 mW a tile and 240.02 mW
+for the block on the same workload (tile run 37, top run 54) and pass
+sign-off at both levels, but three of the project's margins against release
+2.0 miss on them: the top's setup at sign-off (+1.7 ps) and the splitter
+inputs' setup in the flat check (``win_data`` +0.5 ps, ``win_meta`` +2.1 ps),
+against 5 ps (README, section Status). A chip that takes release 2.1 for the
+mends takes those thinner margins with it; one that takes release 2.0 keeps
+both faults. Release 2.1's drop at its sign-off is 0.270% and 0.293% in the
+tile and 0.953% and 0.717% at the top, within the same split.
 
 The hand-off of release 2.0 is ``make handoff`` at its commit ``029676d``: the same
 files as section Hand-off describes, of tile run 24 and top run 33, with the
@@ -541,7 +561,7 @@ Both modes use 20 ps of setup and 10 ps of hold uncertainty and the 5% derates.
      - 4.5 ns, held at 1
    * - ``rst_n``
      - ``clk``
-     - 305.1 ps, and at most 2,034 ps (three periods) from the pin to the synchronizers, no hold check
+     - 305.1 ps, and at most 1,356 ps (two periods) from the pin to the synchronizers, no hold check
      - 4.5 ns
    * - ``ring_rst_n``
      - ``ring_clk``
@@ -549,8 +569,14 @@ Both modes use 20 ps of setup and 10 ps of hold uncertainty and the 5% derates.
      - 4.5 ns
 
 The reset bounds of ``func`` include the outside delay and the reference
-arrival, and cover only the paths to the synchronizers, which are asynchronous
-inputs. In ``shift`` the resets act straight on the registers and are timed as
+arrival, ignore the capturing register's clock latency, and cover only the
+paths to the synchronizers, which are asynchronous inputs. The bound on
+``rst_n`` makes every synchronizer that the pin reaches, in the top and in
+each tile, capture a rise between ``clk`` edges 0 and 1 at edge 1, or at edge
+2 at worst, so that the first packet is taken at the edge that section Clocks
+and resets gives (plan, section Resets). Releases up to 1.3 and 2.0 were
+signed off against a bound of three periods, which allowed a path that
+captures the rise at edge 3 and takes the first packet two edges late. In ``shift`` the resets act straight on the registers and are timed as
 ordinary inputs.
 
 Register ring
@@ -642,6 +668,16 @@ and a READ of ``16'h0011 + 2c`` returns the snapshot. Each READ's data comes
 back with a later FETCH. For the miss counter (counter 1) the host sends READ
 ``32'h2000_0012``, FETCH ``32'h3000_0000``, READ ``32'h2000_0013`` and FETCH
 ``32'h3000_0000``, each READ and its FETCH apart by the spacing.
+
+From releases 1.4 and 2.1 a core reset leaves each counter's snapshot as it
+is, and only the ring reset clears it, so a READ of the low word before a core
+reset and a READ of the high word after it return one value that the counter
+held. Releases 1.0 to 1.3 and 2.0 keep a fault here: ``rst_n`` clears the
+snapshots, so a high word read after a core reset returns 0 with status 1,
+and the two READs assemble a value that the counter never held, such as
+``48'h0000_13EB_298B`` for a counter that went from ``48'h07B6_13EB_298B`` to
+0. A core reset with no transfer outstanding sets no sticky error, so software
+on those releases cannot tell such a value from a real one.
 
 From release 1.1 a counter that reaches 2\ :sup:`48` - 1 stays there until a
 core reset or a write, so software that reads all ones in both words knows

@@ -185,13 +185,13 @@ release that it takes:
      - insertion delay, release 2.1
      - release 2.0
    * - slow (SS, 0.63 V, 100 C)
-     - 356 ps
+     - 347 ps
      - 378 ps
    * - typical (TT)
-     - 268 ps
+     - 260 ps
      - 282 ps
    * - fast (FF)
-     - 218 ps
+     - 210 ps
      - 228 ps
 
 A splitter clocked in step with the ``clk`` pin instead would see the

@@ -517,9 +517,9 @@ the constraints are written. Inside the block this leaves
 
     2T - 0.45T - reference arrival at SS
 
-that is 1,290 - 290.25 - 356 = 643.75 ps at 645 ps with release 2.1's
-reference arrival, and 1,356 - 305.1 - 407 = 643.9 ps at 678 ps with release
-1.3's. The path crosses both levels, from the top's pin through each tile's
+that is 1,290 - 290.25 - 347 = 652.75 ps at 645 ps with release 2.1's
+reference arrival (top run 54), and 1,356 - 305.1 - 407 = 643.9 ps at 678 ps
+with release 1.4's, which is release 1.3's tree. The path crosses both levels, from the top's pin through each tile's
 ``rst_n`` pin to the tile's own synchronizers, so each level's constraints
 carry the same bound, and the flat check times the whole path. In the first
 routed top the pin reached the tiles' reset pins about 176 ps after it changed
@@ -1506,13 +1506,23 @@ goal by 0.09 mW, but the top's sign-off setup +0.9 ps and the flat check's
 ``win_data`` setup +0.9 ps under the margins' 5 ps, and the core scan
 outputs at -1.5 ps of hold in the flat check's ``shift`` mode. The top's
 register tree and its tile spine, whose arrivals decide the splitter and
-scan ports, move by tens of picoseconds from one top run to the next, and
-what ``make`` rebuilds is tile run 33 and top run 48. Release 2.1 is
-therefore not released: the two misses stand in ``signoff/pending``, and
-release 2.0 stays the grade's signed-off release. The insertion delay of top
-run 48 is 356, 268 and 218 ps at SS, TT and FF (release 2.0: 378, 282 and
-228), as the interface specification and the integration notes state. The
-run record Release 2.1: power recovery gives the attempts and the runs.
+scan ports, move by tens of picoseconds from one top run to the next. Tile
+run 33 and top run 48 were the layouts that ``make`` built until the counter
+snapshot's mend and the reset bound changed both levels' inputs.
+Laid out again with them (tile run 37, top run 54; run record Counter
+snapshot and reset bound), the tile draws 27.819 mW and the top's own cells
+17.466 mW, 240.02 mW for the block, inside the goal by 0.08 mW. The tile's
+flow now loads the outputs that run to the aligner with the top's wire and
+its recovery reads their hold with the constraints' load, the recovery holds
+the tile's input paths to 10 ps, and the top's recovery first speeds up the
+tiles' scan inputs where they lack setup. The splitter inputs' setup in the
+flat check (``win_data`` +0.5 ps, ``win_meta`` +2.1 ps) and the top's
+sign-off setup (+1.7 ps) stay under the margins' 5 ps, so release 2.1 is
+still not released on the margins against release 2.0. The insertion delay
+of top run 54 is 347, 260 and 210 ps at SS, TT and FF (release 2.0: 378,
+282 and 228), as the interface specification and the integration notes
+state. The run record Release 2.1: power recovery gives the first attempts
+and their runs.
 
 Verification
 ------------

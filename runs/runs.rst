@@ -468,3 +468,63 @@ of the decisive runs are beside this table.
      - 0
      - 17,160 cells, 340,040 with eight tiles; 15.586 mW own, block 240.01 mW; flat: core scan outputs -1.5 ps of hold in shift mode
      - 015-release-2.1-power-recovery
+   * - tile 34, top 49
+     - both
+     - release 2.1's flows with the reset bound, round the mended top
+     - tile +2.9, top -11.0 (sign-off)
+     - top: 111 endpoints
+     - top: -9.3 in shift mode (sign-off)
+     - 
+     - 0
+     - tile 28.03 mW; tile 7's out_valid into the aligner and the core reset synchronizer's hold missed
+     - 016-counter-snapshot-and-reset-bound
+   * - tile 35, top 50
+     - both
+     - the tile's outputs to the aligner loaded with 22 fF, input paths held to 10 ps; two delay cells per reset synchronizer
+     - tile +6.7, top +1.0 (``--only``)
+     - 0
+     - tile -0.1, top -1.2 (``--only``)
+     - 
+     - 0
+     - tile 27.81 mW; out_valid +16 ps at the top
+     - 016-counter-snapshot-and-reset-bound
+   * - tile 36, tops 51 and 52
+     - both
+     - the 22 fF for setup alone; result outputs' hold 5 ps more
+     - tile +6.9 (``--only``)
+     - 
+     - tile +9.0
+     - 
+     - 0
+     - tile 28.87 mW with 1,800 more hold cells, not taken; top 51's recovery stopped (FLW-0973), top 52 stopped
+     - 016-counter-snapshot-and-reset-bound
+   * - tile 37, top 53
+     - both
+     - tile 35's flow with the recovery's hold at 4 fF; four delay cells per reset synchronizer, scan ports 38 ps, scan outputs' hold 8 ps more
+     - tile +7.3, top -4.7 (``--only``)
+     - top: 1 endpoint
+     - tile +5.1, top +8.1
+     - 
+     - 0
+     - tile 27.819 mW; tile 7's scan_in[3] missed setup
+     - 016-counter-snapshot-and-reset-bound
+   * - top 54
+     - top
+     - top 53 with the recovery's setup step on the tiles' scan inputs: release 2.1's top
+     - +1.7 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - own 17.466 mW, block 240.02 mW; flat passes; margins miss on win_data, win_meta and the top's setup
+     - 016-counter-snapshot-and-reset-bound
+   * - tops 55 and 56
+     - top
+     - release 1.4: the snapshot's mend as an ECO on release 1.3's top, then a buffer for the patch's loads on the ring reset's select gate
+     - +7.0 (sign-off, top 56)
+     - 0
+     - +4.1 (sign-off, top 56)
+     - 
+     - 0
+     - 136 cells added, 93 removed; top 55 failed slew (347 ps), top 56 signs off at 236.79 mW
+     - 016-counter-snapshot-and-reset-bound

@@ -46,7 +46,7 @@ parse_stage_spares,die_area_um2,10585.1
 parse_stage_spares,excepted_endpoints,18480
 parse_stage_spares,exceptions,15
 parse_stage_spares,hold_slack_ns,0.008786
-parse_stage_spares,max_delays_ns,16.712
+parse_stage_spares,max_delays_ns,16.034
 parse_stage_spares,period_ns,0.678
 parse_stage_spares,power_mw,27.7202
 parse_stage_spares,setup_slack_ns,0.030307
@@ -133,6 +133,26 @@ parser_metal,synth_cells,10520
 parser_metal,throughput_gpps,1.47493
 parser_metal,timed_endpoints,37308
 parser_metal,wire_length_um,248100
+parser_snapshot,bench_cycles,16427
+parser_snapshot,bench_latency_cycles,43
+parser_snapshot,bench_packets_per_cycle,1
+parser_snapshot,bench_workload_end_ns,18711.1
+parser_snapshot,bench_workload_start_ns,7573.6
+parser_snapshot,cell_area_um2,2661.9
+parser_snapshot,core_area_um2,115696
+parser_snapshot,die_area_um2,118518
+parser_snapshot,die_aspect,2
+parser_snapshot,excepted_endpoints,1868
+parser_snapshot,exceptions,15
+parser_snapshot,hold_slack_ns,0.00411
+parser_snapshot,max_delays_ns,16.034
+parser_snapshot,period_ns,0.678
+parser_snapshot,power_mw,236.787
+parser_snapshot,setup_slack_ns,0.006963
+parser_snapshot,synth_cells,10545
+parser_snapshot,throughput_gpps,1.47493
+parser_snapshot,timed_endpoints,37308
+parser_snapshot,wire_length_um,250931
 parser_spares,bench_cycles,16427
 parser_spares,bench_latency_cycles,43
 parser_spares,bench_packets_per_cycle,1

@@ -2,8 +2,8 @@
 
 The header parser of one 800GbE port of a packet-broker ASIC, in ASAP7, in two
 speed grades: 1.55 GHz (release 2.0, core clock 645 ps at SS; release 2.1, its
-power recovery, is laid out and not released) and 1.475 GHz (release 1.3,
-678 ps). It takes each packet's first 128 bytes as a 1,024-bit
+power recovery with the mends below, passes sign-off and is not signed off)
+and 1.475 GHz (release 1.3, 678 ps; release 1.4, its mends, signed off). It takes each packet's first 128 bytes as a 1,024-bit
 window with 64 bits of metadata, one packet per core cycle without
 back-pressure, runs it through eight identical parse stages, and returns a
 128-bit vector of header types and positions 43 cycles later. Each stage
@@ -29,61 +29,82 @@ the spares and the IR maps of release 1.0) stay, each named in its run record.
 
 ## Status
 
-Release 2.1, the 1.55 GHz speed grade with its power recovered, is laid out
-and not released; release 2.0 stays the grade's signed-off release. Release
-2.1 keeps release 2.0's function, ports, pins, outlines, latency and limits,
-lays out both levels anew from the same netlists with no RTL change, and
-aims at 240.1 mW on the power-virus workload at TT, 5% under release 2.0's
-252.73 mW. Its levers are release 2.0's clock tree with its leaves aiming at
-a slew of 45 ps, no upsized flops, the tile's repairs aiming 10 ps past zero,
-and a power recovery stage on each routed level that moves registers and
-logic to a higher threshold voltage of the same size where the slack allows
-(plan, section Power recovery, with the breakdown of release 2.0's power by
-group, unit and kind, and each lever's measured gain). The 24 ps between the
-flow and the flat check that release 2.0 left untraced was the flat check's
-timer, which timed the inputs of a gate that carry one signal as switching
-together inside the tiles (50.4 ps on cycle 3); the flat check now reads
-gates as sign-off does.
+Two faults of the delivered design are mended in both speed grades. A
+48-bit counter read as a low word, a core reset with nothing outstanding and
+a high word returned a value that the counter never held, because `rst_n`
+cleared the snapshot that the low-word read had taken; a core reset now
+keeps the snapshots and only the ring reset clears them
+(`eco/counter-snapshot.patch`). And the functional constraints bounded
+`rst_n` to three core periods from its pin, which let a rise just after
+edge 0 reach a synchronizer after edge 2 and take the first packet two edges
+late; each level's functional constraints now bound it to two periods with
+the capturing clock's latency ignored (plan, section Resets), and the flat
+check times that path across both levels. Release 1.4 carries both mends in
+the 1.475 GHz grade and release 2.1 in the 1.55 GHz grade. Releases 1.0 to
+1.3 and 2.0 keep both faults: their snapshots clear with `rst_n`, and the
+constraints handed over with them bound `rst_n` to three periods. Their
+layouts meet the two-period bound (release 1.3's +205.6 ps at SS in the flat
+check on release 1.4, whose ECO left that wiring as it was, release 2.0's
++153.0 ps on its rebuild from `029676d`). The
+run record Counter snapshot and reset bound gives the runs.
 
-Three attempts are in the run record Release 2.1: power recovery. The layouts
-that `make` builds at commit `c95dcc8`, tile run 33 and top run 48, draw
-28.053 mW a tile and 15.586 mW in the top's own cells, 240.01 mW for the
-block, inside the goal by 0.09 mW, and pass sign-off's `slack`, `power` and
-`electrical` checks at both levels (run with `--only` in folders of their
-own). Two of the project's own checks miss on them, and stand in
-`signoff/pending`: the flat check, whose core scan outputs keep -1.5 ps of
-hold at FF in `shift` mode, and the margins against release 2.0, where the
-top's sign-off setup and the flat check's `win_data` setup are +0.9 ps
-against the 5 ps bar. Tile run 30 with top run 47 had met the goal (239.69
-mW) and every margin, both widened ones included, but tile run 30 failed
-sign-off's slew limit on 41 scan-enable pins by 2 ps; mending it changed the
-tile's views, and the top laid out again round them came out otherwise,
-because its register tree and tile spine move by tens of picoseconds from
-one run to the next. No `--release` run was made.
+Release 1.4 is release 1.3 with the snapshot's mend made as an ECO on its
+routed top (`make layout-snapshot`): 136 cells added, 71 reused and 93
+removed in the counters, nothing else moved, 255 nets routed again, the
+tile release 1.2's. `make signoff-1.4` in the working checkout, with the
+release 1.4 files of commits `e6c8a79` and `28d4a23`, gave SIGNOFF PASS for the
+tile (`parse_stage_spares`, 28 checks, against the mended constraints) and
+the top (`parser_snapshot`, 30 checks, `frozen` against release 1.3's DEF
+included): setup +6.96 ps and hold +4.11 ps at the top, 236.79 mW, drop
+0.321% in the tile and 0.849% at the top. Its own checks passed: flat
+timing in both modes, scan shift through all 77 chains, the counter split
+check with its fault on release 1.3's RTL, release 1.3's unloaded-output and
+spare checks, and the routed equivalence. It was not run from a clean
+checkout. Its hand-off views were written by the hand-off's targets with
+release 1.4's results, stamps and sign-off runs named on the command line
+(into `build/handoff-1.4`, manifest included); the hand-off's comparisons
+(`make check-handoff`) were not run on them.
 
-`make signoff` from a clean checkout of `c95dcc8` (102 minutes, CI beside it
-for part of the time) rebuilt releases 1.0 to 1.3, laid out release 2.1 with
-routed DEFs equal byte for byte to those of tile run 33 and top run 48, and
-gave SIGNOFF PASS for the tile (`parse_stage_g155_lp`, 28 checks) and the
-top (`parser_g155_lp`, 30 checks, the power goal included at 240.01 mW),
-`frozen` against release 1.3's DEFs and `equiv` included; drop 0.300% and
-0.294% in the tile, 0.877% and 0.712% at the top. Of the project's own checks,
-three failed on these layouts and stand in `signoff/pending`: the flat check
-(the core scan outputs' hold in `shift` mode, -1.5 ps), the margins against
-release 2.0 (the top's setup and `win_data` at +0.9 ps, the scan outputs'
-hold), and the hand-off's comparison of the splitter port groups with the
-flat check, where at FF the plain constraints and the flat check take two
-different registers near the mean as the reference, 0.3 and 0.5 ps apart.
-Every other own check passed, with its planted faults failing: floorplan
-and scan targets, scan shift through all 77 chains, the four-state check,
-the clock and SLVT figures (block SLVT 21.0%, tile clock step 25.2, 21.0 and
-18.9 ps), the spare cells, the feed points, the power breakdown (both levels
-equal to sign-off's figures), the hand-off's port comparisons and the
-insertion delay stated to the chip (356, 268 and 218 ps). Its recorded
-figures are not in `runs/signoff.csv`, which keeps release 2.0's as the
-grade's release. CI from a clean clone of `c95dcc8` passed in 23.6 minutes
-(below). The pictures of release 2.1 are `doc/figures/*_g155_lp_*.png`, from
-`make pictures` after that run.
+Release 2.1, the 1.55 GHz grade with its power recovered, now carries both
+mends, with both levels laid out again (tile run 37, top run 54; run record
+Counter snapshot and reset bound). `make signoff` from a clean checkout of
+commit `4fa6dc4` (147 minutes, CI and release 1.4's runs beside
+it) rebuilt releases 1.0 to 1.3 (their checksums held) and gave SIGNOFF PASS
+for the tile (`parse_stage_g155_lp`, 27 checks) and the top
+(`parser_g155_lp`, 29 checks, the power goal included): the tile
+draws 27.819 mW with setup +7.3 ps and hold +5.1 ps, the top's own cells
+17.466 mW with setup +1.7 ps and hold +8.1 ps, and the block 240.02 mW
+against the goal of 240.1 mW, 5.0% under release 2.0's 252.73 mW; drop
+0.270% and 0.293% in the tile and 0.953% and 0.717% at the top. Of the
+project's own checks, the margins against release 2.0 missed three of their
+108 bars: the top's sign-off setup (+1.7 ps) and the flat check's
+`win_data` and `win_meta` setup (+0.5 and +2.1 ps) are under 5 ps. Every other
+own check passed, with its planted faults failing: floorplan and scan
+targets, scan shift through all 77 chains, the four-state check, the flat
+check in both modes at SS and FF (the core reset +142.4 ps from its bound),
+the clock and SLVT figures (block SLVT 20.1%, tile clock step 26.5, 23.0 and
+20.9 ps), the spare cells, the feed points, the power breakdown (equal to
+sign-off's figures), the counter split check with its fault, and the
+hand-off's comparison of every port under the plain and the committed
+constraints. Two hand-off checks failed there. The splitter ports' comparison
+with the flat check found the plain constraints and the flat check taking
+two different reference registers at SS, whose mid arrivals are equal and
+whose early and late arrivals lie 1.12 ps apart; the four port groups agree
+within 0.002 ps once that offset is taken out (`signoff/pending`). And the
+insertion delay check failed because the notes at that commit still gave top
+run 48's figures; they now give top run 54's (347, 260 and 210 ps), which the
+check passes on that run's figures. `lock` was not applicable there, nor in
+CI, since those clones lay where no locked copy is; `signoff lock` passes in
+the working checkout, as did `lock` in its sign-off runs of release 1.4.
+Release 2.1 is therefore not signed off: the three margins stand in
+`signoff/pending` with their figures, after the attempts of both run
+records. Its hand-off is written from these layouts, and release 2.0, which
+keeps both faults, stays the grade's signed-off release. The pictures of
+release 2.1 are `doc/figures/*_g155_lp_*.png`, from `make pictures` after
+that run.
+
+CI from a clean clone of `4fa6dc4` with an empty HOME passed in 37.8 minutes,
+over the 30-minute aim (section Building).
 
 Release 2.0 is the 1.55 GHz speed grade: release 1.3's function, ports, pins,
 pin order, outline and latency, with both levels laid out anew at 645 ps from
@@ -155,7 +176,7 @@ which also gives release 1.3's figures at 678 ps and at 645 ps beside them).
 The IR maps of release 2.0 are `doc/figures/parse_stage_g155_ir_*.png` and
 `parser_g155_ir_*.png`.
 
-Nothing is open on the pending list (`signoff/pending` is empty). Weaknesses
+At release 2.0's sign-off nothing was open on its pending list. Weaknesses
 that stay, each in its record. Of release 2.0: the tile clock step is 29.1 ps
 at SS against the tile's hold budget of 30 ps; the core scan outputs keep
 +1.5 ps of hold at FF in the flat check's `shift` mode; the thinnest register
@@ -315,21 +336,23 @@ views in the run above.
 `build/` may be a link to a cache folder. A stage reruns when the content of
 its inputs changes.
 
-`make test` runs both models' tests and both levels' function checks of
-release 2.1 (release 1.3's RTL and benches with the speed grade's clock) in one
-lane; synthesis of releases 1.0 to 2.0 with its equivalence checks, and the
-layouts of releases 1.0 to 1.3 and 2.1 with the top's early, layout and
-routed checks in a second; and once the tiles are laid out, the tile's early,
-layout and routed checks in a third. The layout checks include the frozen
-check against release 1.3's outlines and pins, routed equivalence, the
-floorplan check with its planted faults and the spare-cell checks, on release
-2.1's layouts. From a clean clone of commit `c95dcc8` with an empty HOME,
-`.ci/run` passed in 23.6 minutes (1,416 s), beside the whole `make signoff`
-from a clean checkout of the same commit, within the requirements' aim of 30
-minutes; it was not timed on an idle machine. The function checks' lane is
-the longest (the top's bench, coverage and mutants, 17 minutes); the tile's
-lane lays out the tiles of releases 1.2 and 2.1 (7 minutes) and then runs its
-checks (12 minutes), and the top's lane releases 1.0 to 1.3 and release 2.1's
-top (8 minutes). A clone of `3ebf7a6` had failed the spare-cell check on
-release 2.0's bar and was stopped. Release 2.0's CI, from a clone of
-`702a017`, passed in 35.8 minutes beside its release runs.
+`make test` runs both models' tests, the counter split check with its fault
+and both levels' function checks of release 2.1 (the mended RTL and release
+1.3's benches with the speed grade's clock) in one lane; synthesis of
+releases 1.0 to 2.0 with its equivalence checks, and the layouts of releases
+1.0 to 1.3 and 2.1 with the top's early, layout and routed checks in a
+second; and once the tiles are laid out, the tile's early, layout and routed
+checks in a third. The layout checks include the frozen check against
+release 1.3's outlines and pins, routed equivalence, the floorplan check with
+its planted faults and the spare-cell checks, on release 2.1's layouts.
+Release 1.4's ECO and sign-off are not in CI. From a clean clone of commit
+`4fa6dc4` with an empty HOME, `.ci/run` passed in 37.8 minutes (2,267 s),
+beside the whole `make signoff` from a clean checkout of the same commit and
+release 1.4's sign-off, over the requirements' aim of 30 minutes; it was not
+timed on an idle machine. The function checks' lane is the longest (23
+minutes for the top's bench, coverage and mutants); the tile's lane lays out
+the tiles of releases 1.2 and 2.1 (13 minutes) and then runs its checks (21
+minutes), and the top's lane releases 1.0 to 1.3 and release 2.1's top (13
+minutes). Release 2.1's earlier CI, from a clone of `c95dcc8`, passed in 23.6
+minutes, and release 2.0's, from a clone of `702a017`, in 35.8 minutes, each
+beside other runs.
