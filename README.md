@@ -3,8 +3,8 @@
 The header parser of one 800GbE port of a packet-broker ASIC, in ASAP7, in two
 speed grades: 1.55 GHz (release 2.0, core clock 645 ps at SS; release 2.1, its
 power recovery with the mends below, passes sign-off and is not signed off)
-and 1.475 GHz (release 1.3, 678 ps; release 1.4, its mends, signed off). It takes each packet's first 128 bytes as a 1,024-bit
-window with 64 bits of metadata, one packet per core cycle without
+and 1.475 GHz (release 1.3, 678 ps; release 1.4, with the mends, passes
+sign-off). It takes each packet's first 128 bytes as a 1,024-bit window with 64 bits of metadata, one packet per core cycle without
 back-pressure, runs it through eight identical parse stages, and returns a
 128-bit vector of header types and positions 43 cycles later. Each stage
 matches a 32-bit lookahead and the parse state in a 36-entry ternary
