@@ -251,6 +251,9 @@ make synth-g155    # both levels of release 2.0 from release 1.3's patched sourc
 make layout        # releases 1.0 to 1.3: release 1.0 to GDS, release 1.1's ECO, release 1.2's spares, release 1.3's metal-only fix
 make layout-g155   # release 2.0: the tile to GDS with its spares, then the top round it with its spares
 make layout-lp     # release 2.1: each level to GDS, its power recovery, its spares
+make layout-snapshot  # release 1.4: the counter snapshot's mend as an ECO on release 1.3's routed top
+make signoff-1.4   # release 1.4's sign-off at both levels and its own checks, into build/checks-1.4
+make check-counter-split  # a counter read split by a core reset, on the mended RTL; -fault on release 1.3's
 make handoff       # the views and IR reports of release 2.1's tile and top in build/handoff
 make signoff       # every check of release 2.1 at both levels, the project's own checks, the hand-off and its comparisons
 make check-spares-g155  # both levels' spare cells of the checked release against the plan
